@@ -1,0 +1,612 @@
+Boxtel-PIC specification
+========================
+
+Boxtel-PIC removes the pilots of up to four neighbour-cell streams from the
+resource grid of an LTE-M or NB-IoT subframe before the grid goes on to the
+demodulator. For every stream it forms least-squares estimates at the
+stream's pilot REs, accumulates them coherently over repetitions under eight
+Doppler hypotheses, picks the strongest hypothesis, and subtracts the
+reconstructed pilots from the stored subframe. The block is flat, on IHP
+SG13G2, with one level named ``pic``. It runs on ``clk_pic`` at 122.88 MHz
+(8.138 ns at the slow corner) and has a configuration ring on the
+asynchronous ``clk_ring`` (20 MHz).
+
+What is seen at the ports and in the ring is specified in the interface
+document (Boxtel-PIC interface). This document gives the behaviour behind
+it, the formats, the timing budgets and the floorplan.
+
+Data flow
+---------
+
+A subframe is 14 symbols of 72 subcarriers, 1,008 REs, sent by the FFT one
+per cycle after a subframe strobe. RE index ``i = 72*l + k`` for symbol
+``l`` (0 to 13) and subcarrier ``k`` (0 to 71). Each RE is written into a
+grid half and, where it carries a pilot of an active stream, turned into an
+estimate that waits in the pilot register file. Two lanes take estimates
+from the file and update the accumulator banks under eight hypotheses. Once
+the subframe is closed and its last update is written back, the winner of
+each stream is picked, the canceller subtracts the reconstructed pilots from
+the stored subframe in place, and the output streamer sends it.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Input stage
+     - ``pic_re_in``
+     - Registers REs and the strobe, counts the RE index, writes the grid
+   * - Sequence generator
+     - ``pic_seq_gen``
+     - Gold sequences for two cells, one 24-bit window per pilot symbol
+   * - Pilot extraction
+     - ``pic_pilot_extract``
+     - Matches REs against the four streams, forms estimates, keeps the
+       pilot-bit table, serializes coincident pilots
+   * - Pilot register file
+     - ``pic_pilot_rf``
+     - 32-entry queue in flops, one write port, one read port per lane
+   * - Lanes
+     - ``pic_lane`` (``N_LANES``)
+     - Derotation by eight phasors, add and saturate with forwarding
+   * - Bank scheduler
+     - ``pic_bank_sched``
+     - Fixed read and write slots on the four accumulator banks, valid bits
+   * - Phasor generator
+     - ``pic_phasor_gen``
+     - Eight 12-bit phasors for the current repetition
+   * - Metric and winner
+     - ``pic_metric``
+     - Sum of abs(I)+abs(Q) per stream and hypothesis, winner pick
+   * - Canceller
+     - ``pic_cancel``
+     - Cancel pass over the stored subframe
+   * - Grid buffer control
+     - ``pic_grid_ctrl``
+     - Ownership of the two grid halves
+   * - Output streamer
+     - ``pic_re_out``
+     - Grid reads against credits into an 8-entry FIFO at the east edge
+   * - Register ring
+     - ``pic_ring``
+     - Serial chain, shadow and status crossing on ``clk_ring``
+   * - Control
+     - ``pic_ctrl``
+     - Strobes, subframe number, configuration, windows, counters
+   * - Wrappers
+     - ``pic_sram_acc``, ``pic_sram_grid``, ``pic_clock_gate``,
+       ``pic_sync``
+     - The only places that instantiate kit macros and cells
+
+Numbers and rounding
+--------------------
+
+Every value is two's complement. "Round half up" of ``x`` shifted right by
+``n`` is ``(x + 2**(n-1)) >> n`` with an arithmetic shift. "Saturate to
+``w`` bits" clamps to ``[-2**(w-1), 2**(w-1)-1]``.
+
+.. list-table:: Formats
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Rule
+   * - RE
+     - 16-bit I in ``[31:16]``, 16-bit Q in ``[15:0]``
+     - as received
+   * - Pilot bits
+     - ``(alpha, beta)``, pilot ``a + jb`` with ``a = 1-2*alpha``,
+       ``b = 1-2*beta``
+     - ``alpha = c(2m')``, ``beta = c(2m'+1)``
+   * - Estimate ``e``
+     - 16-bit I and Q
+     - ``eI = sat16((a*I + b*Q + 1) >> 1)``, ``eQ = sat16((a*Q - b*I + 1) >> 1)``
+   * - Phasor ``P_h``
+     - 12-bit ``C_h``, ``S_h`` (1.0 is 1,024)
+     - quarter-wave table, below
+   * - Derotated estimate ``d``
+     - 17-bit I and Q
+     - ``dI = sat17((eI*C + eQ*S + 512) >> 10)``,
+       ``dQ = sat17((eQ*C - eI*S + 512) >> 10)``
+   * - Accumulator
+     - 28-bit I in ``[27:0]``, 28-bit Q in ``[55:28]``, ``[63:56]`` zero
+     - ``new = sat28(old + d)`` for I and Q
+   * - Metric
+     - 36-bit unsigned
+     - ``+= abs(newI) + abs(newQ)``
+   * - Reconstruction ``g``
+     - 16-bit I and Q
+     - below
+   * - Output RE
+     - 16-bit I and Q
+     - ``sat16(RE - x)``
+
+The estimate is the RE times the conjugate of the unscaled QPSK pilot,
+halved, so that ``e * (a + jb)`` is the received pilot itself. The 28-bit
+sums hold 2,048 repetitions of 17-bit values (``2**11 * 2**16 = 2**27``),
+and the metric holds 48 positions of ``2**28`` without overflow.
+
+Phasors
+~~~~~~~
+
+Each hypothesis ``h`` (0 to 7) has a 16-bit phase ``phi_h``. At each accepted
+strobe ``phi_h`` advances by ``delta_h = (2*h - 7) * spacing`` modulo
+``2**16``, where ``spacing`` is the ring's 10-bit hypothesis spacing, so
+hypothesis ``h`` turns by ``(h - 3.5) * spacing * 2**-15`` turns a
+repetition. ``phi_h`` returns to zero at a ``clk_pic`` reset and whenever
+every window restarts (below). The table index is ``j = phi_h >> 7`` (nine
+bits). With ``T[i] = floor(1024 * sin(2*pi*i/512) + 0.5)`` for ``i`` in 0
+to 128, ``sin9(j)`` is ``T[r]``, ``T[128-r]``, ``-T[r]``, ``-T[128-r]`` for
+quadrant ``j >> 7`` equal to 0, 1, 2, 3 and ``r = j & 127``. Then
+``C_h = sin9((j + 128) mod 512)`` and ``S_h = sin9(j)``. The table is a
+generated file (``rtl/pic_sine_table.svh``, from ``model/gen_sine_table.py``).
+
+The phasors of the next repetition are computed after each strobe into a
+second table, so the swap at the strobe costs nothing. On a restart of every
+window the current table becomes ``(1024, 0)`` for every hypothesis.
+
+Streams and pilots
+------------------
+
+There are two cells (0 and 1) with two ports each. Stream ``s = 2*cell +
+port``. A stream is *enabled* when its port bit is set in the cell's
+``ports`` field. It is *active* in a subframe when the subframe number is
+valid, the stream is enabled, the cell's mask bit for the subframe number is
+set, and, for an NRS cell, the subframe is not subframe 9 of an even frame
+(which carries NSSS). Only active streams are extracted, picked and
+cancelled in that subframe.
+
+CRS pilots lie in symbols 0, 4, 7 and 11, and NRS pilots in symbols 5, 6,
+12 and 13. Pilot symbol ``t`` (0 to 3) is the ``t``-th of these. With
+``vshift = cell_id mod 6``, position ``p`` of a stream is:
+
+.. list-table:: Pilot positions
+   :header-rows: 1
+
+   * - Type
+     - Positions
+     - Subcarrier
+     - ``v`` for port 0
+     - ``v`` for port 1
+   * - CRS
+     - ``p = 12*t + m``, ``m`` 0 to 11
+     - ``k = 6*m + (v + vshift) mod 6``
+     - 0 in symbols 0 and 7, 3 in 4 and 11
+     - 3 in symbols 0 and 7, 0 in 4 and 11
+   * - NRS
+     - ``p = 2*t + m``, ``m`` 0 or 1
+     - ``k = 12*prb + 6*m + (v + vshift) mod 6``
+     - 0 in symbols 5 and 12, 3 in 6 and 13
+     - 3 in symbols 5 and 12, 0 in 6 and 13
+
+``prb`` above 5 reads as 5. Ports 0 and 1 of one cell never share an RE, so
+at most two estimates come from one RE, one for each cell.
+
+Pilot bits come from the Gold sequence of TS 36.211 section 7.2: ``x1``
+starts at 1, ``x2`` at ``c_init``, and ``c(n) = x1(n+1600) xor x2(n+1600)``.
+For the pilot symbol in slot ``ns = 2*sf + (l >= 7)`` at symbol ``l' = l mod
+7`` of the slot::
+
+    c_init = 1024 * (7*(ns + 1) + l' + 1) * (2*cell_id + 1) + 2*cell_id + 1
+
+which is the CRS formula with normal cyclic prefix and the NRS formula
+alike. The sequence index is ``m' = m + offset``, where ``offset`` is the
+cell's 8-bit sequence offset (the narrowband's place in the carrier's CRS
+sequence). Each pilot symbol of a cell therefore needs a window of 24 bits
+(CRS) or 4 bits (NRS) starting at ``c(2*offset)``, which is 1,600 plus up to
+510 steps from the seed.
+
+Sequence timing
+~~~~~~~~~~~~~~~
+
+``pic_seq_gen`` has one generator for each cell. A window takes at most 140
+cycles. The window of a subframe's first pilot symbol is prepared before the
+subframe's strobe, because RE 0 may arrive in the cycle after it. It is
+prepared once the previous subframe is closed, for the configuration in
+force, and again whenever a new configuration reaches ``clk_pic``, for that
+configuration. The other windows are computed after the strobe, each while
+the previous one is in use. The tightest case is the second window (symbol 4
+of CRS at RE 288), which is ready 148 cycles ahead of need.
+
+Because the first window of a new configuration must be ready at its strobe,
+a configuration is applied at the first accepted strobe that comes at least
+400 cycles after it reached ``clk_pic``. That covers one window in progress
+plus the new one (280 cycles) with margin.
+
+Subframes and strobes
+---------------------
+
+Strobes
+~~~~~~~
+
+A strobe is accepted when it is the first after a ``clk_pic`` reset or comes
+at least 2,048 cycles after the last accepted strobe. Any other strobe is
+ignored and counted (``strobes_ignored``). At an accepted strobe, in this
+order:
+
+1. A subframe that is still open is closed short.
+2. A pending configuration that has waited 400 cycles is applied. The
+   subframe number becomes its ``next_sf`` (a value above 9 reads as 9) and
+   the frame parity its ``frame_parity``, and the subframe number is valid.
+   Without one, a valid subframe number advances by one, and the frame
+   parity toggles when it wraps from 9 to 0.
+3. Windows restart and counts advance (Windows, below), and the phasors move
+   to the next repetition.
+4. Metrics are cleared, and the new subframe opens. It takes the lowest free
+   grid half (A before B); with none free it is not stored and is counted
+   (``subframes_unstored``), and its pilots are still accumulated.
+
+Closing a subframe
+~~~~~~~~~~~~~~~~~~
+
+The subframe is complete when RE 1,007 is accepted, whether or not it
+carries ``tlast``. It is closed short, counted in ``subframes_short``, when
+an RE before 1,007 carries ``tlast`` (that RE is still taken), when the next
+strobe is accepted while it is open, or when it is still open 1,400 cycles
+after its strobe. The last case is also counted in ``subframes_late``. An RE
+that arrives while no subframe is open is dropped and counted
+(``res_dropped``). A short subframe keeps its accumulated pilots, is neither
+cancelled nor output, and frees its grid half.
+
+Least strobe spacing and latest RE
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Everything about a subframe that uses per-subframe state (the phasor table,
+the pilot-bit table, the valid bits, the winners and the grid half's cancel
+pass) must finish before the next accepted strobe changes that state. With
+the strobe at cycle 0, the budget is:
+
+.. list-table:: Subframe timeline, worst case
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Ends by
+   * - RE 1,007 accepted
+     - 1,400 (deadline)
+     - 1,400
+   * - Its estimates reach the file
+     - 4
+     - 1,404
+   * - Queue drains: 32 entries and 2 in the skid buffer, 17 takes per lane
+       of 8 cycles
+     - 136
+     - 1,540
+   * - Last write-back after the last take
+     - 14
+     - 1,554
+   * - Winner pick
+     - 12
+     - 1,566
+   * - Cancel pass: 192 positions, a grid read and write each, and the
+       pipeline
+     - 400
+     - 1,966
+   * - Next strobe
+     - 
+     - 2,048
+
+The least spacing of 2,048 cycles is the power of two above the 1,966
+cycles needed, and the deadline of 1,400 cycles leaves 392 cycles for the
+burst to start late. With the frame timer's usual spacing of 122,880 cycles
+the margin is large. An assertion in ``pic_ctrl`` checks at every accepted
+strobe that the cancel pass of the previous subframe has finished.
+
+At the least spacing the output of a subframe overlaps the next burst, which
+writes the other half. A half is free again once the output streamer has
+issued its last read, about 1,966 + 1,008 + 10 cycles after its strobe when
+``m_axis_re_tready`` stays high, which is before the strobe after next (at
+4,096).
+
+Configuration and windows
+-------------------------
+
+The ring's configuration (cells, global fields and a tag) reaches
+``clk_pic`` as a pending configuration and is applied at a strobe as above.
+After a ``clk_pic`` reset there is no configuration in force, every stream is
+disabled, and the subframe number is invalid: REs are stored and sent on
+unchanged until a configuration has been applied. The status shows the tag
+of the configuration in force and whether the subframe number is valid.
+
+Each stream has a count ``c_s``, the repetitions accumulated in its window
+(0 to 2,048), and a valid bit for each of its positions. At an accepted
+strobe, after the configuration step:
+
+1. Every window restarts when the applied configuration changes
+   ``spacing`` or ``reps_log2``, or is the first applied since a reset.
+   Then ``phi_h`` returns to zero.
+2. The window of stream ``s`` restarts when the applied configuration
+   changes its cell's ``cell_id``, ``nrs``, ``prb`` or ``offset`` or its own
+   port bit, when ``c_s >= 2**R`` with ``R = min(reps_log2, 11)`` of the
+   configuration now in force, or when the stream is not enabled.
+3. A restart sets ``c_s`` to zero and clears the stream's valid bits.
+4. An active stream then adds one to ``c_s``.
+
+So ``c_s`` counts only subframes that carry the stream's pilots, and a window
+ends after ``2**R`` of them. The phase ``phi_h`` is common to every stream
+and advances at every accepted strobe. A stream whose window restarts while
+others continue keeps the running phase, which only turns its whole sum by a
+constant, because the canceller rotates back with the same table. The
+subframe mask and ``next_sf`` do not restart a window.
+
+Pilot register file and queue
+-----------------------------
+
+Estimates enter the file in a fixed cycle order that the reference model
+follows exactly, so that drops can be predicted. Cycle ``n`` below means the
+``clk_pic`` edge at which something is registered.
+
+- An RE accepted at edge ``n`` offers its first estimate (lower stream) to
+  the file at edge ``n + 3`` and its second, if any, one edge later. In
+  general each estimate is offered at ``max(n + 3, previous offer + 1)``. The
+  two-entry skid buffer never holds more than one waiting estimate, because
+  coincident pilots of two cells are at least three subcarriers apart.
+- Let ``q`` be the entries held before edge ``n``. Each free lane, in lane
+  order, takes one of them at edge ``n``, oldest first. An entry written at
+  edge ``n`` can be taken at ``n + 1`` at the earliest.
+- The offer at edge ``n`` is written when ``q`` less the entries taken at
+  ``n`` is below 32. Otherwise it is dropped and counted
+  (``pilots_dropped``). Its pilot bits are written to the pilot-bit table
+  either way.
+- A lane that takes an entry at edge ``n`` is free again at edge ``n + 8``.
+
+An entry is a 32-bit estimate and an 8-bit tag (stream and position). Each
+lane reads the entry at the head through its own 32-to-1 multiplexer into its
+operand register in the cycle the head address arrives, with no timing
+exception.
+
+Peak occupancy
+~~~~~~~~~~~~~~
+
+Four CRS streams with no shared REs put pilots on four of every six REs of a
+pilot symbol, 48 in 72 cycles, while two lanes take one entry every four
+cycles, 18 in the same time. The queue therefore peaks near 48 - 18 = 30
+entries at the end of the symbol, and empties in the following 216 cycles or
+more before the next pilot symbol. With shared REs the estimates are the
+same in number and the skid buffer holds at most one. Since a subframe's
+pilots are done before the next strobe, bursts never overlap, so the file
+cannot overflow under any accepted input. The drop path stays, as the
+requirements demand, and is exercised by the unit bench of the file.
+
+Lanes and bank schedule
+-----------------------
+
+A lane updates one hypothesis a cycle for eight cycles. With two lanes, lane
+0 reads bank ``t mod 4`` at cycle ``t`` and lane 1 reads bank ``(t + 2) mod
+4``. Each result is written back exactly 5 cycles after its read, so writes
+of lane 0 go to bank ``(t + 3) mod 4`` and those of lane 1 to ``(t + 1) mod
+4``, and every bank has one access in every cycle. A lane visits each bank
+twice in its eight cycles, hypothesis ``b`` the first time and ``b + 4`` the
+second. The bank address is ``96*s + 2*p + (h >= 4)``.
+
+With three lanes the two read slots (bank ``t mod 4`` and bank ``(t + 2) mod
+4``) are held by the lanes in turn. A lane takes an entry when it is free,
+waits for the next slot to fall free, and uses that slot for eight cycles.
+The third lane adds a pilot in flight and no rate, because the four banks
+bound the rate at two updates a cycle. A lane is then free again eight
+cycles after its slot starts, and the file rule above uses that time.
+
+The loop has five cycles from read to write-back:
+
+.. list-table:: Accumulator loop
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - 0
+     - Bank read
+   * - 1
+     - Macro output registered at the bank
+   * - 2
+     - Transport to the lane
+   * - 3
+     - Forwarding, valid mask, 28-bit add and saturation
+   * - 4
+     - Transport to the bank's input register
+   * - 5
+     - Write
+
+The derotated estimate is formed off the loop, from the operand register and
+the phasor table, and is ready when the read data arrives.
+
+Valid bits and forwarding
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The valid bit of a position is read and set when a lane takes the entry, and
+all eight updates of that pilot use the value read. With the bit clear the
+add takes zero in place of the stored word, so no sweep clears the banks
+when a window restarts.
+
+An update reads its word before the two older updates of the same bank have
+written theirs (their writes land 1 and 3 cycles after its read). In the add
+cycle the lane therefore compares its bank address with those two updates and
+takes the newest matching sum in place of the read data, ahead of the valid
+mask. Under the rules above the same word is never updated twice within
+2,048 cycles, so the forwarding never selects. It is kept because the
+requirements ask for it, and an assertion in ``pic_bank_sched`` flags any
+match, since a match means an input broke the spacing rules.
+
+Metric and winner
+-----------------
+
+Each write-back adds ``abs(newI) + abs(newQ)`` to the metric of its stream
+and hypothesis. The 32 metrics are cleared at each accepted strobe. Once the
+subframe is closed and its last write-back is done, each stream's winner is
+the hypothesis with the largest metric, the lowest on a tie. Winners are
+picked for every subframe, also short and unstored ones, and are shown in
+the status.
+
+Cancel pass
+-----------
+
+The cancel pass starts when the subframe is complete and stored, its last
+write-back is done, its winners are picked, and RE 1,007 is written to the
+grid. It walks the active streams in order and, for each, every position in
+order (48 for CRS, 8 for NRS), two cycles a position. Only valid positions
+change the grid. A position takes its slot even when it is not valid, so two
+streams that share an RE are always more than the pipeline depth apart and a
+read never meets the pending write of the same RE.
+
+For stream ``s`` with winner ``w``, count ``c = c_s`` and ``L =
+ceil(log2(c))`` (0 for ``c = 1``), at position ``p`` with pilot bits
+``(a, b)``:
+
+- ``W`` is the word at bank ``w mod 4``, address ``96*s + 2*p + (w >= 4)``.
+- ``rI = WI*C_w - WQ*S_w``, ``rQ = WI*S_w + WQ*C_w``.
+- ``gI = sat16(round half up of rI >> (L + 10))``, and ``gQ`` alike.
+- ``xI = a*gI - b*gQ``, ``xQ = b*gI + a*gQ``.
+- The grid word becomes ``sat16(I - xI)``, ``sat16(Q - xQ)``.
+
+The shift divides by the power of two at or above ``c``, so the subtracted
+pilot is between half and all of the mean estimate and never exceeds it.
+
+Grid halves and output
+----------------------
+
+Half A is ``u_grid[0]`` (REs 0 to 511) and ``u_grid[1]`` (REs 512 to 1,007
+at addresses 0 to 495), and half B is ``u_grid[2]`` and ``u_grid[3]``. A
+half is free, filling, waiting for its cancel pass, cancelling, waiting for
+output, or sending. Halves are sent in subframe order. The output streamer
+issues grid reads in RE order only while it holds a credit for the 8-entry
+FIFO at the east edge, which covers the round trip of reads from the far end
+of the south strip (6 cycles), so ``m_axis_re_tready`` only reaches
+east-edge registers. ``tlast`` marks RE 1,007. A half is free once its last
+read is issued.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Registers
+   * - ``clk_pic``
+     - 122.88 MHz (8.138 ns)
+     - 25 MHz
+     - everything but the ring
+   * - ``clk_ring``
+     - 20 MHz (50 ns), asynchronous
+     - 25 MHz
+     - chain, shadow, ring side of both handshakes
+
+The only crossings are the ring's configuration (``clk_ring`` to
+``clk_pic``: the shadow is held from ``ring_update`` until the acknowledge,
+qualified by a synchronized request) and its status (``clk_pic`` to
+``clk_ring``: a holding register loaded on a synchronized capture request
+and read by the ring after a synchronized acknowledge). Both are four-phase
+handshakes with two-flop synchronizers, and each is bounded by a
+``set_max_delay`` of one ``clk_pic`` period.
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-flop synchronizer in ``pic_sync``. In ``scan_mode`` the synchronized
+resets are replaced by the reset pins.
+
+A ``clk_pic`` reset alone clears the input stage, the queue, the lanes, the
+grid ownership, the output FIFO, the windows, the phasors, the counters, the
+pending and applied configuration and the subframe number, and takes the
+``clk_pic`` side of both handshakes to idle. It leaves the chain and the
+shadow. A ring reset alone clears the chain, ``ring_out`` and the ring side
+of both handshakes, and leaves the shadow and everything on ``clk_pic``. A
+ring reset in any cycle of a transfer therefore leaves both sides idle, and
+the ``clk_pic`` side holds either the old or the new configuration, never a
+cleared one, because the shadow is not reset.
+
+Each reset must be held low for at least 3 ``clk_ring`` cycles (150 ns, 19
+``clk_pic`` cycles). That lets the other side's two-flop synchronizer see
+the handshake return to idle with a cycle to spare, and is far longer than
+the 2 ``clk_pic`` cycles the ``clk_pic`` pipelines need. Both resets may be
+asserted together.
+
+In ``shift`` mode (``scan_mode`` and ``scan_en`` high) both clocks run at 25
+MHz and every clock gate is open through its test enable, which is
+``scan_en``. Every flop is a scan flop. Chains 0 to 6 are on ``clk_pic`` and
+chain 7 on ``clk_ring``, and no chain ends on a synchronizer's first stage.
+
+Clock gates (``pic_clock_gate`` around ``sg13g2_slgcp_1``) cover the
+register file entries, the metric registers, idle lanes, the phasor tables
+and the ring shadow.
+
+Memories
+--------
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_acc_bank[0..3]``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - bank ``b`` holds hypotheses ``b`` and ``b + 4``, word ``96*s + 2*p +
+       (h >= 4)``, 384 words used
+   * - ``u_grid[0..3]``
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - half A in 0 and 1, half B in 2 and 3
+
+Bit masks are tied to all ones, the BIST ports are tied off, and ``A_DLY``
+is tied to 1. At the slow corner the macros' clock-to-output is 6.4 to 6.7
+ns, the input hold is up to 1.05 ns and the setup up to 1.0 ns. Every
+``A_DOUT`` therefore goes straight into a register placed at the pin edge,
+and the macros' clock pins are fed about 0.5 ns ahead of the register mean.
+The 192 pilot bits of the current subframe are kept in a table of two-bit
+flops written at extraction, so the canceller needs no second sequence
+generator.
+
+Floorplan
+---------
+
+The outline is a rectangle near 1.6:1. Utilization is the standard-cell area
+(logic, flops, clock tree, hold, tie and repair cells, no fill) over the core
+area left beside the macros and their halos, 56%. The macros take 4 x
+784.48 x 191.34 plus 4 x 416.64 x 191.34 um2, 0.92 mm2.
+
+.. list-table:: Bands, south to north
+   :header-rows: 1
+
+   * - Band
+     - Contents
+   * - South strip
+     - ``u_grid[0..1]`` at the west and ``u_grid[2..3]`` at the east, in MX
+       so their pins face north, corridor of about 270 um at the center
+   * - Stream channel (about 240 um)
+     - input stage at the west edge, extraction, sequence and phasor
+       generators, canceller at the center, output streamer and FIFO at the
+       east edge, ring and control at the corridor
+   * - Center strip
+     - ``u_acc_bank[2]`` at the west edge and ``u_acc_bank[3]`` at the east
+       edge, in MX, central corridor of about 370 um
+   * - Lane channel (about 385 um)
+     - bank input and output registers along both pin edges, the lanes, the
+       register file at the center, the metric registers and valid bits
+       beside the lanes
+   * - North strip
+     - ``u_acc_bank[0]`` and ``u_acc_bank[1]`` against the north edge, in R0
+       so their pins face south
+
+REs enter on the west edge and leave on the east edge at the stream channel.
+``sf_strobe``, the ring, both clocks, both resets and the test ports are on
+the south edge in the corridor. The kit's views put every signal pin of both
+macros on the bottom edge in R0, so R0 and MX are the only orientations.
+Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
+with Metal5 straps across the macros' Metal4 supply pins. The block's supply
+pins are its TopMetal1 straps, and nothing is drawn on TopMetal2.
+
+The outline is derived from the trial's measured cell area after the clock
+tree (the trial runs under ``runs/``) and is fixed at RTL freeze. The first
+estimate is 0.80 mm2 of cells with the tree, hold padding, ties and repair,
+so 0.80 / 0.56 + 0.92 = 2.35 mm2 of core, about 1,940 by 1,210 um.
+
+Clock tree
+----------
+
+The ``clk_pic`` root is at the south corridor and the trunk runs north
+through the central corridors, with Liberty's fanout limit of 8. The
+registers on port paths sit within 2% of the period of the mean arrival. The
+eight SRAM clock pins are on a shorter branch that leads the register mean by
+about 0.5 ns, which moves that much of the macros' 6.7 ns clock-to-output
+into the previous cycle. ``clk_ring`` has its own small tree at the south
+corridor.
