@@ -130,7 +130,7 @@ RE input
 An RE is taken in every ``clk_pic`` cycle in which ``s_axis_re_tvalid`` is
 high and a subframe is open. REs of a subframe are numbered in arrival order
 from 0 (``i = 72*l + k``). Gaps in ``tvalid`` are allowed. RE 1,007 must be
-taken within 1,400 cycles of the subframe's strobe. The first RE may come in
+taken no later than the 1,400th edge after the strobe's edge. The first RE may come in
 the cycle after the strobe. An RE in the strobe's own cycle belongs to the
 subframe before it (or is dropped if none is open).
 
@@ -325,10 +325,10 @@ Counters are 16 bits, saturate at 65,535 and are cleared only by
      - the subframe number is valid
    * - ``[108:105]``
      - ``sf``
-     - subframe number of the last accepted strobe
+     - subframe number of the last accepted strobe, 0 while not valid
    * - ``[109]``
      - ``frame_parity``
-     - frame parity of the last accepted strobe
+     - frame parity of the last accepted strobe, 0 while not valid
    * - ``[111:110]``
      - reserved
      - zero

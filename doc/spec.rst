@@ -135,7 +135,9 @@ strobe ``phi_h`` advances by ``delta_h = (2*h - 7) * spacing`` modulo
 ``2**16``, where ``spacing`` is the ring's 10-bit hypothesis spacing, so
 hypothesis ``h`` turns by ``(h - 3.5) * spacing * 2**-15`` turns a
 repetition. ``phi_h`` returns to zero at a ``clk_pic`` reset and whenever
-every window restarts (below). The table index is ``j = phi_h >> 7`` (nine
+every window restarts (below). Since ``spacing`` changes only with such a
+restart, ``phi_h = (2*h - 7) * k * spacing`` for the repetitions ``k`` since
+then, and the hardware keeps the one running phase ``k * spacing``. The table index is ``j = phi_h >> 7`` (nine
 bits). With ``T[i] = floor(1024 * sin(2*pi*i/512) + 0.5)`` for ``i`` in 0
 to 128, ``sin9(j)`` is ``T[r]``, ``T[128-r]``, ``-T[r]``, ``-T[128-r]`` for
 quadrant ``j >> 7`` equal to 0, 1, 2, 3 and ``r = j & 127``. Then
@@ -194,8 +196,8 @@ which is the CRS formula with normal cyclic prefix and the NRS formula
 alike. The sequence index is ``m' = m + offset``, where ``offset`` is the
 cell's 8-bit sequence offset (the narrowband's place in the carrier's CRS
 sequence). Each pilot symbol of a cell therefore needs a window of 24 bits
-(CRS) or 4 bits (NRS) starting at ``c(2*offset)``, which is 1,600 plus up to
-510 steps from the seed.
+(CRS) or 4 bits (NRS) starting at ``c(2*offset)``, so the generator runs
+1,600 plus up to 533 steps from the seed (offset 255, CRS).
 
 Sequence timing
 ~~~~~~~~~~~~~~~
@@ -205,9 +207,15 @@ cycles. The window of a subframe's first pilot symbol is prepared before the
 subframe's strobe, because RE 0 may arrive in the cycle after it. It is
 prepared once the previous subframe is closed, for the configuration in
 force, and again whenever a new configuration reaches ``clk_pic``, for that
-configuration. The other windows are computed after the strobe, each while
-the previous one is in use. The tightest case is the second window (symbol 4
-of CRS at RE 288), which is ready 148 cycles ahead of need.
+configuration. The other windows are computed after the strobe into a
+second buffer, and the generator moves on once the RE count has passed a
+pilot symbol. The tightest case is the second window of a CRS subframe
+(symbol 4 at RE 288), which is ready 148 cycles ahead of need. NRS symbols
+12 and 13 are adjacent, but their windows are started when symbols 5 and 6
+have passed, over 300 cycles ahead. A pending configuration's window is
+computed only while no subframe is open, since an open subframe needs the
+generator. That still leaves at least 648 cycles between the close and the
+next strobe.
 
 Because the first window of a new configuration must be ready at its strobe,
 a configuration is applied at the first accepted strobe that comes at least
@@ -243,8 +251,10 @@ Closing a subframe
 The subframe is complete when RE 1,007 is accepted, whether or not it
 carries ``tlast``. It is closed short, counted in ``subframes_short``, when
 an RE before 1,007 carries ``tlast`` (that RE is still taken), when the next
-strobe is accepted while it is open, or when it is still open 1,400 cycles
-after its strobe. The last case is also counted in ``subframes_late``. An RE
+strobe is accepted while it is open, or when RE 1,007 has not been taken by
+the 1,400th edge after the strobe's (an RE registered at the port at edge
+1,400 after the strobe still counts, and the subframe closes late at edge
+1,401). The last case is also counted in ``subframes_late``. An RE
 that arrives while no subframe is open is dropped and counted
 (``res_dropped``). A short subframe keeps its accumulated pilots, is neither
 cancelled nor output, and frees its grid half.
@@ -328,7 +338,10 @@ ends after ``2**R`` of them. The phase ``phi_h`` is common to every stream
 and advances at every accepted strobe. A stream whose window restarts while
 others continue keeps the running phase, which only turns its whole sum by a
 constant, because the canceller rotates back with the same table. The
-subframe mask and ``next_sf`` do not restart a window.
+subframe mask and ``next_sf`` do not restart a window. Fields are
+compared as read, after a value above its range has been read as the
+largest (``prb`` 6 and 7 both read as 5, so a change between them is no
+change).
 
 Pilot register file and queue
 -----------------------------
@@ -381,8 +394,10 @@ twice in its eight cycles, hypothesis ``b`` the first time and ``b + 4`` the
 second. The bank address is ``96*s + 2*p + (h >= 4)``.
 
 With three lanes the two read slots (bank ``t mod 4`` and bank ``(t + 2) mod
-4``) are held by the lanes in turn. A lane takes an entry when it is free,
-waits for the next slot to fall free, and uses that slot for eight cycles.
+4``) are held by the lanes in turn. A lane takes an entry when it is free.
+Its slot starts at the first edge at or after the take at which a slot is
+free (a slot is held for eight edges), a waiting lane before the others and
+then in lane order, and the lane uses that slot for eight cycles.
 The third lane adds a pilot in flight and no rate, because the four banks
 bound the rate at two updates a cycle. A lane is then free again eight
 cycles after its slot starts, and the file rule above uses that time.
@@ -413,16 +428,18 @@ the phasor table, and is ready when the read data arrives.
 Valid bits and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The valid bit of a position is read and set when a lane takes the entry, and
-all eight updates of that pilot use the value read. With the bit clear the
+The valid bit of a position is read and set in the cycle after a lane takes
+the entry, and all eight updates of that pilot use the value read. With the bit clear the
 add takes zero in place of the stored word, so no sweep clears the banks
 when a window restarts.
 
 An update reads its word before the two older updates of the same bank have
-written theirs (their writes land 1 and 3 cycles after its read). In the add
-cycle the lane therefore compares its bank address with those two updates and
-takes the newest matching sum in place of the read data, ahead of the valid
-mask. Under the rules above the same word is never updated twice within
+written theirs (their writes land 1 and 3 cycles after its read). The one
+read four cycles earlier belongs to the same lane and the other half of the
+bank (hypothesis ``b`` against ``b + 4``), so its address always differs. In
+the add cycle the lane therefore compares its bank address with the update
+read two cycles earlier, by the other lane, and takes that sum in place of
+the read data, ahead of the valid mask. Under the rules above the same word is never updated twice within
 2,048 cycles, so the forwarding never selects. It is kept because the
 requirements ask for it, and an assertion in ``pic_bank_sched`` flags any
 match, since a match means an input broke the spacing rules.
@@ -434,8 +451,9 @@ Each write-back adds ``abs(newI) + abs(newQ)`` to the metric of its stream
 and hypothesis. The 32 metrics are cleared at each accepted strobe. Once the
 subframe is closed and its last write-back is done, each stream's winner is
 the hypothesis with the largest metric, the lowest on a tie. Winners are
-picked for every subframe, also short and unstored ones, and are shown in
-the status.
+picked for all four streams of every subframe, also short and unstored ones,
+and are shown in the status. A stream that was not active has all-zero
+metrics, so its winner reads 0.
 
 Cancel pass
 -----------

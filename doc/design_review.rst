@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it, and then a second time after the
+specification was drafted. Each row gives the failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. Bench
+runs are named by their ``+test`` plusarg. A row whose run has not been made
+yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PIC-R1
+     - The Gold sequence was seeded from a slot count that started at zero
+       after reset. A first strobe at subframe 3 seeds slots 0 and 1 while
+       the cell sends 6 and 7, so every estimate has a random QPSK error.
+       NRS subframes without NRS and the narrowband's sequence offset could
+       not be set either.
+     - high
+     - Ring fields for the subframe number and frame parity of the strobe
+       that applies a configuration, a ten-bit mask per cell, the sequence
+       offset and the NRS PRB. NRS is skipped in subframe 9 of even frames.
+     - ``sfstart`` (each of the ten start subframes, NRS across 5 and 9)
+   * - PIC-R2
+     - The core was sized from synthesis area, without the clock tree,
+       hold padding on the SRAM inputs, ties and repair, and would read 63
+       to 66% instead of 56%.
+     - high
+     - Core planned near 2.35 mm2 (1,940 by 1,210 um); the outline is fixed
+       at RTL freeze from a placed trial with its clock tree, and utilization
+       is measured by the project's own script.
+     - floorplan check in CI; outline record under ``runs/`` (not made yet)
+   * - PIC-R3
+     - Half A is 1.0 to 1.8 mm from the output streamer. With
+       ``m_axis_re_tready`` low for one cycle, two to four grid reads are in
+       flight and a one-beat skid buffer loses an RE.
+     - high
+     - Grid reads are issued against credits into an 8-entry FIFO at the
+       east edge, and only that FIFO sees ``tready``.
+     - ``stalls`` (single-cycle and random stalls, AXI4-Stream checks)
+   * - PIC-R4
+     - A ring reset after the first ``clk_pic`` synchronizer stage has taken
+       the request clears the shadow, and the second stage still passes the
+       request, so ``clk_pic`` loads a cleared configuration and every
+       stream turns off.
+     - high
+     - The ring reset clears the chain and the handshake but not the
+       shadow, so ``clk_pic`` loads the old or the new configuration.
+     - ``ringreset`` (ring reset in each cycle of a transfer), ``resets``
+   * - PIC-R5
+     - With pilot bits kept in the accumulator word's spare bits, a pilot
+       dropped at a full file leaves the bits of the previous repetition,
+       and the cancel pass then adds the pilot in three cases of four.
+     - high
+     - A table of 192 two-bit entries written at extraction for every
+       pilot, dropped ones included.
+     - Under the spacing and deadline rules the file cannot fill (peak 30
+       of 32), so no top-level run drops a pilot. The drop path is run by
+       the file's unit bench. Listed as a miss of the top-level bench.
+   * - PIC-R6
+     - With one CRS stream the last write-back comes near cycle 876 and the
+       cancel pass would reach ``u_grid[1]`` near cycle 930, while the input
+       still writes it until cycle 1,009.
+     - high
+     - The winner pick and the cancel pass start at the later of the last
+       write-back and the grid write of RE 1,007.
+     - ``nrs`` (one-stream and two-stream CRS subframes, bit-exact)
+   * - PIC-R7
+     - The requirements put forwarding from younger updates in the add
+       cycle, and the plan left it out.
+     - high
+     - Forwarding from the two older updates of the same bank is in the add
+       cycle. No accepted input reaches it (PIC-R15), and an assertion in
+       the bank scheduler flags a match.
+     - bank scheduler assertion in every run; lane unit test of the
+       forwarding path
+   * - PIC-R8
+     - Nothing stated the strobe spacing. At 1,008 cycles the next
+       subframe's updates rewrite words that the cancel pass has not read,
+       and one subframe in three finds no free grid half.
+     - medium
+     - Least spacing of 2,048 cycles, derived in the specification. An
+       earlier strobe is counted and ignored, and stray REs are dropped and
+       counted.
+     - ``spacing`` (strobes at 2,047 and 2,048), ``workload`` (at 2,048)
+   * - PIC-R9
+     - A ring update landed in any cycle. A cell change at RE 400 mixes two
+       cells' estimates for the rest of the window, and lowering the window
+       length at c = 1,500 let an equality test miss the window end.
+     - medium
+     - A configuration is applied at a strobe. A change of a stream's cell,
+       port, type or offset restarts that stream's window, a change of
+       spacing or window length restarts all, and the window ends at
+       ``c >= 2**R``.
+     - ``ringmid`` (ring write in a burst, window length lowered)
+   * - PIC-R10
+     - The 1,152 metric flops and 192 valid flops (92,700 um2) were to sit
+       in one corridor of 53,800 um2.
+     - medium
+     - The metric registers and valid bits sit beside the lanes in the lane
+       channel, and band heights come from unit areas.
+     - first placement's density map (``runs/``)
+   * - PIC-R11
+     - In R0 every signal pin of both macros is on the bottom edge, so the
+       planned orientations faced the pins away from the logic.
+     - medium
+     - South and center strips in MX, north strip in R0.
+     - floorplan check in CI
+   * - PIC-R12
+     - An NRS cell's mask excludes subframe 5 and its window covers
+       subframes 4 to 6. Subframe 5 extracts nothing, hypothesis 0 wins the
+       all-zero tie, and the cancel pass subtracts subframe 4's pilots from
+       REs that carry none.
+     - high
+     - A stream is active in a subframe only when it is enabled, the mask
+       bit is set and the subframe number is valid. Extraction, winner use
+       and the cancel pass skip inactive streams.
+     - ``ringmid``
+   * - PIC-R13
+     - One repetition index and one count served every stream. When only
+       cell 1's window restarts, a restarted index derotates cell 0 wrongly,
+       and a shared count shifts one of the two sums by the wrong amount.
+       Masks that differ by cell cause the same conflict.
+     - high
+     - One phase for each hypothesis, common to every stream, advances at
+       every accepted strobe and returns to zero only when every window
+       restarts. Each stream has its own count, which counts only subframes
+       that carry its pilots.
+     - ``ringmid``, ``sfstart``
+   * - PIC-R14
+     - Nothing limited the delay from strobe to the last RE. A late but
+       complete burst is still being cancelled when the next strobe changes
+       the phasors, the valid bits and the pilot-bit table.
+     - high
+     - RE 1,007 must arrive within 1,400 cycles of its strobe, derived so
+       that updates and the cancel pass finish before 2,048. A later
+       subframe is closed short and counted as late. ``pic_ctrl`` asserts
+       that no cancel pass runs at an accepted strobe.
+     - ``lateburst``
+   * - PIC-R15
+     - A late burst delivering RE 0 at cycle 2,047 and a strobe at 2,048
+       would give two updates of one word in flight together, and without
+       forwarding the first would be lost.
+     - high
+     - The deadline of PIC-R14 closes such a subframe at cycle 1,400, so the
+       case cannot arise, and the forwarding of PIC-R7 is in place anyway.
+     - ``lateburst``
+   * - PIC-R16
+     - A ``clk_pic`` reset alone kept the subframe count or reloaded it from
+       the shadow, and either way the next strobes took a wrong subframe
+       number and subtracted false pilots without any count.
+     - high
+     - A ``clk_pic`` reset clears the configuration in force and makes the
+       subframe number invalid. REs are stored and sent unchanged until a
+       new configuration is applied, and the status shows ``sf_valid``.
+     - ``resets``
+
+Checked and found sound: the bank slots never clash, 28-bit sums hold
+2,048 repetitions of 17-bit values, the 36-bit metric holds 48 positions,
+and the queue peaks near 30 entries for four CRS streams, with or without
+shared REs.
