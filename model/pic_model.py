@@ -21,7 +21,9 @@ CRS_SYMBOLS = (0, 4, 7, 11)
 NRS_SYMBOLS = (5, 6, 12, 13)
 
 # event kinds of events.hex
-END, RE, STROBE, RING_WRITE, RING_STATUS, TREADY, PIC_RESET, RING_RESET, BOTH_RESET, RING_STATUS_EITHER = range(10)
+(END, RE, STROBE, RING_WRITE, RING_STATUS, TREADY, PIC_RESET, RING_RESET, BOTH_RESET, RING_STATUS_EITHER,
+ RING_RESET_UPDATE) = range(11)
+LEAST_RESET_RING_CYCLES = 3
 
 # status field layout, bit offsets within the status field
 STATUS_FIELDS = {
@@ -529,6 +531,8 @@ class PicModel:
             self._ring_status(cycle)
         elif kind == RING_RESET:
             self._ring_reset(cycle, argument)
+        elif kind == RING_RESET_UPDATE:
+            self._ring_reset_update(cycle, argument)
         elif kind == TREADY:
             self.tready.append((cycle, (argument >> 32) & 0xF, argument))
         elif kind == END:
@@ -620,6 +624,16 @@ class PicModel:
             outcome = self.ring_outcomes.get(number, "new")
         if outcome == "old":
             self.cancelled_arrivals.add(number)
+
+    def _ring_reset_update(self, cycle, argument):
+        # The update lands on the first clk_ring edge after the release, while the ring is still held in
+        # reset by its synchronizer, so nothing reaches clk_pic.
+        length = argument & 0xFFFF
+        if length < LEAST_RESET_RING_CYCLES:
+            raise ModelError(f"ring reset of {length} clk_ring cycles at cycle {cycle}")
+        start = self._ring_start(cycle)
+        self._ring_released(start + length * BenchClock.RING_PERIOD + BenchClock.RING_PERIOD / 2)
+        self.ring_busy_until = self.ring_ready
 
     # ring
 

@@ -379,3 +379,40 @@ def test_reset_clears_clk_pic_state():
     model.finish()
     assert model.counters["res_dropped"] == 1 and model.last_accept == 3021 and not model.sf_valid
     assert model.expected == [None]
+
+
+def test_reset_discards_pending_configuration():
+    config = pm.Config((pm.Cell(10, 3), pm.Cell(11, 0)), tag=9)
+    model = pm.PicModel([])
+    model.pending = (config, 500)
+    model.event(1000, pm.PIC_RESET, 19)
+    model.event(1021, pm.STROBE)
+    model.event(1021 + pm.LEAST_SPACING, pm.STROBE)
+    model.finish()
+    assert model.pending is None and model.tag == 0 and not model.sf_valid
+
+
+def test_fields_above_range_compare_as_read():
+    first = pm.Config((pm.Cell(10, 3, nrs=1, prb=6), pm.Cell(11, 3, nrs=1, prb=7)), reps_log2=12, spacing=100,
+                      next_sf=10, frame_parity=1)
+    second = pm.Config((pm.Cell(10, 3, nrs=1, prb=7), pm.Cell(11, 3, nrs=1, prb=6)), reps_log2=15, spacing=100,
+                       next_sf=15, frame_parity=1)
+    counts = windows_model({0: first, 2: second})
+    assert [entry[0] for entry in counts[:5]] == [[1] * 4, [2] * 4, [3] * 4, [4] * 4, [5] * 4]
+    assert [(entry[2], entry[3]) for entry in counts[:4]] == [(9, 1), (0, 0), (9, 1), (0, 0)]
+    assert counts[2][1] == [(2 * pm.phase_step(h, 100)) & 0xFFFF for h in range(8)]
+    assert pm.stream_positions(first.cells[0], 0) == pm.stream_positions(pm.Cell(10, 3, nrs=1, prb=5), 0)
+
+
+def test_ring_reset_update_changes_nothing_on_clk_pic():
+    config = pm.Config((pm.Cell(10, 1), pm.Cell(11, 0)), tag=5)
+    model = pm.PicModel([config])
+    model.event(0, pm.RING_WRITE, 0)
+    ready = model.ring_ready
+    model.event(100, pm.RING_RESET_UPDATE, 3)
+    assert model.ring_ready == ready + 5 * pm.BenchClock.RING_PERIOD
+    model.event(2500, pm.STROBE)
+    model.finish()
+    assert model.tag == 5 and model.pending is None
+    with pytest.raises(pm.ModelError):
+        pm.PicModel([]).event(0, pm.RING_RESET_UPDATE, 2)

@@ -14,6 +14,7 @@ module pic_tb;
     localparam logic [3:0] KIND_RING_RESET = 4'd7;
     localparam logic [3:0] KIND_BOTH_RESET = 4'd8;
     localparam logic [3:0] KIND_RING_STATUS_EITHER = 4'd9;
+    localparam logic [3:0] KIND_RING_RESET_UPDATE = 4'd10;
 
     // expected output entries
     localparam logic [3:0] RESET_MARKER = 4'd2;
@@ -147,8 +148,8 @@ module pic_tb;
     int end_cycle = 0;
     int end_wait = 0;
 
-    int pic_reset_holds = 1;
-    int ring_reset_holds = 1;
+    int pic_reset_holds = 0;
+    int ring_reset_holds = 0;
     int resets_scheduled = 0;
     int resets_seen = 0;
     assign rst_pic_n = (pic_reset_holds == 0);
@@ -206,6 +207,7 @@ module pic_tb;
     // Judge outputs only once the reset has reached every flop, because a
     // gate-level run starts from a random state.
     initial begin
+        @(negedge rst_pic_n);
         repeat (4) @(posedge clk_pic);
         reset_acted = 1'b1;
     end
@@ -291,7 +293,7 @@ module pic_tb;
             end
             case (kind)
                 KIND_END: ends++;
-                KIND_RE, KIND_STROBE, KIND_TREADY, KIND_PIC_RESET, KIND_BOTH_RESET: ;
+                KIND_RE, KIND_STROBE, KIND_TREADY, KIND_PIC_RESET, KIND_BOTH_RESET, KIND_RING_RESET_UPDATE: ;
                 KIND_RING_WRITE: begin
                     if (argument >= config_count) begin
                         fail($sformatf("events.hex entry %0d names configuration %0d of %0d", index + 1, argument, config_count));
@@ -440,7 +442,9 @@ module pic_tb;
                     s_axis_re_tlast = argument[32];
                 end
                 KIND_STROBE: sf_strobe = 1'b1;
-                KIND_RING_WRITE, KIND_RING_STATUS, KIND_RING_STATUS_EITHER: ring_queue.push_back(next_event);
+                KIND_RING_WRITE, KIND_RING_STATUS, KIND_RING_STATUS_EITHER, KIND_RING_RESET_UPDATE: begin
+                    ring_queue.push_back(next_event);
+                end
                 KIND_TREADY: begin
                     tready_mode = argument[35:32];
                     tready_argument = argument;
@@ -500,6 +504,23 @@ module pic_tb;
         end
 
         repeat (RING_IDLE_CYCLES) @(posedge clk_ring);
+    endtask
+
+    // Kind 10 holds rst_ring_n low for arg[15:0] clk_ring cycles and raises
+    // ring_update for the first clk_ring edge after the release. The ring
+    // reset synchronizer still holds the chain and the handshake in reset at
+    // that edge, so the update must be lost. Had it been taken, the cleared
+    // chain would reach clk_pic as a configuration with every stream off and
+    // tag 0, which the following status reads and output beats would show.
+    task automatic ring_reset_update(int index);
+        ring_reset_holds++;
+        repeat (int'(events[index][15:0])) @(posedge clk_ring);
+        @(negedge clk_ring);
+        ring_update = 1'b1;
+        ring_reset_holds--;
+        @(posedge clk_ring);
+        #1ps;
+        ring_update = 1'b0;
     endtask
 
     function automatic string status_difference(logic [STATUS_BITS-1:0] read, logic [STATUS_BITS-1:0] want,
@@ -582,6 +603,8 @@ module pic_tb;
                 index = ring_queue.pop_front();
                 if (events[index][39:36] == KIND_RING_WRITE) begin
                     ring_write(index);
+                end else if (events[index][39:36] == KIND_RING_RESET_UPDATE) begin
+                    ring_reset_update(index);
                 end else begin
                     ring_status(index);
                 end
@@ -691,6 +714,13 @@ module pic_tb;
                 fail($sformatf("watchdog at %0.0f ns", limit_ns));
             end
         join_none
+
+        // Both resets start high and fall ahead of the first clock edge, so
+        // that every asynchronously reset flop sees a reset edge even when a
+        // gate-level run starts from a random state.
+        #(period_ns / 4.0);
+        pic_reset_holds = 1;
+        ring_reset_holds = 1;
 
         repeat (RESET_RING_CYCLES) @(posedge clk_ring);
         @(negedge clk_ring);

@@ -1,5 +1,12 @@
 #!/usr/bin/env python3
-"""Writes the testbench vectors in tests/cases/NAME/ from the reference model."""
+"""Writes the testbench vectors in tests/cases/NAME/ from the reference model.
+
+Event kind 10 (ring reset with an update) is queued with the ring operations. From the clk_ring edge at
+which the ring driver is free, the bench holds rst_ring_n low for arg[15:0] clk_ring cycles, releases it
+between edges and raises ring_update for the first clk_ring edge after the release. The ring reset
+synchronizer still holds the ring in reset at that edge, so the update must be lost, and the next ring
+operation starts at the third edge as after any ring reset.
+"""
 
 import argparse
 import cmath
@@ -412,7 +419,7 @@ def run_ringmid():
                   frame_parity=0, tag=0x61)
     scenario.set_channels(700, every_stream([2, 4, 6, 1]))
     strobe = max(FIRST_STROBE, scenario.apply_after(scenario.ring_write(0, base)))
-    strobes = [strobe + number * pm.LEAST_SPACING for number in range(19)]
+    strobes = [strobe + number * pm.LEAST_SPACING for number in range(25)]
 
     # cell 1 changes from a write at a random cycle of the burst of subframe 2 and applies at subframe 4,
     # while cell 0 keeps its window and c
@@ -436,11 +443,23 @@ def run_ringmid():
     scenario.status_later(strobes[14] + 1500)
     scenario.status_later(strobes[18] + 1500)
 
+    # fields above their range read as the largest value: PRB 6 and 7 as 5, reps_log2 12 to 15 as 11 and
+    # next_sf 10 to 15 as 9, so the second of these two configurations changes nothing but the tag and
+    # every window runs on
+    high = Config((nrs_cell(60, 6, offset=100), nrs_cell(47, 7, offset=2)), 12, 700, 10, 1, 0x66)
+    higher = Config((nrs_cell(60, 7, offset=100), nrs_cell(47, 6, offset=2)), 15, 700, 15, 1, 0x67)
+    scenario.write_for(strobes[19], high)
+    scenario.status_later(strobes[21] + 1500)
+    scenario.write_for(strobes[22], higher)
+    scenario.status_later(strobes[24] + 1500)
+
     for number, cycle in enumerate(strobes):
         if number == 4:
             scenario.set_channels(700, {2: 0, 3: 7})
         if number == 13:
             scenario.set_channels(700, {0: 5, 1: 2, 2: 3})
+        if number == 19:
+            scenario.set_channels(700, every_stream([1, 6, 4, 2]))
         scenario.subframe(cycle)
     scenario.end()
     return scenario
@@ -542,6 +561,29 @@ def run_resets():
     first = scenario.model.functional_from
     scenario.subframe(first)
     scenario.status(first + 1500)
+
+    # a configuration that has reached clk_pic is discarded by a clk_pic reset before any strobe applies
+    # it; a strobe held over the first three edges after the release is taken at the third, and REs at
+    # the first two are ignored
+    arrival = scenario.ring_write(first + 1600, Config(ring_config.cells, 2, 600, 3, 0, 0x75))
+    reset = arrival + 100
+    scenario.add(reset, pm.PIC_RESET, 19)
+    first = scenario.model.functional_from
+    for cycle in (first - 2, first - 1):
+        scenario.burst(cycle, count=1, tlast_at=-1, random_data=True)
+        scenario.strobe(cycle)
+    scenario.subframe(first)
+    strobe = first + pm.LEAST_SPACING
+    scenario.subframe(strobe)
+    scenario.status(strobe + 1500)
+
+    # only a new ring update brings a configuration back
+    arrival = scenario.ring_write(strobe + 1600, Config(ring_config.cells, 2, 600, 6, 1, 0x76))
+    strobe = max(strobe + pm.LEAST_SPACING, scenario.apply_after(arrival))
+    for number in range(2):
+        scenario.subframe(strobe)
+        strobe += pm.LEAST_SPACING
+    scenario.status(strobe - pm.LEAST_SPACING + 1500)
     scenario.end()
     return scenario
 
@@ -579,6 +621,14 @@ def run_ringreset():
     strobe = max(time + 500, scenario.apply_after(arrival))
     scenario.set_channels(650, {2: 1, 3: 7})
     for number in range(3):
+        scenario.subframe(strobe)
+        strobe += pm.LEAST_SPACING
+    scenario.status(strobe - pm.LEAST_SPACING + 1500)
+
+    # a ring reset with ring_update at the first clk_ring edge after its release, which the ring must
+    # ignore; two subframes later the configuration in force is still at work
+    scenario.add(strobe - pm.LEAST_SPACING + 1600, pm.RING_RESET_UPDATE, 3)
+    for number in range(2):
         scenario.subframe(strobe)
         strobe += pm.LEAST_SPACING
     scenario.status(strobe - pm.LEAST_SPACING + 1500)
