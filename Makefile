@@ -1,0 +1,126 @@
+# Boxtel-PIC build
+
+THREADS ?= 4
+PYTHON ?= python3
+BUILD ?= build/pic
+SIGNOFF ?= signoff
+
+DESIGN_FIELD = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]]))' $(1))
+RTL_FILES ?= $(call DESIGN_FIELD,files)
+RTL_INCLUDE ?= $(call DESIGN_FIELD,inc)
+
+export BUILD_DIR = $(BUILD)
+export THREADS
+export RTL_FILES
+export RTL_INCLUDE
+
+FLOW_COMMON = flow/config.tcl
+OPENROAD_COMMON = $(FLOW_COMMON) flow/lib.tcl
+OPENROAD = openroad -no_init -threads $(THREADS) -exit
+
+.PHONY: all flow synth floorplan pdn place check-floorplan early flow-ci flow-faults clean-flow FORCE \
+	cases check-cases model-test unit-test bench-signoff ci
+all: flow
+
+flow: place
+
+# Content stamps
+# Each stage depends on a stamp holding the sha256 of its inputs and settings.
+# The stamp is rewritten only when that sum changes, so a stage reruns when
+# the content of an input changes, never for a new date alone.
+define stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Stage runner, with its log and run time
+define run_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	if $(2) > $(BUILD)/logs/$(1).log 2>&1; then \
+		echo "$(1) took $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/logs/$(1).log; \
+	else \
+		tail -40 $(BUILD)/logs/$(1).log; echo "$(1) failed, see $(BUILD)/logs/$(1).log"; exit 1; \
+	fi
+endef
+
+# synthesis
+synth: $(BUILD)/1_synth.v
+
+$(BUILD)/stamps/synth.sum: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(wildcard $(addsuffix /*.svh,$(RTL_INCLUDE))) flow/synth.tcl $(FLOW_COMMON),$(RTL_FILES) $(RTL_INCLUDE))
+
+$(BUILD)/1_synth.v: $(BUILD)/stamps/synth.sum
+	@mkdir -p $(BUILD)/reports
+	$(call run_stage,1_synth,yosys -c flow/synth.tcl)
+	@tail -4 $(BUILD)/reports/1_synth_stat.txt
+
+# floorplan, with scan flops and ties
+floorplan: $(BUILD)/2_floorplan.odb
+
+$(BUILD)/stamps/floorplan.sum: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(BUILD)/1_synth.v flow/floorplan.tcl $(OPENROAD_COMMON) constraints/pic.func.sdc)
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sum
+	$(call run_stage,2_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+# power grid
+pdn: $(BUILD)/3_pdn.odb
+
+$(BUILD)/stamps/pdn.sum: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb flow/pdn.tcl $(OPENROAD_COMMON) constraints/pic.func.sdc)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/stamps/pdn.sum
+	$(call run_stage,3_pdn,$(OPENROAD) flow/pdn.tcl)
+
+# placement
+place: $(BUILD)/4_place.odb
+
+$(BUILD)/stamps/place.sum: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD)/3_pdn.odb flow/place.tcl $(OPENROAD_COMMON) constraints/pic.func.sdc)
+
+$(BUILD)/4_place.odb: $(BUILD)/stamps/place.sum
+	$(call run_stage,4_place,$(OPENROAD) flow/place.tcl)
+
+# checks
+check-floorplan: $(BUILD)/4_place.odb
+	$(call run_stage,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+	@cat $(BUILD)/reports/check_floorplan.txt
+
+early: $(BUILD)/4_place.odb
+	$(SIGNOFF) run signoff/pic.toml --early $(BUILD)/4_place.odb -j $(THREADS) --out build/signoff/early
+
+flow-ci: check-floorplan early
+
+# Fault injection
+# Each fault is planted in a copy under build/faults and the stage that must
+# catch it is expected to fail.
+FAULTS = unconstrained unmatched macro supply floorplan
+flow-faults: $(BUILD)/3_pdn.odb $(BUILD)/4_place.odb
+	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh $(FAULTS)
+
+clean-flow:
+	rm -rf $(BUILD)
+
+# Verification
+# The bench runs, coverage and mutants are judged by signoff, each call with
+# its own output folder because a run empties it.
+cases:
+	$(PYTHON) tests/gen_cases.py
+
+check-cases:
+	$(PYTHON) tests/gen_cases.py --check
+
+model-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+unit-test:
+	sh tests/unit/run_pilot_rf.sh
+
+bench-signoff:
+	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
+
+# Continuous integration
+ci: model-test check-cases unit-test bench-signoff flow-ci

@@ -1,0 +1,101 @@
+#!/bin/sh
+# Plants each named fault in a copy under build/faults and expects the flow to catch it
+BUILD=${BUILD:-build/pic}
+FAULTS_DIR=build/faults
+OPENROAD="openroad -no_init -exit"
+failed=0
+
+# expect NAME TEXT COMMAND...: the command must fail and print TEXT
+expect() {
+    name=$1
+    text=$2
+    shift 2
+    log=$FAULTS_DIR/$name/run.log
+    if "$@" > "$log" 2>&1; then
+        echo "FAIL   $name: the flow passed"
+        failed=1
+    elif grep -q "$text" "$log"; then
+        echo "CAUGHT $name: $(grep -m1 "$text" "$log")"
+    else
+        echo "FAIL   $name: stopped without '$text', see $log"
+        failed=1
+    fi
+}
+
+for fault in "$@"; do
+    dir=$FAULTS_DIR/$fault
+    rm -rf "$dir"
+    mkdir -p "$dir/reports"
+    case $fault in
+
+    # m_axis_re_tlast loses its output delay
+    unconstrained)
+        cp "$BUILD/1_synth.v" "$dir/"
+        sed 's/m_axis_re_tvalid m_axis_re_tlast}/m_axis_re_tvalid}/' constraints/pic.func.sdc > "$dir/pic.func.sdc"
+        expect $fault "unconstrained" env BUILD_DIR=$dir SDC_FUNC=$dir/pic.func.sdc $OPENROAD flow/floorplan.tcl
+        ;;
+
+    # a port name that the netlist does not have
+    unmatched)
+        cp "$BUILD/1_synth.v" "$dir/"
+        sed 's/get_ports sf_strobe/get_ports sf_strobe_n/' constraints/pic.func.sdc > "$dir/pic.func.sdc"
+        expect $fault "matches nothing" env BUILD_DIR=$dir SDC_FUNC=$dir/pic.func.sdc $OPENROAD flow/floorplan.tcl
+        ;;
+
+    # u_grid[1] moved 100 um west, over u_grid[0]
+    macro)
+        cat > "$dir/plant.tcl" <<EOF
+read_db $BUILD/2_floorplan.odb
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match {*u_grid*1*} [\$inst getName]] && [[\$inst getMaster] isBlock]} {
+        \$inst setPlacementStatus PLACED
+        lassign [\$inst getLocation] x y
+        \$inst setLocation [expr {\$x - 100000}] \$y
+        \$inst setPlacementStatus FIRM
+    }
+}
+write_db $dir/2_floorplan.odb
+EOF
+        $OPENROAD "$dir/plant.tcl" > "$dir/plant.log" 2>&1
+        expect $fault "overlaps" env BUILD_DIR=$dir $OPENROAD flow/pdn.tcl
+        ;;
+
+    # the SRAM array supply left off the global connections
+    supply)
+        cp "$BUILD/2_floorplan.odb" "$dir/"
+        grep -v 'VDDARRAY' flow/pdn.tcl > "$dir/pdn.tcl"
+        expect $fault "supply pins unconnected" env BUILD_DIR=$dir $OPENROAD "$dir/pdn.tcl"
+        ;;
+
+    # u_grid[0] turned to R0 and s_axis_re_tvalid moved to the north edge
+    floorplan)
+        cat > "$dir/plant.tcl" <<EOF
+read_db $BUILD/4_place.odb
+set block [ord::get_db_block]
+foreach inst [\$block getInsts] {
+    if {[string match {*u_grid*0*} [\$inst getName]] && [[\$inst getMaster] isBlock]} {
+        \$inst setPlacementStatus PLACED
+        \$inst setOrient R0
+        \$inst setPlacementStatus FIRM
+    }
+}
+set pin [lindex [[\$block findBTerm s_axis_re_tvalid] getBPins] 0]
+set layer [[lindex [\$pin getBoxes] 0] getTechLayer]
+set top [[\$block getDieArea] yMax]
+\$pin setPlacementStatus PLACED
+foreach shape [\$pin getBoxes] { odb::dbBox_destroy \$shape }
+odb::dbBox_create \$pin \$layer 900000 [expr {\$top - 500}] 900200 \$top
+write_db $dir/4_place.odb
+EOF
+        $OPENROAD "$dir/plant.tcl" > "$dir/plant.log" 2>&1
+        expect $fault "FAIL   orientation" env BUILD_DIR=$dir CHECK_DB=$dir/4_place.odb $OPENROAD scripts/check_floorplan.tcl
+        grep "^FAIL" "$dir/run.log" | sed 's/^/       /'
+        ;;
+
+    *)
+        echo "unknown fault $fault"
+        failed=1
+        ;;
+    esac
+done
+exit $failed
