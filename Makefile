@@ -18,7 +18,7 @@ FLOW_COMMON = flow/config.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/lib.tcl
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan pdn place check-floorplan early flow-ci flow-faults clean-flow FORCE \
+.PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults clean-flow FORCE \
 	cases check-cases model-test unit-test bench-signoff ci
 all: flow
 
@@ -89,15 +89,24 @@ check-floorplan: $(BUILD)/4_place.odb
 	$(call run_stage,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
 	@cat $(BUILD)/reports/check_floorplan.txt
 
-early: $(BUILD)/4_place.odb
-	$(SIGNOFF) run signoff/pic.toml --early $(BUILD)/4_place.odb -j $(THREADS) --out build/signoff/early
+# The constraints are judged on the placed database with its chains stitched,
+# so that the scan ports' delays and exceptions meet real paths.
+early: $(BUILD)/4_scan.odb
+	$(SIGNOFF) run signoff/pic.toml --early $(BUILD)/4_scan.odb -j $(THREADS) --out build/signoff/early
 
-flow-ci: check-floorplan early
+# Placed layout by unit and cell density, with timing and band excerpts
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+pictures: $(BUILD)/4_place.odb
+	$(call run_stage,pictures,$(OPENROAD) scripts/layout_pictures.tcl)
+	$(KLAYOUT_PYTHON) scripts/layout_pictures.py $(BUILD)/pictures/cells.txt \
+		$(BUILD)/pictures/placed_units.png $(BUILD)/pictures/placed_density.png
+
+flow-ci: check-floorplan check-scan early
 
 # Fault injection
 # Each fault is planted in a copy under build/faults and the stage that must
 # catch it is expected to fail.
-FAULTS = unconstrained unmatched macro supply floorplan
+FAULTS = unconstrained unmatched macro supply floorplan utilization
 flow-faults: $(BUILD)/3_pdn.odb $(BUILD)/4_place.odb
 	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh $(FAULTS)
 
@@ -124,3 +133,7 @@ bench-signoff:
 
 # Continuous integration
 ci: model-test check-cases unit-test bench-signoff flow-ci
+
+# Clock tree, routing and streaming
+-include flow/backend.mk
+-include flow/scan.mk

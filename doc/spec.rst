@@ -589,15 +589,15 @@ area left beside the macros and their halos, 56%. The macros take 4 x
      - Contents
    * - South strip
      - ``u_grid[0..1]`` at the west and ``u_grid[2..3]`` at the east, in MX
-       so their pins face north, corridor of about 270 um at the center
-   * - Stream channel (about 240 um)
+       so their pins face north, corridor of about 518 um at the center
+   * - Stream channel (about 325 um)
      - input stage at the west edge, extraction, sequence and phasor
        generators, canceller at the center, output streamer and FIFO at the
        east edge, ring and control at the corridor
    * - Center strip
      - ``u_acc_bank[2]`` at the west edge and ``u_acc_bank[3]`` at the east
-       edge, in MX, central corridor of about 370 um
-   * - Lane channel (about 385 um)
+       edge, in MX, central corridor of about 615 um
+   * - Lane channel (about 477 um)
      - bank input and output registers along both pin edges, the lanes, the
        register file at the center, the metric registers and valid bits
        beside the lanes
@@ -613,10 +613,20 @@ Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
 with Metal5 straps across the macros' Metal4 supply pins. The block's supply
 pins are its TopMetal1 straps, and nothing is drawn on TopMetal2.
 
-The outline is derived from the trial's measured cell area after the clock
-tree (the trial runs under ``runs/``) and is fixed at RTL freeze. The first
-estimate is 0.80 mm2 of cells with the tree, hold padding, ties and repair,
-so 0.80 / 0.56 + 0.92 = 2.35 mm2 of core, about 1,940 by 1,210 um.
+The plan's first estimate was 0.80 mm2 of cells with the tree, hold
+padding, ties and repair, so 0.80 / 0.56 + 0.92 = 2.35 mm2 of core, about
+1,940 by 1,210 um. The RTL came out larger (52,600 cells and 0.81 mm2 at
+synthesis, against 31,000 and 0.67 mm2), and the first placement filled
+that core to 77%. The trial outline was therefore derived again from the
+placed area of 1,029,061 um2 plus an allowance of 10% for the clock tree,
+hold padding on the SRAM inputs and repair, which gives 1.13 mm2 of cells,
+2.02 mm2 of free core at 56%, and with the macros and halos a core of 3.03
+mm2. At 1.6:1 in whole sites and rows that is 2,204.16 by 1,375.92 um. The
+channels share the height left by the three strips in proportion to the
+placed area of their units, which makes the stream channel about 325 um and
+the lane channel about 477 um, with corridors of about 518 um (south) and
+615 um (center). The outline is fixed at RTL freeze from a trial with its
+clock tree built, and it never grows.
 
 Clock tree
 ----------

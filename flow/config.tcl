@@ -35,22 +35,36 @@ set tie_low {sg13g2_tielo L_LO}
 set synth_buffer {sg13g2_buf_1 A X}
 
 # floorplan
-# Core of 320 rows by 4,042 sites (1,940.16 by 1,209.60 um). The margins
-# are whole sites and rows, and leave room outside the core for the pins
-# only, since the grid has no ring.
+# Core of 364 rows by 4,592 sites (2,204.16 by 1,375.92 um, 1.60:1). The
+# first placement holds 1,029,061 um2 of cells, and we allow 10% on top for
+# the clock tree (about 1,150 buffers, 20,000 um2), hold padding on the 480
+# SRAM inputs (30,000 um2) and timing repair (about 50,000 um2). That gives
+# 1.13 mm2 of cells, 2.02 mm2 of free core at 56%, and 3.03 mm2 of core with
+# the 0.92 mm2 of SRAM and 0.09 mm2 of halos. The margins are whole sites and
+# rows, and leave room outside the core for the pins only.
 set site CoreSite
-set core_width 1940.16
-set core_height 1209.60
+set core_width 2204.16
+set core_height 1375.92
 set core_margin_x 10.08
 set core_margin_y 11.34
 set halo 10.0
-set stream_channel 240.0
+
+# Band heights
+# The two channels share 801.90 um of height in proportion to the placed
+# area of their units, with the top-level cells split alike. Stream channel
+# units hold 401,000 um2 (u_cancel 109,000, u_pilot_extract 59,000, u_seq_gen
+# 57,000, u_ctrl 50,000, u_re_out 36,000, u_ring 32,000, grid wrappers 31,000,
+# u_re_in 22,000, u_grid_ctrl 6,000). Lane channel units hold 553,000 um2
+# (u_lane 183,000, u_metric 131,000, u_pilot_rf 121,000, u_bank_sched 45,000,
+# bank wrappers 38,000, u_phasor_gen 36,000), so 42.1% of the cells belong
+# to the stream channel. The south corridor counts to the stream channel,
+# the north corridor to the lane channel and the center corridor half to
+# each. Equal density then needs 334 um for the stream channel, taken as 88
+# rows, which leaves 469.26 um for the lane channel.
+set stream_channel 332.64
 set signal_layers {Metal2 Metal5}
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
-
-# The center corridor may be filled to this density only.
-set corridor_density 50
 
 # scan
 set scan_twin {
@@ -75,14 +89,21 @@ set place_density_margin 0.10
 set timing_driven 1
 set max_wire_length 800
 
+# Setup repair at placement. The margin covers part of the loss from ideal
+# clocks to the built tree, and the limits keep one run inside its time.
+set place_setup_margin 0.05
+set repair_tns_percent 100
+set repair_passes 10
+set repair_buffer_percent 10
+set repair_utilization 70
+
 # reports
 set register_file_cells *u_pilot_rf*
 set operand_registers *u_lane*operand*
 
 # utilization, as the plan defines it
-# Synthesis gives about 0.67 of the 0.80 mm2 of cells planned once the clock
-# tree, hold padding and repair are in. The band of 3 points either side is
-# about 40,000 um2 of cells.
+# Until the clock tree is built the placed cells are held to 56% less the
+# allowance above, so 50.9% +- 3 points. The band is about 60,000 um2 of cells.
 set utilization_target 56.0
-set utilization_placed_share [expr {0.67 / 0.80}]
+set utilization_allowance 0.10
 set utilization_tolerance 3.0

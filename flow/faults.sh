@@ -92,6 +92,20 @@ EOF
         grep "^FAIL" "$dir/run.log" | sed 's/^/       /'
         ;;
 
+    # a third of the rows taken away, as in a core too small for the cells
+    utilization)
+        cat > "$dir/plant.tcl" <<EOF
+read_db $BUILD/4_place.odb
+set index 0
+foreach row [[ord::get_db_block] getRows] {
+    if {[incr index] % 3 == 0} { odb::dbRow_destroy \$row }
+}
+write_db $dir/4_place.odb
+EOF
+        $OPENROAD "$dir/plant.tcl" > "$dir/plant.log" 2>&1
+        expect $fault "FAIL   utilization" env BUILD_DIR=$dir CHECK_DB=$dir/4_place.odb $OPENROAD scripts/check_floorplan.tcl
+        ;;
+
     *)
         echo "unknown fault $fault"
         failed=1

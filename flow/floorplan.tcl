@@ -92,19 +92,15 @@ check_macros
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # corridors
-# The center corridor carries the clock trunk and all traffic between the
-# two channels, so it only gets a partial blockage. The south corridor is
-# left open for the ring, the control and the cells at the south pins.
-proc corridor {west east} {
-    set units [[ord::get_db_block] getDbUnitsPerMicron]
-    set west_box [$west getBBox]
-    set east_box [$east getBBox]
-    return [list [expr {double([$west_box xMax]) / $units + $::halo}] [expr {double([$west_box yMin]) / $units}] \
-        [expr {double([$east_box xMin]) / $units - $::halo}] [expr {double([$west_box yMax]) / $units}]]
-}
-set south_corridor [corridor [dict get $placed u_grid1] [dict get $placed u_grid2]]
-set center_corridor [corridor [dict get $placed u_acc_bank2] [dict get $placed u_acc_bank3]]
-create_blockage -region $center_corridor -max_density $corridor_density
+# No corridor gets a blockage. Global placement fills a partial blockage to
+# its density, but detailed placement treats it as full and pushed those
+# cells up to 168 um out, into walls above 90% along the corridor edges. The
+# placer's own target density keeps the center corridor near 55% instead,
+# with room for the clock trunk and the traffic between the channels. The
+# south pins sit between the inner grid macros, clear of their halos.
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+set corridor_left [expr {double([[[dict get $placed u_grid1] getBBox] xMax]) / $units + $halo}]
+set corridor_right [expr {double([[[dict get $placed u_grid2] getBBox] xMin]) / $units - $halo}]
 
 # pins
 # REs enter on the west and leave on the east edge at the stream channel.
@@ -120,7 +116,6 @@ foreach port [all_inputs] {
 foreach port [all_outputs] {
     if {$port ni $east_ports} { lappend south_ports $port }
 }
-lassign $south_corridor corridor_left - corridor_right
 set_io_pin_constraint -pin_names [lmap port $west_ports {get_full_name $port}] -region left:$stream_low-$stream_high
 set_io_pin_constraint -pin_names [lmap port $east_ports {get_full_name $port}] -region right:$stream_low-$stream_high
 set_io_pin_constraint -pin_names [lmap port $south_ports {get_full_name $port}] -region bottom:$corridor_left-$corridor_right

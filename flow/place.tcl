@@ -1,4 +1,4 @@
-# Placement: global, port buffers, electrical repair, detailed
+# Placement: global, port buffers, electrical repair, setup repair, detailed
 source flow/lib.tcl
 
 read_views 0
@@ -20,6 +20,21 @@ global_placement {*}$options
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -max_wire_length $max_wire_length
+
+# legalization
+detailed_placement
+estimate_parasitics -placement
+puts [format "before setup repair: WNS %.3f ns, TNS %.1f ns (slow)" \
+    [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
+
+# setup repair
+# Hold is left for after the clock tree, since ideal clocks give it no
+# meaning at the SRAMs, whose clock pins are to lead the registers.
+set repair_start [clock seconds]
+repair_timing -setup -setup_margin $place_setup_margin -repair_tns $repair_tns_percent \
+    -max_passes $repair_passes -max_buffer_percent $repair_buffer_percent \
+    -max_utilization $repair_utilization
+puts "setup repair took [expr {[clock seconds] - $repair_start}] s"
 
 # detailed placement
 detailed_placement

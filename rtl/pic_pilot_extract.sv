@@ -66,15 +66,24 @@ module pic_pilot_extract
     assign difference_negated_half = half_round(-{re_difference[16], re_difference});
 
     // per-cell constants, registered since they change only at a strobe
-    logic [2:0] vshift_even [CELLS];
-    logic [2:0] vshift_odd [CELLS];
+    // The copies change at the edge with stream_active, one edge after
+    // cfg_cells, so the RE judged in the strobe_accept cycle still sees the
+    // configuration of its own subframe.
+    logic [CELLS-1:0] cell_nrs;
+    logic [2:0]       cell_prb [CELLS];
+    logic [1:0]       cell_ports [CELLS];
+    logic [2:0]       vshift_even [CELLS];
+    logic [2:0]       vshift_odd [CELLS];
 
-    for (genvar c = 0; c < CELLS; c++) begin : g_shift
+    for (genvar c = 0; c < CELLS; c++) begin : g_constant
         logic [2:0] vshift;
 
         assign vshift = 3'(cfg_cells[CELL_BITS*c+CELL_ID_LSB+:9] % 9'd6);
 
         always_ff @(posedge clk) begin
+            cell_nrs[c] <= cfg_cells[CELL_BITS*c+CELL_NRS_BIT];
+            cell_prb[c] <= cfg_cells[CELL_BITS*c+CELL_PRB_LSB+:3];
+            cell_ports[c] <= cfg_cells[CELL_BITS*c+CELL_PORTS_LSB+:2];
             vshift_even[c] <= vshift;
             vshift_odd[c] <= (vshift >= 3'd3) ? vshift - 3'd3 : vshift + 3'd3;
         end
@@ -100,13 +109,12 @@ module pic_pilot_extract
         logic [2:0] target_port1;
         logic       port0_hit;
         logic       port1_hit;
-        logic [23:0] window;
         logic       alpha;
         logic       beta;
 
-        assign nrs = cfg_cells[CELL_BITS*c+CELL_NRS_BIT];
-        assign prb = cfg_cells[CELL_BITS*c+CELL_PRB_LSB+:3];
-        assign ports = cfg_cells[CELL_BITS*c+CELL_PORTS_LSB+:2] & stream_active[2*c+:2];
+        assign nrs = cell_nrs[c];
+        assign prb = cell_prb[c];
+        assign ports = cell_ports[c] & stream_active[2*c+:2];
 
         // pilot symbols, CRS 0 4 7 11 and NRS 5 6 12 13
         always_comb begin
@@ -139,11 +147,10 @@ module pic_pilot_extract
         assign cell_port[c] = port1_hit;
         assign cell_position[c] = nrs ? {3'd0, pilot_symbol, m[0]} : 6'(pilot_symbol) * 6'd12 + 6'(m);
 
-        // window of this pilot symbol
+        // window of this pilot symbol, chosen after the bit select
         assign cell_uses_next[c] = (pilot_symbol != window_symbol[2*c+:2]);
-        assign window = cell_uses_next[c] ? window_next[24*c+:24] : window_current[24*c+:24];
-        assign alpha = window[{m, 1'b0}];
-        assign beta = window[{m, 1'b1}];
+        assign alpha = cell_uses_next[c] ? window_next[24*c+2*m] : window_current[24*c+2*m];
+        assign beta = cell_uses_next[c] ? window_next[24*c+2*m+1] : window_current[24*c+2*m+1];
         assign cell_bits[c] = {beta, alpha};
 
         // estimate = RE times the conjugate pilot, halved
@@ -217,16 +224,14 @@ module pic_pilot_extract
         end
     end
 
+    // A skid entry is only read once the count covers it, so the entries
+    // load every cycle and keep the match out of their enables.
     always_ff @(posedge clk) begin
         if (total != 3'd0) begin
             {push_tag, push_estimate} <= queue[0];
         end
-        if (total >= 3'd2) begin
-            skid[0] <= queue[1];
-        end
-        if (total == 3'd3) begin
-            skid[1] <= queue[2];
-        end
+        skid[0] <= queue[1];
+        skid[1] <= queue[2];
     end
 
     assign extract_idle = ~push_valid & (skid_count == 2'd0);

@@ -33,6 +33,8 @@ module pic_pilot_rf
     logic [FILE_DEPTH-1:0] head;
     logic [4:0] tail;
     logic [5:0] occupancy;
+    logic [5:0] occupancy_next;
+    logic [N_LANES-1:0] held;
     logic       write;
 
     logic [FILE_DEPTH-1:0][39:0] entries;
@@ -53,21 +55,41 @@ module pic_pilot_rf
     // takes, oldest entry to the lowest free lane
     assign ahead[0] = 6'd0;
 
-    // The head pointer is one-hot, so that each read multiplexer is an
-    // AND-OR tree driven by a register and a single rotate.
+    // The head pointer is one-hot and held[j] is a registered occupancy > j,
+    // so a take depends only on the lane's free flag and on the takes of the
+    // lanes before it. Those takes choose among fixed rotations of the head
+    // ahead of each lane's AND-OR tree.
     for (genvar lane = 0; lane < N_LANES; lane++) begin : g_read
+        logic                  available;
         logic [FILE_DEPTH-1:0] select;
         logic [39:0]           read_entry;
 
-        assign take[lane] = lane_free[lane] & (occupancy > ahead[lane]);
-        assign ahead[lane + 1] = ahead[lane] + {5'd0, take[lane]};
-        assign select = rotate(head, ahead[lane]);
-
         always_comb begin
-            read_entry = '0;
-            for (int index = 0; index < FILE_DEPTH; index++) begin
-                read_entry = read_entry | ({40{select[index]}} & entries[index]);
+            available = 1'b0;
+            select = '0;
+            for (int count = 0; count <= lane; count++) begin
+                available = available | ((ahead[lane] == 6'(count)) & held[count]);
+                select = select | ({FILE_DEPTH{ahead[lane] == 6'(count)}} & rotate(head, 6'(count)));
             end
+        end
+
+        assign take[lane] = lane_free[lane] & available;
+        assign ahead[lane + 1] = ahead[lane] + {5'd0, take[lane]};
+
+        // The OR is written as a balanced tree, since a chain in the source
+        // stays a chain after mapping.
+        always_comb begin
+            logic [FILE_DEPTH-1:0][39:0] node;
+
+            for (int index = 0; index < FILE_DEPTH; index++) begin
+                node[index] = {40{select[index]}} & entries[index];
+            end
+            for (int span = 1; span < FILE_DEPTH; span = 2 * span) begin
+                for (int index = 0; index + span < FILE_DEPTH; index = index + 2 * span) begin
+                    node[index] = node[index] | node[index + span];
+                end
+            end
+            read_entry = node[0];
         end
 
         assign take_estimate[32*lane +: 32] = read_entry[39:8];
@@ -97,16 +119,22 @@ module pic_pilot_rf
     end
 
     // pointers and occupancy
+    assign occupancy_next = occupancy + {5'd0, write} - ahead[N_LANES];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             head <= FILE_DEPTH'(1);
             tail <= '0;
             occupancy <= '0;
+            held <= '0;
             push_drop <= 1'b0;
         end else begin
             head <= rotate(head, ahead[N_LANES]);
             tail <= tail + {4'd0, write};
-            occupancy <= occupancy + {5'd0, write} - ahead[N_LANES];
+            occupancy <= occupancy_next;
+            for (int count = 0; count < N_LANES; count++) begin
+                held[count] <= (occupancy_next > 6'(count));
+            end
             push_drop <= push_valid & ~write;
         end
     end

@@ -1,7 +1,7 @@
 // Gold sequence windows for the two cells.
 // Each cell has its own generator that runs the x1 and x2 registers 16
 // steps a cycle from the seed of one pilot symbol to c(2*offset) and keeps
-// the next 24 bits, in at most 136 cycles. While a subframe is open it
+// the next 24 bits, in at most 137 cycles. While a subframe is open it
 // prepares the window of the next pilot symbol, and once it is closed the
 // first window of the next subframe for the configuration in force and for
 // a pending one. The strobe picks one of those two as the current window.
@@ -76,6 +76,7 @@ module pic_seq_gen
 
     for (genvar c = 0; c < CELLS; c++) begin : g_cell
         logic        busy;
+        logic        seeding;
         logic [1:0]  task_kind;
         logic [7:0]  steps;
         logic [1:0]  chunk;
@@ -137,6 +138,8 @@ module pic_seq_gen
         logic [2:0]  slot_symbol;
         logic [7:0]  symbol_factor;
         logic [9:0]  cell_factor;
+        logic [7:0]  seed_symbol_factor;
+        logic [9:0]  seed_cell_factor;
         logic [17:0] seed_product;
         logic [30:0] seed;
 
@@ -167,34 +170,44 @@ module pic_seq_gen
         assign slot_symbol = nrs ? 3'd5 + 3'(pilot_symbol[0]) : {pilot_symbol[0], 2'b00};
         assign symbol_factor = 8'd7 * (8'(slot) + 8'd1) + 8'(slot_symbol) + 8'd1;
         assign cell_factor = {cell_id, 1'b1};
-        assign seed_product = 18'(symbol_factor) * 18'(cell_factor);
-        assign seed = {3'd0, seed_product, 10'd0} | 31'(cell_factor);
+        assign seed_product = 18'(seed_symbol_factor) * 18'(seed_cell_factor);
+        assign seed = {3'd0, seed_product, 10'd0} | 31'(seed_cell_factor);
 
         // generator
         assign sequence_bits = x1[15:0] ^ x2[15:0];
         assign window_done = 24'({sequence_bits[7:0], collected} >> {pair_shift, 1'b0});
 
+        // The seed factors are registered at the start and the product loads
+        // x2 one cycle later, to keep the task select out of the multiplier.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 busy <= 1'b0;
+                seeding <= 1'b0;
                 task_kind <= TASK_NEXT;
             end else if (busy && abort) begin
                 busy <= 1'b0;
+                seeding <= 1'b0;
             end else if (finish) begin
                 busy <= 1'b0;
             end else if (!busy && start && !strobe_accept) begin
                 busy <= 1'b1;
+                seeding <= 1'b1;
                 task_kind <= start_kind;
+            end else begin
+                seeding <= 1'b0;
             end
         end
 
         always_ff @(posedge clk) begin
             if (!busy && start) begin
-                x1 <= 31'd1;
-                x2 <= seed;
+                seed_symbol_factor <= symbol_factor;
+                seed_cell_factor <= cell_factor;
                 steps <= SEED_STEPS + 8'(offset[7:3]);
                 chunk <= 2'd0;
                 pair_shift <= offset[2:0];
+            end else if (seeding) begin
+                x1 <= 31'd1;
+                x2 <= seed;
             end else if (busy) begin
                 x1 <= step_x1(x1);
                 x2 <= step_x2(x2);

@@ -24,14 +24,19 @@ proc microns {value} {
 }
 
 # utilization
-# Before the clock tree the cells are 0.67 of the 0.80 mm2 planned once the
-# tree, hold padding and repair are in, so the target scales by that share
-# until the tree is built.
+# Until the clock tree is built the placed cells are held to the share that
+# grows to 56% with the allowance for the tree, hold padding and repair.
 set clock_tree_built [expr {[llength [get_cells -quiet -filter "ref_name=~sg13g2_buf*" *clkbuf*]] > 0}]
-set target [expr {$clock_tree_built ? $utilization_target : $utilization_target * $utilization_placed_share}]
+if {$clock_tree_built} {
+    set target $utilization_target
+    set basis "final target"
+} else {
+    set target [expr {$utilization_target / (1.0 + $utilization_allowance)}]
+    set basis [format "placed, %.0f%% / %.2f for the tree, hold and repair" $utilization_target [expr {1.0 + $utilization_allowance}]]
+}
 lassign [plan_utilization] area free utilization
 result utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
-    [format "%.1f%% (%.0f of %.0f um2), target %.1f%% +- %.1f" $utilization $area $free $target $utilization_tolerance]
+    [format "%.1f%% (%.0f of %.0f um2), target %.1f%% +- %.1f (%s)" $utilization $area $free $target $utilization_tolerance $basis]
 
 # macros by strip
 set macros {}

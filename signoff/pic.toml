@@ -22,7 +22,28 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.cfg_request", "u_ring.capture_request", "u_ctrl.cfg_acknowledge", "u_ctrl.capture_acknowledge"]
+reason = "requests and acknowledges of the two four-phase handshakes, each through a two-flop pic_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_pic_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and releases through its own pic_sync; scan_mode bypasses the synchronizers, so shift is left out"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.cfg_shadow"]
+reason = "the shadow is held from ring_update until the acknowledge, and clk_pic loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ctrl.status_hold"]
+reason = "the holding register is loaded on the synchronized capture request and the ring reads it after the synchronized acknowledge"

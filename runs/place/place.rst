@@ -8,6 +8,12 @@ and placement 322 s.
 
 .. image:: placed.png
 
+.. image:: placed_density.png
+
+The pictures show the standard cells by unit and their density, made by
+``make pictures`` from this run's database. The colours are listed in the
+record of the resized outline.
+
 The first try stopped in detailed placement (``DPL-0036``, 328 cells of
 ``u_ctrl``, ``u_seq_gen`` and ``u_ring`` left unplaced). The south corridor
 had a partial blockage of 50%, and the cells behind the south pins had

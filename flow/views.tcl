@@ -1,0 +1,32 @@
+# Hand-off views: LEF abstract, or the Liberty model of one corner
+source flow/lib.tcl
+source flow/backend_config.tcl
+
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "abstract"}]
+if {$view ne "abstract" && $view ni $corners} { fail "VIEW is $view, not abstract or one of $corners" }
+file mkdir $build_dir/views
+read_db $build_dir/final.odb
+
+if {$view eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+    exit
+}
+
+# Each corner is written in a session of its own, because with several
+# corners loaded the model takes the slow clock-to-output at the fast corner.
+read_liberty $cell_lib($view)
+foreach lib $sram_libs($view) {
+    read_liberty $lib
+}
+read_spef $build_dir/final.spef
+
+# The model leaves out the SDC's driving cells, since a driver on the clock
+# port would be counted into every arc and hide hold at the top.
+rename set_driving_cell set_driving_cell_of_sdc
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+rename set_driving_cell ""
+rename set_driving_cell_of_sdc set_driving_cell
+
+write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/views/${design}_$view.lib

@@ -1,0 +1,118 @@
+Runs
+====
+
+Every run below went from synthesis to detailed placement at 4 threads,
+with ``make place`` in ``build/pic`` unless the record says otherwise. Timing is at the slow corner for setup and
+the fast corner for hold, with 5% OCV, ideal clocks and placement
+parasitics. Utilization is as the plan defines it (standard cells over the
+core left beside the macros and their halos). No run has reached global
+routing, so no overflow or DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Utilization
+     - Commit
+   * - ``place``, first try
+     - global placement, detailed placement failed (DPL-0036)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - 72%
+     - RTL of f2628f3, flow before ffa2028
+   * - ``place``
+     - detailed placement
+     - -2.870
+     - -113.6
+     - -0.286
+     - not routed
+     - n/a
+     - 1,029,061
+     - 77.1%
+     - ffa2028
+   * - ``outline``
+     - detailed placement with setup repair
+     - -1.376
+     - -35.2
+     - -0.280
+     - not routed
+     - n/a
+     - 1,040,299
+     - 51.5%
+     - RTL of ffa2028, resized outline
+   * - ``retimed``, first
+     - detailed placement with setup repair
+     - -0.093
+     - -0.119
+     - -0.291
+     - not routed
+     - n/a
+     - 999,261
+     - 49.4%
+     - ffa2028 with RTL edits in progress (rtl sha256 632466c0)
+   * - ``retimed``
+     - detailed placement with setup repair
+     - -0.058
+     - -1.016
+     - -0.287
+     - not routed
+     - n/a
+     - 1,007,551
+     - 49.8%
+     - ffa2028 with RTL edits in progress (rtl sha256 b86320ea)
+   * - ``corridor``, soft blockage
+     - global placement, stopped there
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - netlist of b86320ea
+   * - ``corridor``, no blockage
+     - detailed placement with setup repair
+     - 0.080
+     - 0.000
+     - -0.282
+     - not routed
+     - n/a
+     - 1,006,134
+     - 49.8%
+     - netlist of b86320ea
+   * - ``corridor``
+     - detailed placement with setup repair
+     - 0.490
+     - 0.000
+     - -0.287
+     - not routed
+     - n/a
+     - 1,016,788
+     - 50.3%
+     - ffa2028 with RTL edits in progress (rtl sha256 7d12dad0)
+
+Each folder holds the record of its runs:
+
+- ``place/place.rst``: the first placement in the planned outline, and why
+  its first try failed.
+- ``outline/outline.rst``: the core resized from the first placement's area,
+  and setup repair at placement.
+- ``retimed/retimed.rst``: the same outline on RTL that was being retimed in
+  ``u_cancel``, ``u_lane``, ``u_pilot_rf``, ``u_seq_gen`` and
+  ``u_pilot_extract``.
+- ``corridor/corridor.rst``: the center corridor's blockage removed and the
+  band heights set again, the flow as it now stands.
+
+The pictures in each folder are made by ``make pictures`` from the run's
+placed database.
