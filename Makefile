@@ -127,6 +127,7 @@ model-test:
 
 unit-test:
 	sh tests/unit/run_pilot_rf.sh
+	sh tests/unit/run_engine.sh
 
 bench-signoff:
 	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench

@@ -79,8 +79,9 @@ yet says so.
      - Forwarding from the two older updates of the same bank is in the add
        cycle. No accepted input reaches it (PIC-R15), and an assertion in
        the bank scheduler flags a match.
-     - bank scheduler assertion in every run; lane unit test of the
-       forwarding path
+     - bank scheduler assertion in every run; the update engine's unit
+       bench (``tests/unit``), whose in-flight cases make the forwarding
+       select in both directions
    * - PIC-R8
      - Nothing stated the strobe spacing. At 1,008 cycles the next
        subframe's updates rewrite words that the cancel pass has not read,

@@ -101,6 +101,16 @@ routing, so no overflow or DRC count exists yet.
      - 1,016,788
      - 50.3%
      - ffa2028 with RTL edits in progress (rtl sha256 7d12dad0)
+   * - ``trial``
+     - detailed placement with setup repair, chains stitched
+     - 0.454
+     - 0.000
+     - -0.282
+     - not routed
+     - n/a
+     - 1,017,450
+     - 50.3%
+     - 3cc07a2
 
 Each folder holds the record of its runs:
 
@@ -112,7 +122,11 @@ Each folder holds the record of its runs:
   ``u_cancel``, ``u_lane``, ``u_pilot_rf``, ``u_seq_gen`` and
   ``u_pilot_extract``.
 - ``corridor/corridor.rst``: the center corridor's blockage removed and the
-  band heights set again, the flow as it now stands.
+  band heights set again.
+- ``synth/synth.rst``: the cell count by unit against the plan, and the
+  number of lanes.
+- ``trial/trial.rst``: the placement at commit 3cc07a2, on which the
+  trial closes.
 
 The pictures in each folder are made by ``make pictures`` from the run's
 placed database.
