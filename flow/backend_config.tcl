@@ -31,10 +31,14 @@ set hold_margin 0.05
 # layers above. At 82% utilization, 0.65 and 0.50 there left 13,467
 # overflows and 0.30 left 3,449.
 set route_adjustment {Metal2 0.30 Metal3 0.30 Metal4 0.15 Metal5 0.15}
+# No vertical track crosses an SRAM (Metal1 to Metal4 are blocked and
+# Metal5 runs horizontally), so nets that span the center strip detour
+# through the corridors. Ten rounds left 546 tiles over the east bank on
+# the trial; sixty cleared them.
 set track_pitch_x 0.48
 set track_pitch_y 0.42
 set route_layers {Metal2 Metal5}
-set route_congestion_iterations 10
+set route_congestion_iterations 60
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_margin 10
