@@ -8,7 +8,7 @@ KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 ROUTE_THREADS ?= 8
 OPENROAD_ROUTE = THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: cts grt route finish gds views check-clock check-gds backend
+.PHONY: cts grt route eco finish gds views check-clock check-gds backend
 
 backend: gds views check-clock check-gds
 
@@ -39,14 +39,23 @@ $(BUILD)/stamps/drt.sum: $(BUILD)/6_grt.odb FORCE
 $(BUILD)/7_drt.odb: $(BUILD)/stamps/drt.sum
 	$(call run_stage,7_drt,ROUTE_STAGE=detailed $(OPENROAD_ROUTE) flow/route.tcl)
 
+# ECO on the routed database
+eco: $(BUILD)/8_eco.odb
+
+$(BUILD)/stamps/eco.sum: $(BUILD)/7_drt.odb FORCE
+	$(call stamp,$(BUILD)/7_drt.odb flow/eco.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+
+$(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.sum
+	$(call run_stage,8_eco,$(OPENROAD_ROUTE) flow/eco.tcl)
+
 # fill, final database, netlist and DEF
 finish: $(BUILD)/final.odb
 
-$(BUILD)/stamps/finish.sum: $(BUILD)/7_drt.odb FORCE
-	$(call stamp,$(BUILD)/7_drt.odb flow/finish.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+$(BUILD)/stamps/finish.sum: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_eco.odb flow/finish.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sum
-	$(call run_stage,8_finish,$(OPENROAD_ROUTE) flow/finish.tcl)
+	$(call run_stage,9_finish,$(OPENROAD_ROUTE) flow/finish.tcl)
 
 # GDS
 gds: $(BUILD)/final.gds

@@ -3,7 +3,7 @@ source flow/lib.tcl
 source flow/backend_config.tcl
 
 read_views 0
-read_db $build_dir/7_drt.odb
+read_db $build_dir/8_eco.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 

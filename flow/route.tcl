@@ -106,9 +106,7 @@ if {$stage eq "global"} {
     # detailed route
     # Signals stay on Metal2 to Metal5, and Metal1 carries only pin access.
     read_guides $build_dir/6_grt.guide
-    lassign $route_layers bottom top
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-        -droute_end_iter $route_end_iteration \
+    detailed_route -droute_end_iter $route_end_iteration \
         -output_drc $build_dir/reports/7_drt_violations.rpt -verbose 1
 
     set violations [drt::detailed_route_num_drvs]
