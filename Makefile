@@ -19,7 +19,7 @@ OPENROAD_COMMON = $(FLOW_COMMON) flow/lib.tcl
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults clean-flow FORCE \
-	cases check-cases model-test unit-test bench-signoff ci
+	cases check-cases model-test unit-test bench-signoff ci xcheck
 all: flow
 
 flow: place
@@ -133,8 +133,12 @@ bench-signoff:
 	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # Continuous integration
-ci: model-test check-cases unit-test bench-signoff flow-ci
+ci: model-test check-cases unit-test bench-signoff flow-ci xcheck
 
 # Clock tree, routing and streaming
 -include flow/backend.mk
 -include flow/scan.mk
+
+# Four-state check of the synthesized netlist (Icarus)
+xcheck: $(BUILD)/1_synth.v
+	sh tests/xcheck/run.sh $(BUILD)/1_synth.v

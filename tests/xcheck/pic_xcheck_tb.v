@@ -44,7 +44,10 @@ module pic_xcheck_tb;
     integer index;
 
     // controls
-    wire [11:0] controls = {m_axis_re_tvalid, m_axis_re_tlast, ring_out, scan_out, 1'b0};
+    // scan_out is left out: in functional mode it shows the last flop of its
+    // chain, which may be a data register without reset, and the tester
+    // reads it only in shift mode.
+    wire [2:0] controls = {m_axis_re_tvalid, m_axis_re_tlast, ring_out};
 
     initial begin
         // A run with +no_reset never asserts the resets, which must fail.
@@ -80,8 +83,8 @@ module pic_xcheck_tb;
             checked = checked + 1;
             if ((^controls) === 1'bx) begin
                 unknown = unknown + 1;
-                if (unknown <= 5) $display("unknown control output at cycle %0d: tvalid %b tlast %b ring_out %b scan_out %b",
-                                           cycle, m_axis_re_tvalid, m_axis_re_tlast, ring_out, scan_out);
+                if (unknown <= 5) $display("unknown control output at cycle %0d: tvalid %b tlast %b ring_out %b",
+                                           cycle, m_axis_re_tvalid, m_axis_re_tlast, ring_out);
             end
         end
         if (unknown == 0) $display("XCHECK PASS %0d cycles, no control output unknown", checked);
