@@ -19,7 +19,7 @@ OPENROAD_COMMON = $(FLOW_COMMON) flow/lib.tcl
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults clean-flow FORCE \
-	cases check-cases model-test unit-test bench-signoff ci xcheck
+	cases check-cases model-test unit-test bench-signoff ci xcheck signoff
 all: flow
 
 flow: place
@@ -142,3 +142,13 @@ ci: model-test check-cases unit-test bench-signoff flow-ci xcheck
 # Four-state check of the synthesized netlist (Icarus)
 xcheck: $(BUILD)/1_synth.v
 	sh tests/xcheck/run.sh $(BUILD)/1_synth.v
+
+# Whole sign-off
+# Rebuilds everything to GDS, runs the project's own checks on the final
+# layout and netlist, then the sign-off command on every check.
+signoff: $(BUILD)/final.gds
+	$(MAKE) check-gds check-clock
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final.v
+	sh tests/xcheck/run.sh $(BUILD)/final.v
+	$(SIGNOFF) run signoff/pic.toml -j $(THREADS) --out build/signoff/full

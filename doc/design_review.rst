@@ -36,7 +36,8 @@ yet says so.
      - Core planned near 2.35 mm2 (1,940 by 1,210 um); the outline is fixed
        at RTL freeze from a placed trial with its clock tree, and utilization
        is measured by the project's own script.
-     - floorplan check in CI; outline record under ``runs/`` (not made yet)
+     - floorplan check in CI; ``runs/outline`` (trial outline from the
+       first placement's area; the final outline is not fixed yet)
    * - PIC-R3
      - Half A is 1.0 to 1.8 mm from the output streamer. With
        ``m_axis_re_tready`` low for one cycle, two to four grid reads are in

@@ -37,9 +37,30 @@ foreach {name master} $routed {
     lappend locked $inst
 }
 detailed_placement
+
+# Nets of new and resized cells lose their old wires, so that the router
+# connects them again rather than leaving stale wiring open.
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set touched [$net getName] $net
+    }
+}
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+set rewired 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rewired
+    }
+}
+puts "nets to route again: $rewired"
 global_route -end_incremental -allow_congestion
 
 # antennas

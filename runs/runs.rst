@@ -111,6 +111,56 @@ routing, so no overflow or DRC count exists yet.
      - 1,017,450
      - 50.3%
      - 3cc07a2
+   * - ``route``, clock tree
+     - clock tree with setup and hold repair
+     - 0.285
+     - 0.000
+     - 0.049
+     - not routed
+     - n/a
+     - 1,093,621
+     - 54.1%
+     - 3cc07a2
+   * - ``route``, global, 10 rounds
+     - global route, stopped on overflow
+     - n/a
+     - n/a
+     - n/a
+     - 546 tiles
+     - n/a
+     - 1,093,621
+     - 54.1%
+     - 3cc07a2
+   * - ``route``, global, 60 rounds
+     - global route with repair
+     - -0.021
+     - -0.027
+     - 0.050
+     - 0
+     - n/a
+     - 1,095,542
+     - 54.2%
+     - 699defc
+   * - ``signoff``, detailed route
+     - detailed route, extracted
+     - -1.948 (sign-off)
+     - -5.909
+     - met
+     - 0
+     - 0 router, 34 antenna
+     - 1,095,542
+     - 54.2%
+     - 4bf5de5
+   * - ``signoff``, ECO
+     - ECO, fill, GDS, whole sign-off run
+     - -0.027 (sign-off)
+     - -0.027
+     - met
+     - 0
+     - 0 router, 1 antenna, 62 open nets
+     - 1,095,928
+     - 54.2%
+     - 80c655c and the ECO stage
 
 Each folder holds the record of its runs:
 
@@ -127,6 +177,10 @@ Each folder holds the record of its runs:
   number of lanes.
 - ``trial/trial.rst``: the placement at commit 3cc07a2, on which the
   trial closes.
+- ``fence/fence.rst``: units fenced to their bands, not kept.
+- ``route/route.rst``: the clock tree and global route.
+- ``signoff/signoff.rst``: detailed route, the ECO and the first whole
+  sign-off run.
 
 The pictures in each folder are made by ``make pictures`` from the run's
 placed database.

@@ -2,10 +2,13 @@ include = "signoff/pic.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+build = "build/pic"
+
 [files]
-synth = "build/pic/1_synth.v"
-odb = "build/pic/final.odb"
-gds = "build/pic/final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/final.odb"
+gds = "$build/final.gds"
 
 [[mode]]
 name = "func"

@@ -17,54 +17,72 @@ The specification is `doc/spec.rst`, what the ports and the ring show is in
 
 ## Status
 
-Figures come from commit 3cc07a2 (RTL, flow and placement) and the runs
-named in the table. The block is **not signed off**: it has been placed with
-its scan chains, and the clock tree, routing, GDS and the whole sign-off run
-are still open.
+The block is **not signed off**. It has been taken through placement, scan
+stitching, the clock tree, routing, an ECO and the GDS on a trial outline,
+and one whole sign-off run has been made on the routed layout. Its misses
+are listed in `signoff/pending` and in `runs/signoff`. The RTL has not
+changed since commit 3cc07a2; the routed figures come from the flow of
+commit 80c655c and the ECO stage committed after it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.138 ns at slow, 1.08 V, 125 C | WNS +0.454 ns placed, ideal clocks | `runs/trial` |
-| Hold | 50 ps uncertainty, fast corner | -0.282 ns placed, before hold repair | `runs/trial` |
-| Cells | about 31,000 (limit 1.5 x 62,000 at synthesis) | 50,781 at synthesis, 62,610 placed | `runs/synth`, `runs/trial` |
-| Utilization | 56% final | 50.3% placed (target 50.9% before the tree) | `runs/trial` |
+| Clock | 8.138 ns at slow, 1.08 V, 125 C | placed WNS +0.454 ns; routed after the ECO -0.027 ns at one endpoint | `runs/trial`, `runs/signoff` |
+| Hold | 50 ps uncertainty | met at every corner after routing | `runs/signoff` |
+| Cells | about 31,000 (limit 1.5 x 62,000 at synthesis) | 50,781 at synthesis, 66,023 routed | `runs/synth`, `runs/route` |
+| Utilization | 56% final | 54.2% routed, as the plan defines it | `runs/route` |
 | Outline | near 1.6:1, fixed at RTL freeze | 2,204.16 x 1,375.92 um trial core | `runs/outline` |
 | Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | bench `+test=workload` |
-| Register file read slack | reported in every run | +2.176 ns placed, 119,378 um2 | `runs/trial` |
-| Bench runs | all pass | 10 of 10 | `make bench-signoff` |
+| Register file read slack | reported in every run | +2.176 ns placed, +0.800 ns routed (119,378 um2 placed) | `runs/trial`, `runs/route` |
+| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | `runs/signoff` |
 | Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | `make bench-signoff` |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | `make bench-signoff` |
-| Scan | 8 chains, 7 on clk_pic, 1 on clk_ring | 7 x 1,153 and 373, all flush | `make check-scan` |
-| Static IR drop | 2% per rail | not measured yet | |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held by the floorplan check | `make check-floorplan` |
-| DRC, LVS, antennas | clean | not run yet | |
+| Equivalence and RTL match | proved | PASS | `runs/signoff` |
+| Scan | 8 chains, 7 on clk_pic, 1 on clk_ring | 7 x 1,153 and 373, all flush on the routed netlist | `make check-scan` |
+| Static IR drop | 2% per rail | PASS | `runs/signoff` |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | `scripts/check_gds_tm2.py` |
+| Routing, LVS | clean | 62 open nets after the ECO | `runs/signoff` |
+| Slew, load | Liberty's limits | 50 pins over on canceller nets | `runs/signoff` |
+| Antennas | clean | one net at a ratio of 213.55 | `runs/signoff` |
+| DRC | clean | see `runs/runs.rst` | `runs/signoff` |
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL of every
 unit; the reference model and the ten bench runs, which compare every
 output beat and the status with the model; coverage and mutant bars; the
-constraints of both modes (`signoff --early` passes); the floorplan, power
-grid, placement and scan chains on the trial outline; the placed timing.
+constraints of both modes; the floorplan, power grid, placement, scan
+chains, clock tree, global and detailed routing, an ECO stage and the GDS
+on the trial outline. Sign-off passes lock, design, size, bench, gatesim,
+coverage, mutants, structure, crossings, equiv, rtl, placement, macros,
+grid, power, ir, corners, sdc, constrained and exceptions.
 
-Open, in the order they will be taken:
+Open:
 
-- The clock tree with the SRAM clock lead, routing, the GDS and the hand-off
-  views (`flow/backend.mk`). A first tree on the old, 77% full outline
-  overflowed at global route; it has not been run to the end on this outline.
-- The whole `signoff run signoff/pic.toml` in both modes, with every miss in
-  `signoff/pending`, and `make signoff`.
-- RTL freeze and the final outline, derived from the area after the tree.
+- The misses in `signoff/pending`. Most come from 62 nets that the ECO
+  left unrouted, on canceller paths that detour round the east
+  accumulator bank.
+- The canceller is split across the center strip, so its nets detour round
+  an SRAM. Keeping it in the stream channel needs transport registers on
+  its accumulator read path (`runs/fence`).
+- RTL freeze has not been declared, and the outline has not been fixed from
+  the area after the tree. The trial outline stands.
 - Two control mutants survive (`pic_cancel.sv` abort on a strobe while a
   pick waits, `pic_bank_sched.sv` slot logic that is equivalent with two
-  lanes). No accepted input reaches the first; the specification's spacing
-  and deadline rules prevent it.
+  lanes). No accepted input reaches the first, because of the
+  specification's spacing and deadline rules.
 - The overload run asked for by the review (a full register file with
   dropped pilots, compared exactly) cannot be built at the top: under the
   spacing and deadline rules the file peaks at 30 of 32 entries. The drop
   path is run by the file's unit bench (`tests/unit`), and the top-level
   miss is listed in the review table.
-- Units are not steered to their planned places within the bands yet.
+- `scan_out` is unknown after reset in functional mode where a chain ends
+  on a data register without reset. The four-state check judges
+  `m_axis_re_tvalid`, `m_axis_re_tlast` and `ring_out`.
+- The clock tree is the tool's tree with the SRAM branch added, not the
+  plan's hand-built trunk through the corridors. The clock check has not
+  been run on the final layout yet.
+- The hand-off Liberty and LEF views have not been written from the routed
+  layout.
 
 The block is flat, so flat timing across a hierarchy does not arise.
 
@@ -85,7 +103,14 @@ runs `signoff run signoff/pic.toml --only lock,design,bench,coverage,mutants`,
 and takes the flow through placement and scan stitching, failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an unconnected supply. It then runs the floorplan check, the scan shift
-simulation and `signoff run --early` on the placed database.
+simulation, `signoff run --early` on the placed database and the four-state
+check of the synthesized netlist.
+
+`make signoff` rebuilds everything to the GDS (clock tree, routing, ECO,
+fill, stream), runs the project's own checks on the final layout and
+netlist (TopMetal2, clock slew and SRAM clock lead, floorplan, scan shift,
+four-state) and then the whole `signoff run`. It takes over an hour and
+runs outside CI.
 
 ## Layout of the repository
 
@@ -100,7 +125,7 @@ simulation and `signoff run --early` on the placed database.
 | `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, pictures |
 | `signoff/` | sign-off configuration; `pic.limits.toml` is the locked specification |
 | `runs/` | run table, records, pictures and report excerpts |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, integration notes |
 
 `build/` holds everything that is built, and `make` rebuilds it from the
 committed files.
