@@ -157,7 +157,7 @@ routing, so no overflow or DRC count exists yet.
      - -0.027
      - met
      - 0
-     - 0 router, 1 antenna, 62 open nets
+     - 0 router, 1 antenna, 62 open nets; KLayout DRC clean
      - 1,095,928
      - 54.2%
      - 80c655c and the ECO stage

@@ -25,11 +25,11 @@ violations.
    * - structure, crossings, equiv, rtl
      - PASS
    * - placement, macros, grid, power, ir
-     - PASS
+     - PASS (power 56.8 mW on the workload)
    * - corners, sdc, constrained, exceptions
      - PASS
    * - slack
-     - FAIL, -0.027 ns at one endpoint (setup, func, slow); hold passes
+     - FAIL, -0.027 ns at one endpoint (setup, func, slow); hold +0.006 ns
    * - electrical
      - FAIL, slew up to 4.046 ns and load up to 424.8 fF on canceller nets
    * - clocks
@@ -39,8 +39,9 @@ violations.
    * - antenna
      - FAIL, one net at a ratio of 213.55
    * - drc
-     - see the table in ``runs/runs.rst`` (the deck was still running when
-       this record was written)
+     - PASS, 3 of 3 items, in 2,211 s
+   * - goals
+     - PASS (``bench_pilots_dropped`` 0)
 
 .. code-block:: text
 
@@ -64,3 +65,8 @@ The project's own checks on the same layout: the GDS has no TopMetal2 shape
 chains of ``final.v``, and the four-state check passes on ``final.v``. The
 clock check (``scripts/check_clock.tcl``) was not run on this layout,
 because the final SPEF was not in the folder it reads.
+
+The run ended ``SIGNOFF FAIL pic (not signed off): 22 passed; failed:
+routing, antenna, lvs, parasitics, slack, clocks, electrical``, because the
+pending list was written after it had started. Its figures are recorded in
+``runs/signoff.csv`` with ``--record``.

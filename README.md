@@ -27,7 +27,7 @@ commit 80c655c and the ECO stage committed after it.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock | 8.138 ns at slow, 1.08 V, 125 C | placed WNS +0.454 ns; routed after the ECO -0.027 ns at one endpoint | `runs/trial`, `runs/signoff` |
-| Hold | 50 ps uncertainty | met at every corner after routing | `runs/signoff` |
+| Hold | 50 ps uncertainty | +0.006 ns worst after routing | `runs/signoff` |
 | Cells | about 31,000 (limit 1.5 x 62,000 at synthesis) | 50,781 at synthesis, 66,023 routed | `runs/synth`, `runs/route` |
 | Utilization | 56% final | 54.2% routed, as the plan defines it | `runs/route` |
 | Outline | near 1.6:1, fixed at RTL freeze | 2,204.16 x 1,375.92 um trial core | `runs/outline` |
@@ -43,7 +43,8 @@ commit 80c655c and the ECO stage committed after it.
 | Routing, LVS | clean | 62 open nets after the ECO | `runs/signoff` |
 | Slew, load | Liberty's limits | 50 pins over on canceller nets | `runs/signoff` |
 | Antennas | clean | one net at a ratio of 213.55 | `runs/signoff` |
-| DRC | clean | see `runs/runs.rst` | `runs/signoff` |
+| DRC | clean, no waiver | PASS (the kit's KLayout deck, 2,211 s) | `runs/signoff` |
+| Power | from the workload at 8.138 ns | 56.8 mW | `runs/signoff` |
 
 ## Closed and open
 
@@ -54,7 +55,7 @@ constraints of both modes; the floorplan, power grid, placement, scan
 chains, clock tree, global and detailed routing, an ECO stage and the GDS
 on the trial outline. Sign-off passes lock, design, size, bench, gatesim,
 coverage, mutants, structure, crossings, equiv, rtl, placement, macros,
-grid, power, ir, corners, sdc, constrained and exceptions.
+grid, power, ir, corners, sdc, constrained, exceptions, drc and goals.
 
 Open:
 
