@@ -38,22 +38,19 @@ foreach {name master} $routed {
 }
 detailed_placement
 
-# Nets of new and resized cells lose their old wires, so that the router
-# connects them again rather than leaving stale wiring open.
-set touched {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set touched [$net getName] $net
-    }
-}
+# full reroute
+# Pin swaps and removed buffers change nets whose cells all stay put, and
+# an incremental detailed route left 62 such nets open. Every signal and
+# clock wire is therefore removed and the whole block routed again on the
+# stored guides, which the incremental global route has updated for the
+# nets it changed.
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+global_route -end_incremental -allow_congestion
 set rewired 0
-dict for {name net} $touched {
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -61,26 +58,34 @@ dict for {name net} $touched {
     }
 }
 puts "nets to route again: $rewired"
-global_route -end_incremental -allow_congestion
-
-# antennas
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin
 global_connect
 if {[catch {check_placement -verbose} message]} {
     fail "placement is not legal after the ECO: $message"
 }
 
-# detailed route of what changed
+# detailed route
 detailed_route -droute_end_iter $route_end_iteration \
     -output_drc $build_dir/reports/8_eco_violations.rpt -verbose 1
+
+# antennas
+# Each round adds diodes on the routed nets and routes them again.
+set antenna_round 0
+while {[check_antennas -report_file $build_dir/reports/8_eco_antenna.txt] && $antenna_round < $eco_antenna_rounds} {
+    incr antenna_round
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -droute_end_iter $route_end_iteration \
+        -output_drc $build_dir/reports/8_eco_violations.rpt -verbose 1
+}
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $build_dir/reports/8_eco_antenna.txt
 set antenna [ant::antenna_violation_count]
 set handle [open $build_dir/reports/8_eco_summary.txt w]
 puts $handle "router violations $violations"
 puts $handle "antenna nets $antenna"
+puts $handle "antenna rounds $antenna_round"
 close $handle
-puts "router violations $violations, antenna nets $antenna"
+puts "router violations $violations, antenna nets $antenna after $antenna_round rounds"
 
 write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X

@@ -50,7 +50,7 @@ module pic_bank_sched
     output logic [PILOT_SLOTS-1:0]  valid_bits,
 
     // Canceller read port, only while updates_idle holds. cancel_data is
-    // valid with cancel_data_valid three cycles after the cycle in which
+    // valid with cancel_data_valid four cycles after the cycle in which
     // cancel_read is high.
     input  logic                    cancel_read,
     input  logic [1:0]              cancel_bank,
@@ -221,14 +221,22 @@ module pic_bank_sched
         if (!rst_n) begin
             cancel_pending <= '0;
             cancel_bank_delay <= '0;
+            cancel_data_valid <= 1'b0;
         end else begin
             cancel_pending <= {cancel_pending[1:0], cancel_read};
             cancel_bank_delay <= {cancel_bank_delay[1:0], cancel_bank};
+            cancel_data_valid <= cancel_pending[2];
         end
     end
 
-    assign cancel_data = bank_read_data[56*cancel_bank_delay[2] +: 56];
-    assign cancel_data_valid = cancel_pending[2];
+    // The selected word is registered once more, because the canceller sits
+    // in the stream channel and the way there from the north banks takes a
+    // cycle of its own through the center corridor.
+    always_ff @(posedge clk) begin
+        if (cancel_pending[2]) begin
+            cancel_data <= bank_read_data[56*cancel_bank_delay[2] +: 56];
+        end
+    end
 
     // idle
     always_ff @(posedge clk or negedge rst_n) begin

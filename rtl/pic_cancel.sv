@@ -12,7 +12,7 @@ module pic_cancel
 #(
     // edges from the one that registers cancel_read to the one that takes
     // cancel_data
-    parameter int ACC_READ_LATENCY = 4
+    parameter int ACC_READ_LATENCY = 5
 ) (
     input  logic                     clk,
     input  logic                     rst_n,

@@ -225,8 +225,9 @@ module pic_engine_tb;
             cancel_read = 1'b0;
             @(negedge clk);
             @(negedge clk);
+            @(negedge clk);
             if (!cancel_data_valid) begin
-                $display("ERROR cancel_data_valid low three cycles after the request");
+                $display("ERROR cancel_data_valid low four cycles after the request");
                 errors++;
             end
             if (cancel_data !== {28'(acc_q[stream][position][h]), 28'(acc_i[stream][position][h])}) begin
