@@ -18,7 +18,7 @@ FLOW_COMMON = flow/config.tcl
 OPENROAD_COMMON = $(FLOW_COMMON) flow/lib.tcl
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
-.PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults clean-flow FORCE \
+.PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults final-faults clean-flow FORCE \
 	cases check-cases model-test unit-test bench-signoff ci xcheck signoff
 all: flow
 
@@ -110,6 +110,11 @@ FAULTS = unconstrained unmatched macro supply floorplan utilization
 flow-faults: $(BUILD)/3_pdn.odb $(BUILD)/4_place.odb
 	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh $(FAULTS)
 
+# The same for the checks of the final layout and netlist
+FINAL_FAULTS = clock_slew sram_lead xcheck top_metal2 register_file
+final-faults: $(BUILD)/final.gds
+	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh $(FINAL_FAULTS)
+
 clean-flow:
 	rm -rf $(BUILD)
 
@@ -144,11 +149,17 @@ xcheck: $(BUILD)/1_synth.v
 	sh tests/xcheck/run.sh $(BUILD)/1_synth.v
 
 # Whole sign-off
-# Rebuilds everything to GDS, runs the project's own checks on the final
-# layout and netlist, then the sign-off command on every check.
-signoff: $(BUILD)/final.gds
-	$(MAKE) check-gds check-clock
-	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
-	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final.v
-	sh tests/xcheck/run.sh $(BUILD)/final.v
-	$(SIGNOFF) run signoff/pic.toml -j $(THREADS) --out build/signoff/full
+# Rebuilds everything to GDS and the hand-off views, runs the project's own
+# checks on the final layout and netlist, then the sign-off command on every
+# check. Each check runs even when an earlier one fails, and the target
+# fails if any did.
+SIGNOFF_FLAGS ?=
+signoff: $(BUILD)/final.gds views
+	@failed=""; \
+	$(MAKE) check-gds || failed="$$failed check-gds"; \
+	$(MAKE) check-clock || failed="$$failed check-clock"; \
+	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final.v || failed="$$failed check-scan"; \
+	sh tests/xcheck/run.sh $(BUILD)/final.v || failed="$$failed xcheck"; \
+	$(SIGNOFF) run signoff/pic.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi

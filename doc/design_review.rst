@@ -163,6 +163,19 @@ yet says so.
        subframe number invalid. REs are stored and sent unchanged until a
        new configuration is applied, and the status shows ``sf_valid``.
      - ``resets``
+   * - PIC-R17
+     - The routed trial placed part of the canceller north of
+       ``u_acc_bank[3]`` and part south of it. No signal track crosses an
+       SRAM, so its nets detoured through the corridor with up to 425 fF
+       and 4 ns of slew. Fencing it south made its accumulator reads cross
+       the lane channel and the center strip in one cycle (2.9 ns short).
+     - medium
+     - A transport register after the bank select in ``pic_bank_sched``
+       (canceller read latency 5, the cancel pass one cycle longer), and
+       fences for the canceller and the input units during global
+       placement.
+     - Engine unit bench (word four cycles after the request), all bench
+       runs, ``runs/freeze``
 
 Checked and found sound: the bank slots never clash, 28-bit sums hold
 2,048 repetitions of 17-bit values, the 36-bit metric holds 48 positions,

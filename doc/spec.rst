@@ -589,15 +589,15 @@ area left beside the macros and their halos, 56%. The macros take 4 x
      - Contents
    * - South strip
      - ``u_grid[0..1]`` at the west and ``u_grid[2..3]`` at the east, in MX
-       so their pins face north, corridor of about 518 um at the center
+       so their pins face north, corridor of about 516 um at the center
    * - Stream channel (about 325 um)
      - input stage at the west edge, extraction, sequence and phasor
        generators, canceller at the center, output streamer and FIFO at the
        east edge, ring and control at the corridor
    * - Center strip
      - ``u_acc_bank[2]`` at the west edge and ``u_acc_bank[3]`` at the east
-       edge, in MX, central corridor of about 615 um
-   * - Lane channel (about 477 um)
+       edge, in MX, central corridor of about 614 um
+   * - Lane channel (about 462 um)
      - bank input and output registers along both pin edges, the lanes, the
        register file at the center, the metric registers and valid bits
        beside the lanes
@@ -617,16 +617,23 @@ The plan's first estimate was 0.80 mm2 of cells with the tree, hold
 padding, ties and repair, so 0.80 / 0.56 + 0.92 = 2.35 mm2 of core, about
 1,940 by 1,210 um. The RTL came out larger (52,600 cells and 0.81 mm2 at
 synthesis, against 31,000 and 0.67 mm2), and the first placement filled
-that core to 77%. The trial outline was therefore derived again from the
-placed area of 1,029,061 um2 plus an allowance of 10% for the clock tree,
-hold padding on the SRAM inputs and repair, which gives 1.13 mm2 of cells,
-2.02 mm2 of free core at 56%, and with the macros and halos a core of 3.03
-mm2. At 1.6:1 in whole sites and rows that is 2,204.16 by 1,375.92 um. The
-channels share the height left by the three strips in proportion to the
-placed area of their units, which makes the stream channel about 325 um and
-the lane channel about 477 um, with corridors of about 518 um (south) and
-615 um (center). The outline is fixed at RTL freeze from a trial with its
-clock tree built, and it never grows.
+that core to 77%, so a trial outline of 2,204.16 by 1,375.92 um was derived
+from the placed area. The final outline was fixed at RTL freeze from the
+routed trial, which held 1,093,621 um2 of cells once the clock tree and its
+repair were in. With about 3,000 um2 for the canceller's transport register,
+56% needs 1,958,200 um2 of free core, and the macros with their halos and
+cut rows take 1,011,300 um2, so the core is 2,182.56 by 1,360.80 um (360
+rows of 4,547 sites, 1.60:1) and the die 2,202.72 by 1,383.48 um. The
+channels share the height left by the three strips, the stream channel
+325.08 um and the lane channel 461.70 um. The outline never grows.
+
+Global placement sees no cost in a net that crosses an SRAM, although no
+signal track does. The canceller is therefore fenced to the middle of the
+stream channel, and the input stage, the sequence generator and the
+extraction to the stream channel west of it, during global placement only.
+The canceller's accumulator word is registered once after the bank select
+in ``pic_bank_sched``, so the way from the north banks to the stream
+channel has a cycle of its own.
 
 Clock tree
 ----------

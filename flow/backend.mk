@@ -8,7 +8,7 @@ KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 ROUTE_THREADS ?= 8
 OPENROAD_ROUTE = THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: cts grt route eco finish gds views check-clock check-gds backend
+.PHONY: cts grt route eco finish gds views check-clock check-gds backend routed-picture
 
 backend: gds views check-clock check-gds
 
@@ -85,3 +85,7 @@ check-clock: $(BUILD)/final.odb
 
 check-gds: $(BUILD)/final.gds
 	$(call run_stage,check_gds_tm2,$(KLAYOUT_PYTHON) scripts/check_gds_tm2.py $(BUILD)/final.gds)
+
+# routed layout picture
+routed-picture: $(BUILD)/final.odb
+	$(call run_stage,routed_picture,$(OPENROAD_ROUTE) scripts/routed_picture.tcl)

@@ -35,22 +35,22 @@ set tie_low {sg13g2_tielo L_LO}
 set synth_buffer {sg13g2_buf_1 A X}
 
 # floorplan
-# Core of 364 rows by 4,592 sites (2,204.16 by 1,375.92 um, 1.60:1). The
-# first placement holds 1,029,061 um2 of cells, and we allow 10% on top for
-# the clock tree (about 1,150 buffers, 20,000 um2), hold padding on the 480
-# SRAM inputs (30,000 um2) and timing repair (about 50,000 um2). That gives
-# 1.13 mm2 of cells, 2.02 mm2 of free core at 56%, and 3.03 mm2 of core with
-# the 0.92 mm2 of SRAM and 0.09 mm2 of halos. The margins are whole sites and
-# rows, and leave room outside the core for the pins only.
+# Core of 360 rows by 4,547 sites (2,182.56 by 1,360.80 um, 1.60:1), fixed
+# at RTL freeze. The routed trial held 1,093,621 um2 of cells after the
+# clock tree and its repair, and the transport register of the canceller's
+# read path adds about 3,000 um2. At 56% that needs 1,958,200 um2 of free
+# core, and the macros with their halos and cut rows take 1,011,300 um2 of
+# any core of this layout. The margins are whole sites and rows, and leave
+# room outside the core for the pins only.
 set site CoreSite
-set core_width 2204.16
-set core_height 1375.92
+set core_width 2182.56
+set core_height 1360.80
 set core_margin_x 10.08
 set core_margin_y 11.34
 set halo 10.0
 
 # Band heights
-# The two channels share 801.90 um of height in proportion to the placed
+# The two channels share 786.78 um of height in proportion to the placed
 # area of their units, with the top-level cells split alike. Stream channel
 # units hold 401,000 um2 (u_cancel 109,000, u_pilot_extract 59,000, u_seq_gen
 # 57,000, u_ctrl 50,000, u_re_out 36,000, u_ring 32,000, grid wrappers 31,000,
@@ -59,9 +59,9 @@ set halo 10.0
 # bank wrappers 38,000, u_phasor_gen 36,000), so 42.1% of the cells belong
 # to the stream channel. The south corridor counts to the stream channel,
 # the north corridor to the lane channel and the center corridor half to
-# each. Equal density then needs 334 um for the stream channel, taken as 88
-# rows, which leaves 469.26 um for the lane channel.
-set stream_channel 332.64
+# each. The trial placed the stream channel at 48.4% and the lane channel at
+# 51.2%, so the rows taken off at RTL freeze come from both, two each.
+set stream_channel 325.08
 set signal_layers {Metal2 Metal5}
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -87,6 +87,8 @@ set sram_strap_pitch 20.0
 set place_density 0.60
 set place_density_margin 0.10
 set timing_driven 1
+set cancel_fence_density 0.65
+set input_units {u_re_in u_seq_gen u_pilot_extract}
 set max_wire_length 800
 
 # Setup repair at placement. The margin covers part of the loss from ideal
@@ -103,7 +105,9 @@ set operand_registers *u_lane*operand*
 
 # utilization, as the plan defines it
 # Until the clock tree is built the placed cells are held to 56% less the
-# allowance above, so 50.9% +- 3 points. The band is about 60,000 um2 of cells.
+# allowance for the tree and its repair, which the routed trial measured at
+# 7.5% (1,017,450 um2 placed, 1,093,621 um2 after the tree), so 52.1% +- 3
+# points.
 set utilization_target 56.0
-set utilization_allowance 0.10
+set utilization_allowance 0.075
 set utilization_tolerance 3.0

@@ -106,6 +106,76 @@ EOF
         expect $fault "FAIL   utilization" env BUILD_DIR=$dir CHECK_DB=$dir/4_place.odb $OPENROAD scripts/check_floorplan.tcl
         ;;
 
+    # a clock-path slew limit of 10 ps, which every pin of the trees breaks
+    clock_slew)
+        cp constraints/pic.func.sdc "$dir/pic.func.sdc"
+        echo "set_max_transition 0.010 -clock_path [all_clocks]" >> "$dir/pic.func.sdc"
+        expect $fault "clock check failed" env BUILD_DIR=$dir SDC_FUNC=$dir/pic.func.sdc \
+            CHECK_DB=$BUILD/final.odb CHECK_SPEF=$BUILD/final.spef $OPENROAD scripts/check_clock.tcl
+        grep -m1 "FAIL slew" "$dir/reports/check_clock.txt" | sed 's/^/       /'
+        ;;
+
+    # u_grid[0] clocked from a register leaf, so that it leads by nothing
+    sram_lead)
+        cat > "$dir/plant.tcl" <<EOF
+read_db $BUILD/final.odb
+set block [ord::get_db_block]
+set leaf [[[\$block findInst {u_re_out.m_axis_re_tdata[0]\$_DFFE_PP_}] findITerm CLK] getNet]
+foreach inst [\$block getInsts] {
+    if {[string match {*u_grid*0*} [\$inst getName]] && [[\$inst getMaster] isBlock]} {
+        set iterm [\$inst findITerm A_CLK]
+        \$iterm disconnect
+        \$iterm connect \$leaf
+    }
+}
+write_db $dir/final.odb
+EOF
+        $OPENROAD "$dir/plant.tcl" > "$dir/plant.log" 2>&1
+        expect $fault "clock check failed" env BUILD_DIR=$dir CHECK_DB=$dir/final.odb CHECK_SPEF= \
+            $OPENROAD scripts/check_clock.tcl
+        grep -m1 "FAIL SRAM" "$dir/reports/check_clock.txt" | sed 's/^/       /'
+        ;;
+
+    # m_axis_re_tvalid's register without its reset and holding its own output
+    xcheck)
+        sed '/u_re_out.m_axis_re_tvalid.*_DFF/,/);/{s/\.RESET_B([^)]*)/.RESET_B(1'"'"'b1)/;s/\.D([^)]*)/.D(m_axis_re_tvalid)/}' \
+            "$BUILD/final.v" > "$dir/final.v"
+        if cmp -s "$BUILD/final.v" "$dir/final.v"; then
+            echo "FAIL   $fault: the register was not found in final.v"
+            failed=1
+        else
+            expect $fault "XCHECK FAIL" sh tests/xcheck/run.sh "$dir/final.v"
+        fi
+        ;;
+
+    # one TopMetal2 box added to the GDS
+    top_metal2)
+        cat > "$dir/plant.py" <<EOF
+import klayout.db as db
+layout = db.Layout()
+layout.read("$BUILD/final.gds")
+top = layout.top_cells()[0]
+top.shapes(layout.layer(134, 0)).insert(db.Box(0, 0, 20000, 20000))
+layout.write("$dir/final.gds")
+EOF
+        ${PYTHON_EXE:-python3} "$dir/plant.py" > "$dir/plant.log" 2>&1
+        expect $fault "TM2 FAIL" ${PYTHON_EXE:-python3} scripts/check_gds_tm2.py "$dir/final.gds"
+        ;;
+
+    # a register file pattern that matches no cell
+    register_file)
+        cat > "$dir/plant.tcl" <<EOF
+source flow/lib.tcl
+read_views 0
+read_db $BUILD/final.odb
+set ::clock_tree_built 1
+read_constraints \$sdc_func
+set register_file_cells *u_no_such_file*
+stage_report register_file 1
+EOF
+        expect $fault "no register file cells" env BUILD_DIR=$dir $OPENROAD "$dir/plant.tcl"
+        ;;
+
     *)
         echo "unknown fault $fault"
         failed=1

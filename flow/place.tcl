@@ -8,6 +8,67 @@ read_constraints $sdc_func
 set_kit_rc
 set_routing_layers -signal [join $signal_layers -]
 
+# stream channel fences
+# No signal crosses an SRAM, yet global placement sees no cost in a net
+# that does. Left free, part of the canceller went north of u_acc_bank[3]
+# (runs/signoff), and with the canceller alone fenced, part of the
+# extraction went north of u_acc_bank[2] (runs/freeze), so those nets
+# detoured through the corridor with up to 425 fF. The canceller is
+# therefore fenced to the middle of the stream channel, and the input
+# stage, the sequence generator and the extraction to the stream channel
+# west of it, during global placement only. One fence over the whole
+# channel and its corridors left global placement at an overflow of 0.19
+# (runs/freeze). The fences are removed again before repair and
+# legalization, which move cells only locally.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set margin [expr {round($halo * $units)}]
+set fence_low 0
+set fence_high [$core yMax]
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {[string match u_grid* [$inst getName]]} {
+        set fence_low [expr {max($fence_low, [$box yMax] + $margin)}]
+    } elseif {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+        set fence_high [expr {min($fence_high, [$box yMin] - $margin)}]
+    }
+}
+set fence_height [expr {double($fence_high - $fence_low) / $units}]
+
+proc fence_cells {group unit_names} {
+    set area 0.0
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        if {![regexp {^([a-z_]+)} [$inst getName] -> unit] || $unit ni $unit_names} continue
+        $group addInst $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $units / $units}]
+    }
+    return $area
+}
+
+set fences {}
+set region [odb::dbRegion_create $block cancel_fence]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region cancel_group]
+set area [fence_cells $group {u_cancel}]
+set width [expr {round($area / $cancel_fence_density / $fence_height * $units)}]
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set cancel_left [expr {$center_x - $width / 2}]
+odb::dbBox_create $region $cancel_left $fence_low [expr {$center_x + $width / 2}] $fence_high
+lappend fences $group $region
+puts [format "canceller fence %.1f by %.1f um for %.0f um2 of cells" [expr {double($width) / $units}] $fence_height $area]
+
+set region [odb::dbRegion_create $block input_fence]
+$region setRegionType EXCLUSIVE
+set group [odb::dbGroup_create $region input_group]
+set area [fence_cells $group $input_units]
+odb::dbBox_create $region [$core xMin] $fence_low $cancel_left $fence_high
+lappend fences $group $region
+puts [format "input fence %.1f by %.1f um for %.0f um2 of cells" [expr {double($cancel_left - [$core xMin]) / $units}] $fence_height $area]
+
 # global placement
 lassign [plan_utilization] area free utilization
 set density [expr {max($place_density, min(0.95, $utilization / 100.0 + $place_density_margin))}]
@@ -15,6 +76,10 @@ puts [format "utilization %.1f%%, target density %.2f" $utilization $density]
 set options [list -density $density]
 if {$timing_driven} { lappend options -timing_driven }
 global_placement {*}$options
+foreach {group region} $fences {
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
 
 # repair
 estimate_parasitics -placement

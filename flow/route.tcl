@@ -74,13 +74,17 @@ if {$stage eq "global"} {
     }
 
     # repair on global-route parasitics
+    # The incremental global route stopped on an edge count below zero
+    # (GRT-0228) in the first repair move, so the repair runs on the first
+    # route's parasitics and the block is routed again in full afterwards.
     estimate_parasitics -global_routing
-    global_route -start_incremental -allow_congestion
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+    file delete $congestion
+    global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $congestion
 
     # antennas
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin

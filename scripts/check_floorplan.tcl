@@ -32,7 +32,7 @@ if {$clock_tree_built} {
     set basis "final target"
 } else {
     set target [expr {$utilization_target / (1.0 + $utilization_allowance)}]
-    set basis [format "placed, %.0f%% / %.2f for the tree, hold and repair" $utilization_target [expr {1.0 + $utilization_allowance}]]
+    set basis [format "placed, %.0f%% / %.3f for the tree, hold and repair" $utilization_target [expr {1.0 + $utilization_allowance}]]
 }
 lassign [plan_utilization] area free utilization
 result utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
