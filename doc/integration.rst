@@ -7,6 +7,34 @@ These notes cover what the modem top must provide and respect. The ports and
 the ring protocol are specified in the interface document (Boxtel-PIC
 interface).
 
+Hand-off files
+--------------
+
+``make signoff`` builds every file below from a clean checkout, in
+``build/pic`` unless ``BUILD`` is given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``final.gds``
+     - layout with the kit's cell and SRAM layouts merged, top cell ``pic``
+   * - ``views/pic.lef``
+     - abstract of the routed layout, pins and obstructions
+   * - ``final.v``
+     - netlist without fill cells
+   * - ``final.spef``
+     - parasitics extracted with the kit's rule set
+   * - ``views/pic_slow.lib``, ``views/pic_fast.lib``
+     - timing models at the slow and fast corners, each written in a session
+       of its own
+   * - ``constraints/pic.func.sdc``, ``constraints/pic.shift.sdc``
+     - constraints by mode
+
+The die is 2,202.72 by 1,383.48 um (core 2,182.56 by 1,360.80 um), fixed
+at RTL freeze.
+
 Placement and power
 -------------------
 

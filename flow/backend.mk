@@ -43,7 +43,7 @@ $(BUILD)/7_drt.odb: $(BUILD)/stamps/drt.sum
 eco: $(BUILD)/8_eco.odb
 
 $(BUILD)/stamps/eco.sum: $(BUILD)/7_drt.odb FORCE
-	$(call stamp,$(BUILD)/7_drt.odb flow/eco.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+	$(call stamp,$(BUILD)/7_drt.odb flow/eco.tcl flow/corners.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
 
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.sum
 	$(call run_stage,8_eco,$(OPENROAD_ROUTE) flow/eco.tcl)
@@ -52,7 +52,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.sum
 finish: $(BUILD)/final.odb
 
 $(BUILD)/stamps/finish.sum: $(BUILD)/8_eco.odb FORCE
-	$(call stamp,$(BUILD)/8_eco.odb flow/finish.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+	$(call stamp,$(BUILD)/8_eco.odb flow/finish.tcl flow/corners.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sum
 	$(call run_stage,9_finish,$(OPENROAD_ROUTE) flow/finish.tcl)
@@ -70,7 +70,7 @@ $(BUILD)/final.gds: $(BUILD)/stamps/gds.sum
 views: $(BUILD)/views/$(DESIGN_NAME).lef $(BUILD)/views/$(DESIGN_NAME)_slow.lib $(BUILD)/views/$(DESIGN_NAME)_fast.lib
 
 $(BUILD)/stamps/views.sum: $(BUILD)/final.odb FORCE
-	$(call stamp,$(BUILD)/final.odb flow/views.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+	$(call stamp,$(BUILD)/final.odb flow/views.tcl flow/corners.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
 
 $(BUILD)/views/$(DESIGN_NAME).lef: $(BUILD)/stamps/views.sum
 	$(call run_stage,10_abstract,VIEW=abstract $(OPENROAD_ROUTE) flow/views.tcl)

@@ -52,7 +52,3 @@ set rcx_rules $kit_dir/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 # fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# ECO on the routed database
-set eco_setup_margin 0.05
-set eco_antenna_rounds 4

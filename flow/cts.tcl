@@ -140,6 +140,65 @@ foreach port {clk_pic clk_ring} {
 # the cells where they will stay.
 detailed_placement
 
+# buffers across the center strip
+# The builder places its branch points by geometry, and a point that falls
+# on an SRAM is moved to the macro's nearest edge. Level-7 buffers over
+# u_acc_bank[2] thus landed on one side of the strip with their loads on
+# the other, and their nets went round through the corridor (0.203 ns of
+# slew at a register's clock pin at the typical corner). Each such buffer
+# moves to the centre of its loads on their side, and the longer net above
+# it is repaired.
+set strip_low [[$block getCoreArea] yMax]
+set strip_high 0
+set strip_spans {}
+foreach inst [macro_instances] {
+    set box [$inst getBBox]
+    if {[string match u_grid* [$inst getName]] || [$box yMax] > ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) * 0.75} continue
+    set strip_low [expr {min($strip_low, [$box yMin])}]
+    set strip_high [expr {max($strip_high, [$box yMax])}]
+    lappend strip_spans [list [$box xMin] [$box xMax]]
+}
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { lappend loads [$iterm getInst] }
+    }
+    if {$driver eq "" || ![llength $loads] || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} continue
+    lassign [$driver getLocation] x y
+    set under 0
+    foreach span $strip_spans {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set under 1 }
+    }
+    if {!$under} continue
+    set north {}
+    set south {}
+    foreach load $loads {
+        lassign [$load getLocation] load_x load_y
+        if {$load_y > $strip_high} { lappend north $load_x $load_y }
+        if {$load_y < $strip_low} { lappend south $load_x $load_y }
+    }
+    set far {}
+    if {$y <= $strip_high && [llength $north] / 2 == [llength $loads]} { set far $north }
+    if {$y >= $strip_low && [llength $south] / 2 == [llength $loads]} { set far $south }
+    if {![llength $far]} continue
+    set count [expr {[llength $far] / 2}]
+    set sum_x 0
+    set sum_y 0
+    foreach {load_x load_y} $far {
+        incr sum_x $load_x
+        incr sum_y $load_y
+    }
+    $driver setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr moved
+}
+puts "clock buffers moved across the center strip: $moved"
+repair_clock_nets
+
+detailed_placement
+
 # port budgets from the tree
 set ::clock_tree_built 1
 read_constraints $sdc_func

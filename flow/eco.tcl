@@ -1,6 +1,15 @@
-# ECO on the routed database: slew, capacitance, setup and antenna repair
+# ECO on the routed database: slew, capacitance, setup, hold and antenna repair
 source flow/lib.tcl
 source flow/backend_config.tcl
+source flow/corners.tcl
+
+# margins and antenna rounds
+# They are set here rather than with the other stages' settings, so that a
+# change to them reruns the ECO alone.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+set eco_antenna_rounds 4
+set eco_long_net_buffer sg13g2_buf_8
 
 read_views 0
 read_db $build_dir/7_drt.odb
@@ -10,16 +19,12 @@ read_constraints $sdc_func
 set_dont_use $dont_use
 set_kit_rc
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/7_drt.spef
-}
+read_corner_parasitics $build_dir/7_drt.spef
 stage_report 8_eco_start 1
 
 # repair on extracted parasitics
 # Nets that detour round an SRAM strip can carry a third of a picofarad,
-# so slew and capacitance come first, then the last setup misses. Hold is
-# met after routing, and hold buffers placed here left flops next to them
-# without pin access for the router (DRT-1231), so the ECO adds none.
+# so slew and capacitance come first, then the last setup and hold misses.
 # Cells already routed are locked while the new and resized ones are
 # legalized, so the router's pin access to them stays as it was.
 set routed {}
@@ -28,7 +33,54 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 global_route -start_incremental -allow_congestion
 repair_design
+
+# drivers of long routed nets
+# repair_design sizes new wiring from estimates, and it left SRAM pins and
+# nets that detour round an SRAM over their slew and load limits. Each
+# signal net still over a limit at the slow corner therefore gets a strong
+# buffer beside its driver, outside the halo where the driver is an SRAM.
+set report $build_dir/reports/8_eco_electrical.txt
+report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+set handle [open $report]
+set long_nets {}
+foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set long_nets [get_full_name $net] [sta::sta_to_db_net $net] }
+}
+close $handle
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set buffered 0
+dict for {name net} $long_nets {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set inst_box [[$driver getInst] getBBox]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+        set offset [expr {$halo + 2.0}]
+        if {abs([$box yMax] - [$inst_box yMax]) < abs([$box yMin] - [$inst_box yMin])} {
+            set y [expr {double([$inst_box yMax]) / $units + $offset}]
+        } else {
+            set y [expr {double([$inst_box yMin]) / $units - $offset}]
+        }
+    }
+    insert_buffer -buffer_cell $eco_long_net_buffer -net [get_full_name [get_nets $name]] \
+        -location [list $x $y] -buffer_name eco_long_net
+    incr buffered
+}
+puts "buffers on long nets: $buffered"
+
 repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 set locked {}
 foreach {name master} $routed {
     set inst [[ord::get_db_block] findInst $name]
@@ -38,19 +90,20 @@ foreach {name master} $routed {
 }
 detailed_placement
 
-# full reroute
+# signal reroute
 # Pin swaps and removed buffers change nets whose cells all stay put, and
-# an incremental detailed route left 62 such nets open. Every signal and
-# clock wire is therefore removed and the whole block routed again on the
-# stored guides, which the incremental global route has updated for the
-# nets it changed.
+# an incremental detailed route left 62 such nets open. Every signal wire
+# is therefore removed and the signals routed again on the stored guides,
+# which the incremental global route has updated for the nets it changed.
+# The clock nets keep their wires, so the skew that hold was repaired
+# against stays as extracted.
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 global_route -end_incremental -allow_congestion
 set rewired 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -91,7 +144,5 @@ write_db $build_dir/8_eco.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/8_eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/8_eco.spef
-}
+read_corner_parasitics $build_dir/8_eco.spef
 stage_report 8_eco 1

@@ -1,6 +1,7 @@
 # Finish: fill, final database, DEF, netlist and parasitics
 source flow/lib.tcl
 source flow/backend_config.tcl
+source flow/corners.tcl
 
 read_views 0
 read_db $build_dir/8_eco.odb
@@ -28,7 +29,5 @@ write_verilog -remove_cells $fill_cells $build_dir/final.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
-foreach corner $corners {
-    read_spef -corner $corner $build_dir/final.spef
-}
+read_corner_parasitics $build_dir/final.spef
 stage_report final 1

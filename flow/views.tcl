@@ -1,6 +1,7 @@
 # Hand-off views: LEF abstract, or the Liberty model of one corner
 source flow/lib.tcl
 source flow/backend_config.tcl
+source flow/corners.tcl
 
 set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : "abstract"}]
 if {$view ne "abstract" && $view ni $corners} { fail "VIEW is $view, not abstract or one of $corners" }
@@ -18,7 +19,9 @@ read_liberty $cell_lib($view)
 foreach lib $sram_libs($view) {
     read_liberty $lib
 }
-read_spef $build_dir/final.spef
+set copy $build_dir/views/final_$view.spef
+exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $corner_cap_scale $view] PF/" $build_dir/final.spef > $copy
+read_spef $copy
 
 # The model leaves out the SDC's driving cells, since a driver on the clock
 # port would be counted into every arc and hide hold at the top.
