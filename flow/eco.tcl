@@ -7,9 +7,10 @@ source flow/corners.tcl
 # They are set here rather than with the other stages' settings, so that a
 # change to them reruns the ECO alone.
 set eco_setup_margin 0.05
-set eco_hold_margin 0.03
+set eco_hold_margin 0.05
 set eco_antenna_rounds 4
 set eco_long_net_buffer sg13g2_buf_8
+set eco_slow_transition 0.8
 
 read_views 0
 read_db $build_dir/7_drt.odb
@@ -51,6 +52,19 @@ foreach line [split [read $handle] \n] {
     if {$net ne ""} { dict set long_nets [get_full_name $net] [sta::sta_to_db_net $net] }
 }
 close $handle
+
+# A weak gate that drives a long net on a failing path is buffered alike,
+# because repair_timing judges a resized driver's net by a wire load model
+# here and left such nets (a nor2_1 into 116 fF before a clock gate).
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+        -slack_max $eco_setup_margin -corner slow] {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] < $eco_slow_transition} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { dict set long_nets [get_full_name $net] [sta::sta_to_db_net $net] }
+    }
+}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set buffered 0
