@@ -645,3 +645,14 @@ eight SRAM clock pins are on a shorter branch that leads the register mean by
 about 0.5 ns, which moves that much of the macros' 6.7 ns clock-to-output
 into the previous cycle. ``clk_ring`` has its own small tree at the south
 corridor.
+
+The tree is built by the tool with clusters of at most 8 sinks. Its root
+buffer is then moved beside the ``clk_pic`` pin in the south corridor, and
+its first branch sits in the center corridor (at about x = 1,105 um, y = 650
+um), so the trunk runs north through the south corridor and the stream
+channel. The tool places branch points by geometry, and one that falls on an
+SRAM is moved to the macro's nearest edge, so every clock buffer whose loads
+all lie across the center strip is moved to them afterwards. The SRAM
+branch taps the register tree where the arrival is about 0.5 ns ahead of
+the register mean, and the clock check measures the lead on the final
+layout (0.37 to 0.60 ns at the slow corner).

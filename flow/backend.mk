@@ -8,7 +8,7 @@ KLAYOUT_PYTHON = $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 ROUTE_THREADS ?= 8
 OPENROAD_ROUTE = THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit
 
-.PHONY: cts grt route eco finish gds views check-clock check-gds backend routed-picture
+.PHONY: cts grt route eco last finish gds views check-clock check-gds backend routed-picture
 
 backend: gds views check-clock check-gds
 
@@ -48,11 +48,20 @@ $(BUILD)/stamps/eco.sum: $(BUILD)/7_drt.odb FORCE
 $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.sum
 	$(call run_stage,8_eco,$(OPENROAD_ROUTE) flow/eco.tcl)
 
+# last electrical fixes, only the changed nets routed again
+last: $(BUILD)/8_last.odb
+
+$(BUILD)/stamps/last.sum: $(BUILD)/8_eco.odb FORCE
+	$(call stamp,$(BUILD)/8_eco.odb flow/eco_last.tcl flow/corners.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+
+$(BUILD)/8_last.odb: $(BUILD)/stamps/last.sum
+	$(call run_stage,8_last,$(OPENROAD_ROUTE) flow/eco_last.tcl)
+
 # fill, final database, netlist and DEF
 finish: $(BUILD)/final.odb
 
-$(BUILD)/stamps/finish.sum: $(BUILD)/8_eco.odb FORCE
-	$(call stamp,$(BUILD)/8_eco.odb flow/finish.tcl flow/corners.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+$(BUILD)/stamps/finish.sum: $(BUILD)/8_last.odb FORCE
+	$(call stamp,$(BUILD)/8_last.odb flow/finish.tcl flow/corners.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
 
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.sum
 	$(call run_stage,9_finish,$(OPENROAD_ROUTE) flow/finish.tcl)

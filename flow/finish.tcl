@@ -4,7 +4,7 @@ source flow/backend_config.tcl
 source flow/corners.tcl
 
 read_views 0
-read_db $build_dir/8_eco.odb
+read_db $build_dir/8_last.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 

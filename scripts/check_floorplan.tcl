@@ -180,7 +180,7 @@ foreach cell [all_registers -edge_triggered -cells] {
     if {![string match sg13g2_sdf* $master]} { lappend plain "[get_full_name $cell] ($master)" }
 }
 result scan [expr {$flops > 0 && ![llength $plain]}] \
-    [expr {[llength $plain] ? "[llength $plain] of $flops flops without scan, first [lindex $plain 0]" : "$flops of $flops flops are scan flops, chains not stitched yet"}]
+    [expr {[llength $plain] ? "[llength $plain] of $flops flops without scan, first [lindex $plain 0]" : "$flops of $flops flops are scan flops, chains judged by the shift simulation"}]
 
 set file [open $build_dir/reports/check_floorplan.txt w]
 puts $file "floorplan check of $database"

@@ -9,7 +9,7 @@ if {![info exists ::env(QT_QPA_PLATFORM)]} { set ::env(QT_QPA_PLATFORM) offscree
 
 # Fill cells and the grid's straps hide the wiring, so both are left out.
 set width [expr {double([[[ord::get_db_block] getDieArea] dx]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width / 1000.0}] \
+save_image -resolution [expr {$width / 700.0}] \
     -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
     -display_option {{Instances/Physical/Fill cell} false} \
     $out_dir/routed.png

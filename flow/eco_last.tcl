@@ -1,0 +1,125 @@
+# Last electrical fixes on the routed ECO database, only the changed nets routed again
+source flow/lib.tcl
+source flow/backend_config.tcl
+source flow/corners.tcl
+
+# The ECO routes every signal again, so a few pins end a little over their
+# slew or load limit (0.5999 ns against 0.5952 at an SRAM address, 307 fF
+# against 300 at a register with antenna diodes). This stage buffers those
+# nets beside their drivers and routes only them again, so the rest of the
+# timing stays as extracted. The slow corner is judged with 5% more
+# capacitance than sign-off's, so that a pin just under a limit is buffered
+# too.
+set last_cap_scale 1.176
+set last_buffer sg13g2_buf_8
+
+read_views 0
+read_db $build_dir/8_eco.odb
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_dont_use $dont_use
+set_kit_rc
+set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+set copy $build_dir/8_last_margin.spef
+exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $last_cap_scale PF/" $build_dir/8_eco.spef > $copy
+read_spef -corner slow $copy
+read_spef -corner fast $build_dir/8_eco.spef
+
+# nets near or over a limit
+set report $build_dir/reports/8_last_electrical.txt
+report_check_types -max_slew -max_capacitance -violators -corner slow > $report
+set handle [open $report]
+set nets {}
+foreach line [split [read $handle] \n] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { dict set nets [get_full_name $net] [sta::sta_to_db_net $net] }
+}
+close $handle
+
+# buffers beside the drivers
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set routed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend routed $inst }
+}
+global_route -start_incremental -allow_congestion
+set rewired {}
+dict for {name net} $nets {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} continue
+    set box [$driver getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set inst_box [[$driver getInst] getBBox]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+        if {abs([$box yMax] - [$inst_box yMax]) < abs([$box yMin] - [$inst_box yMin])} {
+            set y [expr {double([$inst_box yMax]) / $units + $halo + 2.0}]
+        } else {
+            set y [expr {double([$inst_box yMin]) / $units - $halo - 2.0}]
+        }
+    }
+    insert_buffer -buffer_cell $last_buffer -net [get_full_name [get_nets $name]] \
+        -location [list $x $y] -buffer_name eco_last
+    lappend rewired $net
+}
+puts "nets buffered: [llength $rewired]"
+if {![llength $rewired]} {
+    puts "nothing to fix"
+}
+
+# legalize the new buffers alone
+foreach inst $routed {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $routed {
+    $inst setPlacementStatus PLACED
+}
+
+# route the changed nets
+# Each buffered net keeps its name on the buffer's output, so its old wire
+# no longer starts at its driver and is removed. The buffer's input net is
+# new and has no wire.
+foreach net $rewired {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -allow_congestion
+global_connect
+if {[catch {check_placement -verbose} message]} {
+    fail "placement is not legal after the last fixes: $message"
+}
+detailed_route -droute_end_iter $route_end_iteration \
+    -output_drc $build_dir/reports/8_last_violations.rpt -verbose 1
+set antenna_round 0
+while {[check_antennas -report_file $build_dir/reports/8_last_antenna.txt] && $antenna_round < 4} {
+    incr antenna_round
+    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    global_connect
+    detailed_route -droute_end_iter $route_end_iteration \
+        -output_drc $build_dir/reports/8_last_violations.rpt -verbose 1
+}
+set violations [drt::detailed_route_num_drvs]
+check_antennas -report_file $build_dir/reports/8_last_antenna.txt
+set handle [open $build_dir/reports/8_last_summary.txt w]
+puts $handle "nets buffered [llength $rewired]"
+puts $handle "router violations $violations"
+puts $handle "antenna nets [ant::antenna_violation_count]"
+close $handle
+puts [exec cat $build_dir/reports/8_last_summary.txt]
+
+write_db $build_dir/8_last.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/8_last.spef
+read_corner_parasitics $build_dir/8_last.spef
+report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/8_last_electrical_after.txt
+stage_report 8_last 1
