@@ -1,12 +1,14 @@
 Runs
 ====
 
-Every run below went from synthesis to detailed placement at 4 threads,
-with ``make place`` in ``build/pic`` unless the record says otherwise. Timing is at the slow corner for setup and
-the fast corner for hold, with 5% OCV, ideal clocks and placement
-parasitics. Utilization is as the plan defines it (standard cells over the
-core left beside the macros and their halos). No run has reached global
-routing, so no overflow or DRC count exists yet.
+Each run below was made with ``make`` in ``build/pic`` unless its record
+says otherwise, at 4 threads up to placement and at 6 to 12 threads after
+it. Timing is at the slow corner for setup and the fast corner for hold,
+with 5% OCV: on ideal clocks and placement parasitics up to placement, on
+the built tree after it, on global-route parasitics at global route, and on
+extracted parasitics after detailed route, where the sign-off figure is
+marked as such. Utilization is as the plan defines it (standard cells over
+the core left beside the macros and their halos).
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +163,118 @@ routing, so no overflow or DRC count exists yet.
      - 1,095,928
      - 54.2%
      - 80c655c and the ECO stage
+   * - ``signoff``, ECO routing every signal again
+     - ECO on the trial's routed database, fill, GDS; sign-off routing,
+       lvs, parasitics, antenna, slack, clocks, electrical
+     - -1.524 (sign-off)
+     - -4.129
+     - +0.015
+     - 0
+     - 0 router, 0 antenna, 0 open nets
+     - 
+     - 54.2%
+     - c25c345
+   * - ``freeze``, canceller fence
+     - clock tree; global route stopped in repair (GRT-0228)
+     - +0.618 placed, -1.973 at global route
+     - -511.7 at global route
+     - +0.050
+     - 0
+     - n/a
+     - 1,094,000 after the tree
+     - 56.1%
+     - RTL of c25c345, final outline
+   * - ``freeze``, one fence for the stream units
+     - detailed placement with setup repair
+     - -2.872
+     - n/a
+     - -0.279
+     - not routed
+     - n/a
+     - 
+     - 52.4%
+     - RTL of c25c345, final outline
+   * - ``freeze``, two fences
+     - detailed placement with setup repair, chains stitched
+     - +0.079
+     - 0.000
+     - -0.284
+     - not routed
+     - n/a
+     - 1,025,265
+     - 52.3%
+     - d1dff1d
+   * - ``freeze``, clock tree
+     - clock tree with setup and hold repair
+     - +0.188
+     - 0.000
+     - +0.050
+     - not routed
+     - n/a
+     - 1,094,027
+     - 55.9%
+     - d1dff1d
+   * - ``freeze``, global route
+     - global route with repair, routed again in full
+     - -0.177
+     - -0.744
+     - +0.032
+     - 0
+     - n/a
+     - 1,095,266
+     - 55.9%
+     - d1dff1d
+   * - ``freeze``, detailed route
+     - detailed route, extracted
+     - -0.304
+     - -2.256
+     - -0.128
+     - 0
+     - 0 router, 29 antenna
+     - 1,095,266
+     - 55.9%
+     - d1dff1d
+   * - ``closure``, first version
+     - ECO, fill, GDS, views, whole sign-off run
+     - -0.236 (sign-off)
+     - n/a
+     - -0.022 (sign-off)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,096,710
+     - 56.0%
+     - d1dff1d with the ECO's hold repair
+   * - ``closure``, second version
+     - clock tree again, route, ECO on scaled parasitics, sign-off of
+       timing, clocks, layout
+     - -0.080 (sign-off)
+     - -0.143
+     - +0.008 (sign-off)
+     - 0
+     - 0 router, 0 antenna
+     - 1,098,732
+     - 56.1%
+     - 7ea65c1
+   * - ``closure``, third version
+     - ECO again, whole sign-off run
+     - +0.151 (sign-off)
+     - 0
+     - +0.007 (sign-off)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,100,203
+     - 56.2%
+     - 039fc7a
+   * - ``closure``, fourth version
+     - last fixes, fill, GDS, views, whole sign-off run: SIGNOFF PASS
+     - +0.151 (sign-off)
+     - 0
+     - +0.006 (sign-off)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,100,350
+     - 56.2%
+     - 58bdf81
 
 Each folder holds the record of its runs:
 
@@ -181,6 +295,10 @@ Each folder holds the record of its runs:
 - ``route/route.rst``: the clock tree and global route.
 - ``signoff/signoff.rst``: detailed route, the ECO and the first whole
   sign-off run.
+- ``freeze/freeze.rst``: the transport register, RTL freeze, the final
+  outline and the fences for the stream units.
+- ``closure/closure.rst``: routing, the ECO, its last fixes and the whole
+  sign-off runs on the final outline.
 
 The pictures in each folder are made by ``make pictures`` from the run's
 placed database.
