@@ -120,7 +120,11 @@ EOF
         cat > "$dir/plant.tcl" <<EOF
 read_db $BUILD/final.odb
 set block [ord::get_db_block]
-set leaf [[[\$block findInst {u_re_out.m_axis_re_tdata[0]\$_DFFE_PP_}] findITerm CLK] getNet]
+foreach inst [\$block getInsts] {
+    if {[string match {u_re_out.m_axis_re_tdata*} [\$inst getName]] && [\$inst findITerm CLK] ne "NULL"} {
+        set leaf [[\$inst findITerm CLK] getNet]
+    }
+}
 foreach inst [\$block getInsts] {
     if {[string match {*u_grid*0*} [\$inst getName]] && [[\$inst getMaster] isBlock]} {
         set iterm [\$inst findITerm A_CLK]
