@@ -83,3 +83,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_pilots_dropped"
 max = 0
+
+# outline fixed at RTL freeze, 2,202.72 x 1,383.48 um; it never grows
+[[goal]]
+figure = "die_area_um2"
+max = 3047420
