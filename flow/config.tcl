@@ -15,9 +15,17 @@ set tech_lef $cell_dir/lef/sg13g2_tech.lef
 set cell_lef $cell_dir/lef/sg13g2_stdcell.lef
 set sram_cells {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
 set corners {slow fast}
-set cell_lib(slow) $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib(fast) $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Cell timing comes from the flow's copy of the kit's Liberty (revision
+# 0.1.3), which is what sign-off reads. The kit's own libs.ref holds
+# revision 0.1.4, whose tables read this layout 158 ps slower at setup and
+# 20 ps worse at hold. The SRAM views are the same in both places.
+set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+set cell_lib(slow) $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(typ) $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
+set cell_lib(fast) $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_libs(slow) [lmap sram $sram_cells {string cat $sram_dir/lib/$sram _slow_1p08V_125C.lib}]
+set sram_libs(typ) [lmap sram $sram_cells {string cat $sram_dir/lib/$sram _typ_1p20V_25C.lib}]
 set sram_libs(fast) [lmap sram $sram_cells {string cat $sram_dir/lib/$sram _fast_1p32V_m55C.lib}]
 
 # Probe, isolation and sighold cells are never wanted. The clock gates only

@@ -13,6 +13,12 @@ source flow/corners.tcl
 set last_cap_scale 1.176
 set last_buffer sg13g2_buf_8
 
+# Hold is repaired here, after the ECO's reroute of every signal, so that
+# only the hold buffers' own nets are routed after the repair. The margin
+# covers the change that routing those nets makes to the repaired paths;
+# the flow and sign-off read the same hold slack on the same parasitics.
+set last_hold_margin 0.04
+
 read_views 0
 read_db $build_dir/8_eco.odb
 set ::clock_tree_built 1
@@ -23,7 +29,9 @@ set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
 set copy $build_dir/8_last_margin.spef
 exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $last_cap_scale PF/" $build_dir/8_eco.spef > $copy
 read_spef -corner slow $copy
-read_spef -corner fast $build_dir/8_eco.spef
+set copy $build_dir/8_last_start_fast.spef
+exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $corner_cap_scale fast] PF/" $build_dir/8_eco.spef > $copy
+read_spef -corner fast $copy
 
 # nets near or over a limit
 set report $build_dir/reports/8_last_electrical.txt
@@ -71,6 +79,34 @@ dict for {name net} $nets {
     lappend rewired $net
 }
 puts "nets buffered: [llength $rewired]"
+
+# hold
+# Nets whose pins change in the repair, and the nets of resized cells, lose
+# their wires below and are routed again with the new ones.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[[$iterm getInst] getMaster] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+set pins_before [net_pins]
+report_checks -path_delay min -corner fast -format end > $build_dir/reports/8_last_hold_before.txt
+repair_timing -hold -hold_margin $last_hold_margin
+report_checks -path_delay min -corner fast -format end > $build_dir/reports/8_last_hold_repaired.txt
+set held 0
+dict for {name pins} [net_pins] {
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[lsearch -exact $rewired $net] < 0} {
+        lappend rewired $net
+        incr held
+    }
+}
+puts "nets changed by hold repair: $held"
 if {![llength $rewired]} {
     puts "nothing to fix"
 }
@@ -110,7 +146,7 @@ while {[check_antennas -report_file $build_dir/reports/8_last_antenna.txt] && $a
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $build_dir/reports/8_last_antenna.txt
 set handle [open $build_dir/reports/8_last_summary.txt w]
-puts $handle "nets buffered [llength $rewired]"
+puts $handle "nets routed again [llength $rewired], $held of them changed by hold repair"
 puts $handle "router violations $violations"
 puts $handle "antenna nets [ant::antenna_violation_count]"
 close $handle
