@@ -4,6 +4,7 @@ THREADS ?= 4
 PYTHON ?= python3
 BUILD ?= build/pic
 SIGNOFF ?= signoff
+DESIGN_NAME = pic
 
 DESIGN_FIELD = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open("design.json"))[sys.argv[1]]))' $(1))
 RTL_FILES ?= $(call DESIGN_FIELD,files)
@@ -19,7 +20,7 @@ OPENROAD_COMMON = $(FLOW_COMMON) flow/lib.tcl
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults final-faults clean-flow FORCE \
-	cases check-cases model-test unit-test bench-signoff ci xcheck signoff
+	cases check-cases model-test unit-test bench-signoff ci xcheck signoff worst-paths
 all: flow
 
 flow: place
@@ -143,18 +144,20 @@ ci: model-test check-cases unit-test bench-signoff flow-ci xcheck
 # Clock tree, routing and streaming
 -include flow/backend.mk
 -include flow/scan.mk
+-include flow/handoff.mk
 
 # Four-state check of the synthesized netlist (Icarus)
 xcheck: $(BUILD)/1_synth.v
 	sh tests/xcheck/run.sh $(BUILD)/1_synth.v
 
 # Whole sign-off
-# Rebuilds everything to GDS and the hand-off views, runs the project's own
+# Rebuilds everything to GDS and the hand-off set, runs the project's own
 # checks on the final layout and netlist, then the sign-off command on every
-# check. Each check runs even when an earlier one fails, and the target
-# fails if any did.
+# check, and then the checks of the hand-off set and their planted faults.
+# Each check runs even when an earlier one fails, and the target fails if
+# any did.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds views
+signoff: $(BUILD)/final.gds views handoff
 	@failed=""; \
 	$(MAKE) check-gds || failed="$$failed check-gds"; \
 	$(MAKE) check-clock || failed="$$failed check-clock"; \
@@ -162,4 +165,10 @@ signoff: $(BUILD)/final.gds views
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final.v || failed="$$failed check-scan"; \
 	sh tests/xcheck/run.sh $(BUILD)/final.v || failed="$$failed xcheck"; \
 	$(SIGNOFF) run signoff/pic.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) handoff-check SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-check"; \
+	$(MAKE) handoff-faults SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-faults"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# Worst setup and hold paths of the whole sign-off run
+worst-paths:
+	@$(PYTHON) scripts/worst_paths.py build/signoff/full 3

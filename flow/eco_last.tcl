@@ -94,9 +94,9 @@ proc net_pins {} {
     return $pins
 }
 set pins_before [net_pins]
-report_checks -path_delay min -corner fast -format end > $build_dir/reports/8_last_hold_before.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_before.txt
 repair_timing -hold -hold_margin $last_hold_margin
-report_checks -path_delay min -corner fast -format end > $build_dir/reports/8_last_hold_repaired.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_repaired.txt
 set held 0
 dict for {name pins} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
@@ -158,4 +158,5 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/8_last.spef
 read_corner_parasitics $build_dir/8_last.spef
 report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/8_last_electrical_after.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_after.txt
 stage_report 8_last 1

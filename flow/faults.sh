@@ -5,22 +5,7 @@ FAULTS_DIR=build/faults
 OPENROAD="openroad -no_init -exit"
 failed=0
 
-# expect NAME TEXT COMMAND...: the command must fail and print TEXT
-expect() {
-    name=$1
-    text=$2
-    shift 2
-    log=$FAULTS_DIR/$name/run.log
-    if "$@" > "$log" 2>&1; then
-        echo "FAIL   $name: the flow passed"
-        failed=1
-    elif grep -q "$text" "$log"; then
-        echo "CAUGHT $name: $(grep -m1 "$text" "$log")"
-    else
-        echo "FAIL   $name: stopped without '$text', see $log"
-        failed=1
-    fi
-}
+. flow/expect.sh
 
 for fault in "$@"; do
     dir=$FAULTS_DIR/$fault

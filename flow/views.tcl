@@ -32,4 +32,9 @@ read_constraints $sdc_func
 rename set_driving_cell ""
 rename set_driving_cell_of_sdc set_driving_cell
 
+# The SDC's port budgets time the design with its 10 fF port loads in
+# place, and the timer keeps the port nets reduced with them. Reading the
+# parasitics again drops that, which moved clock-to-output by up to 67 ps.
+read_spef $copy
+
 write_timing_model -library_name ${design}_$view -cell_name $design $build_dir/views/${design}_$view.lib
