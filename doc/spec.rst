@@ -638,21 +638,145 @@ channel has a cycle of its own.
 Clock tree
 ----------
 
-The ``clk_pic`` root is at the south corridor and the trunk runs north
-through the central corridors, with Liberty's fanout limit of 8. The
-registers on port paths sit within 2% of the period of the mean arrival. The
-eight SRAM clock pins are on a shorter branch that leads the register mean by
-about 0.5 ns, which moves that much of the macros' 6.7 ns clock-to-output
-into the previous cycle. ``clk_ring`` has its own small tree at the south
-corridor.
+``clk_pic`` reaches 8,147 register clock pins, 75 clock gates and the eight
+SRAM clock pins through up to 17 levels of buffers (``sg13g2_buf_8`` and
+``sg13g2_buf_16``) and gates, with Liberty's fanout limit of 8. The tool
+builds it with clusters of at most 8 sinks. The ``clk_pic`` pin is on the
+south edge in the corridor (x = 854 um), and the port drives two root buffers
+placed beside it.
+One starts the tree of the 4,387 ungated registers, whose trunk runs north
+through the south corridor and the stream channel to its first branch in the
+center corridor (x = 1,105 um, y = 650 um). The other feeds the 75 clock
+gates, and each gate drives a small tree of its own (a lane, a metric
+register group, a register file entry, the phasor tables) for the other
+3,760 registers.
 
-The tree is built by the tool with clusters of at most 8 sinks. Its root
-buffer is then moved beside the ``clk_pic`` pin in the south corridor, and
-its first branch sits in the center corridor (at about x = 1,105 um, y = 650
-um), so the trunk runs north through the south corridor and the stream
-channel. The tool places branch points by geometry, and one that falls on an
-SRAM is moved to the macro's nearest edge, so every clock buffer whose loads
-all lie across the center strip is moved to them afterwards. The SRAM
-branch taps the register tree where the arrival is about 0.5 ns ahead of
-the register mean, and the clock check measures the lead on the final
-layout (0.37 to 0.60 ns at the slow corner).
+The tool places branch points by geometry, and one that falls on an SRAM is
+moved to the macro's nearest edge. A buffer whose loads all lie across the
+center strip therefore drives its net round through a corridor, so every such
+buffer is moved to the center of its loads on their side afterwards (24 on
+this layout), and the net above it is repaired.
+
+The SRAM clock pins are taken off the register tree. Each macro gets its own
+``sg13g2_buf_8`` just outside its halo at the pin edge, fed from a buffer of
+either tree chosen so that the pin leads the register mean by about 0.5 ns
+at the slow corner. The lead moves that much of the macros' 6.7 ns
+clock-to-output into the previous cycle, and the clock check fails where a
+lead at the slow corner falls outside 0.35 to 0.65 ns. ``clk_ring`` has its
+own tree of 104 buffers and one clock gate, rooted beside its pin in the
+south corridor.
+
+Measured tree
+~~~~~~~~~~~~~
+
+The clock check reads the final layout at each corner, with the capacitance
+scaled as sign-off scales it. Insertion delay is the arrival at a register
+clock pin, midway between early and late, and skew is the largest less the
+least.
+
+.. list-table:: Insertion delay at the register clock pins (ns)
+   :header-rows: 1
+
+   * - Clock and corner
+     - Least
+     - Mean
+     - Largest
+     - Skew
+     - 1st to 99th percentile
+   * - ``clk_pic`` slow
+     - 2.027
+     - 2.292
+     - 2.811
+     - 0.783
+     - 2.143 to 2.641 (0.498)
+   * - ``clk_pic`` typical
+     - 1.277
+     - 1.446
+     - 1.759
+     - 0.482
+     - 1.347 to 1.655 (0.308)
+   * - ``clk_pic`` fast
+     - 0.864
+     - 0.976
+     - 1.169
+     - 0.305
+     - 0.912 to 1.111 (0.199)
+   * - ``clk_ring`` slow
+     - 1.094
+     - 1.320
+     - 1.421
+     - 0.327
+     - 1.138 to 1.408 (0.269)
+   * - ``clk_ring`` typical
+     - 0.692
+     - 0.833
+     - 0.898
+     - 0.207
+     - 0.721 to 0.889 (0.168)
+   * - ``clk_ring`` fast
+     - 0.471
+     - 0.562
+     - 0.603
+     - 0.132
+     - 0.493 to 0.598 (0.105)
+
+The SRAM leads are 0.37 to 0.62 ns at the slow corner (mean 0.53 ns), 0.23 to
+0.38 ns at the typical corner and 0.15 to 0.24 ns at the fast corner. The
+``u_acc_bank[2]`` and ``u_acc_bank[3]`` pins lead least. The registers on
+port paths lie within 0.349 ns of the ``clk_pic`` mean at the slow corner
+(sign-off's port skew, 4.3% of the period).
+
+Sign-off's clock skew of 0.783 ns at the slow corner is taken over the
+register clock pins alone, so all of it is register spread and none of it is
+the SRAM lead. The outer 2% of the registers account for 0.285 ns of it. Had
+the SRAM clock pins been counted, the earliest of them (``u_acc_bank[1]``, at
+1.670 ns) would have added its 0.357 ns below the least register, for 1.140
+ns in all.
+
+Skew on the critical paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+What setup sees is the skew between the two ends of a path. On the 100 worst
+setup paths in functional mode at the slow corner (slack 0.151 to 0.519 ns,
+paths from ports and the crossings left out), capture latency less launch
+latency is as follows, with the late and early derates as timed.
+
+.. list-table:: Launch-to-capture skew, 100 worst setup paths (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Least
+     - Mean
+     - Largest
+   * - Capture less launch latency
+     - -0.666
+     - -0.254
+     - 0.323
+   * - CRPR credit
+     - 0.000
+     - 0.043
+     - 0.174
+   * - Skew with the credit
+     - -0.666
+     - -0.211
+     - 0.377
+
+The skew costs setup on 84 of the 100 paths, also with the credit. In 66 of
+them the capturing register sits behind a clock gate of ``u_metric`` or a
+lane and its clock arrives at 2.10 to 2.29 ns, while the launching register
+arrives at 2.39 to 2.82 ns. The worst path, ``u_lane[0].u_unit.free`` to
+``u_lane[1].u_unit.operand_estimate[19]``, loses 0.530 ns this way. The 16
+paths that gain are the ``u_grid[0]`` reads into ``read_data``, where the SRAM
+lead gives 0.24 to 0.32 ns as planned.
+
+These figures come from the clock check on the final layout of
+RELEASE_RUN.
+
+We left the tree as built. At the tree stage, on placement parasitics, the
+same pairs of registers differ by only 0.13 to 0.19 ns, and the launching
+registers lie within 0.1 ns of the mean, so a repair there has almost
+nothing to move. The rest of the skew appears with the routed clock wires.
+The next step is to clock the few late launch registers (``u_metric``'s
+``add_stream``, the lanes' ``free`` flags, ``u_pilot_extract``'s
+``cell_nrs``) from earlier taps in the ECO, on extracted parasitics, bounded
+by the setup slack of their own inputs.
