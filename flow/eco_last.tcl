@@ -1,4 +1,4 @@
-# Last electrical fixes on the routed ECO database, only the changed nets routed again
+# Last fixes on the routed ECO database (slew, load, setup, hold), only the changed nets routed again
 source flow/lib.tcl
 source flow/backend_config.tcl
 source flow/corners.tcl
@@ -18,6 +18,12 @@ set last_buffer sg13g2_buf_8
 # covers the change that routing those nets makes to the repaired paths;
 # the flow and sign-off read the same hold slack on the same parasitics.
 set last_hold_margin 0.04
+
+# Setup is repaired first, on the slow corner with the extra capacitance
+# above, because the ECO's reroute left endpoints a little short (an SRAM
+# read path by 22 ps in the release run's ECO). Only the resized cells and
+# the new buffers are placed again, and only their nets are routed again.
+set last_setup_margin 0.02
 
 read_views 0
 read_db $build_dir/8_eco.odb
@@ -52,7 +58,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set routed {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend routed $inst }
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend routed $inst [[$inst getMaster] getName] }
 }
 global_route -start_incremental -allow_congestion
 set rewired {}
@@ -80,8 +86,8 @@ dict for {name net} $nets {
 }
 puts "nets buffered: [llength $rewired]"
 
-# hold
-# Nets whose pins change in the repair, and the nets of resized cells, lose
+# setup and hold
+# Nets whose pins change in the repairs, and the nets of resized cells, lose
 # their wires below and are routed again with the new ones.
 proc net_pins {} {
     set pins {}
@@ -94,6 +100,9 @@ proc net_pins {} {
     return $pins
 }
 set pins_before [net_pins]
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_before.txt
+repair_timing -setup -setup_margin $last_setup_margin
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_repaired.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_before.txt
 repair_timing -hold -hold_margin $last_hold_margin
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_repaired.txt
@@ -106,17 +115,20 @@ dict for {name pins} [net_pins] {
         incr held
     }
 }
-puts "nets changed by hold repair: $held"
+puts "nets changed by setup and hold repair: $held"
 if {![llength $rewired]} {
     puts "nothing to fix"
 }
 
-# legalize the new buffers alone
-foreach inst $routed {
+# legalize the new and resized cells alone
+set locked {}
+foreach {inst master} $routed {
+    if {[[$inst getMaster] getName] ne $master} continue
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
 }
 detailed_placement
-foreach inst $routed {
+foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 
@@ -146,7 +158,7 @@ while {[check_antennas -report_file $build_dir/reports/8_last_antenna.txt] && $a
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $build_dir/reports/8_last_antenna.txt
 set handle [open $build_dir/reports/8_last_summary.txt w]
-puts $handle "nets routed again [llength $rewired], $held of them changed by hold repair"
+puts $handle "nets routed again [llength $rewired], $held of them changed by setup and hold repair"
 puts $handle "router violations $violations"
 puts $handle "antenna nets [ant::antenna_violation_count]"
 close $handle
@@ -159,4 +171,5 @@ write_spef $build_dir/8_last.spef
 read_corner_parasitics $build_dir/8_last.spef
 report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/8_last_electrical_after.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_after.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_after.txt
 stage_report 8_last 1
