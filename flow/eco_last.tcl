@@ -14,9 +14,8 @@ set last_cap_scale 1.176
 set last_buffer sg13g2_buf_8
 
 # Hold is repaired here, after the ECO's reroute of every signal, so that
-# only the hold buffers' own nets are routed after the repair. The margin
-# covers the change that routing those nets makes to the repaired paths;
-# the flow and sign-off read the same hold slack on the same parasitics.
+# only the repaired nets are routed after the repair. The flow and sign-off
+# read the same hold slack on the same parasitics.
 set last_hold_margin 0.04
 
 # Setup is repaired first, on the slow corner with the extra capacitance
@@ -25,22 +24,50 @@ set last_hold_margin 0.04
 # the new buffers are placed again, and only their nets are routed again.
 set last_setup_margin 0.02
 
+# A new buffer's output net has no extracted wire while the repairs run, so
+# a buffer for slew on an SRAM input left that input 6 ps short of hold once
+# routed. A second round repairs again on the extraction of the first, and
+# runs only where the first leaves setup or hold short. Each round is a
+# session of its own on the database written before extraction, because
+# extraction drops the router's patches from the database in memory.
+set last_rounds 2
+set last_hold_floor 0.02
+set round [expr {[info exists ::env(LAST_ROUND)] ? $::env(LAST_ROUND) : 1}]
+set input [expr {$round == 1 ? "8_eco" : "8_last"}]
+
 read_views 0
-read_db $build_dir/8_eco.odb
+read_db $build_dir/$input.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_dont_use $dont_use
 set_kit_rc
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# Nets whose pins change in the repairs, and the nets of resized cells, lose
+# their wires and are routed again with the new ones.
+proc net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            string cat [[$iterm getInst] getName] / [[[$iterm getInst] getMaster] getName] / [[$iterm getMTerm] getName]
+        }]]
+    }
+    return $pins
+}
+
+set spef $build_dir/$input.spef
 set copy $build_dir/8_last_margin.spef
-exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $last_cap_scale PF/" $build_dir/8_eco.spef > $copy
+exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $last_cap_scale PF/" $spef > $copy
 read_spef -corner slow $copy
 set copy $build_dir/8_last_start_fast.spef
-exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $corner_cap_scale fast] PF/" $build_dir/8_eco.spef > $copy
+exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $corner_cap_scale fast] PF/" $spef > $copy
 read_spef -corner fast $copy
 
 # nets near or over a limit
-set report $build_dir/reports/8_last_electrical.txt
+set report $build_dir/reports/8_last_electrical_$round.txt
 report_check_types -max_slew -max_capacitance -violators -corner slow > $report
 set handle [open $report]
 set nets {}
@@ -54,8 +81,6 @@ foreach line [split [read $handle] \n] {
 close $handle
 
 # buffers beside the drivers
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
 set routed {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { lappend routed $inst [[$inst getMaster] getName] }
@@ -84,28 +109,17 @@ dict for {name net} $nets {
         -location [list $x $y] -buffer_name eco_last
     lappend rewired $net
 }
-puts "nets buffered: [llength $rewired]"
+set buffered [llength $rewired]
+puts "round $round, nets buffered: $buffered"
 
-# setup and hold
-# Nets whose pins change in the repairs, and the nets of resized cells, lose
-# their wires below and are routed again with the new ones.
-proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] ne "SIGNAL"} continue
-        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
-            string cat [[$iterm getInst] getName] / [[[$iterm getInst] getMaster] getName] / [[$iterm getMTerm] getName]
-        }]]
-    }
-    return $pins
-}
+# setup, then hold
 set pins_before [net_pins]
-report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_before.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_before_$round.txt
 repair_timing -setup -setup_margin $last_setup_margin
-report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_repaired.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_before.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_before_$round.txt
 repair_timing -hold -hold_margin $last_hold_margin
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_repaired.txt
+report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_repaired_$round.txt
+report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_repaired_$round.txt
 set held 0
 dict for {name pins} [net_pins] {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} continue
@@ -115,10 +129,7 @@ dict for {name pins} [net_pins] {
         incr held
     }
 }
-puts "nets changed by setup and hold repair: $held"
-if {![llength $rewired]} {
-    puts "nothing to fix"
-}
+puts "round $round, nets changed by setup and hold repair: $held"
 
 # legalize the new and resized cells alone
 set locked {}
@@ -133,9 +144,9 @@ foreach inst $locked {
 }
 
 # route the changed nets
-# Each buffered net keeps its name on the buffer's output, so its old wire
-# no longer starts at its driver and is removed. The buffer's input net is
-# new and has no wire.
+# Each buffered net keeps its name on the buffer's output, so its old
+# wire no longer starts at its driver and is removed. The buffer's input
+# net is new and has no wire.
 foreach net $rewired {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -157,18 +168,32 @@ while {[check_antennas -report_file $build_dir/reports/8_last_antenna.txt] && $a
 }
 set violations [drt::detailed_route_num_drvs]
 check_antennas -report_file $build_dir/reports/8_last_antenna.txt
-set handle [open $build_dir/reports/8_last_summary.txt w]
-puts $handle "nets routed again [llength $rewired], $held of them changed by setup and hold repair"
+set handle [open $build_dir/reports/8_last_summary.txt [expr {$round == 1 ? "w" : "a"}]]
+puts $handle "round $round, nets routed again [llength $rewired], $buffered buffered for slew or load, $held changed by setup and hold repair"
 puts $handle "router violations $violations"
 puts $handle "antenna nets [ant::antenna_violation_count]"
 close $handle
-puts [exec cat $build_dir/reports/8_last_summary.txt]
 
+# extraction at sign-off's corner scales
 write_db $build_dir/8_last.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/8_last.spef
 read_corner_parasitics $build_dir/8_last.spef
+set setup [sta::worst_slack -max]
+set hold [sta::worst_slack -min]
+set handle [open $build_dir/reports/8_last_summary.txt a]
+puts $handle [format "round %d, extracted: setup %.4f ns, hold %.4f ns" $round $setup $hold]
+close $handle
+puts [exec cat $build_dir/reports/8_last_summary.txt]
+if {($setup < 0 || $hold < $last_hold_floor) && $round < $last_rounds} {
+    set ::env(LAST_ROUND) [expr {$round + 1}]
+    if {[catch {exec openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr}]} {
+        fail "round [expr {$round + 1}] of the last fixes failed"
+    }
+    exit
+}
+
 report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/8_last_electrical_after.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_after.txt
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_after.txt
