@@ -14,7 +14,8 @@ the block is drawn on TopMetal2, which is left to the chip.
 
 What the ports and the ring show is specified in the Boxtel-PIC interface,
 and the behaviour behind it in the Boxtel-PIC specification. Figures below
-that name ``RELEASE_RUN`` come from the final layout of that run.
+come from the release run of release 1.0: ``make signoff`` on a fresh clone
+of commit 9cb1c26, whose sign-off ended in SIGNOFF PASS.
 
 Hand-off set
 ============
@@ -76,9 +77,9 @@ when it fails.
 Cell timing of the block comes from revision 0.1.3 of the kit's
 standard-cell Liberty, the copy that the flow and sign-off read. The kit's
 own ``libs.ref`` holds revision 0.1.4, which reads this layout slower, by
-158 ps at setup and about 20 ps at hold on the worst endpoints. That is more
-than the block's setup slack of 151 ps in the sign-off run of
-``RELEASE_RUN``. A top that times ``pic.v`` flat must therefore read
+158 ps at setup and about 20 ps at hold on the worst endpoints of an
+earlier layout (Flow against sign-off, in the run records). That is more
+than the block's setup slack of 60 ps in the release run. A top that times ``pic.v`` flat must therefore read
 revision 0.1.3, or expect that difference. The Liberty models already hold
 the block's timing as signed off.
 
@@ -102,7 +103,7 @@ on the block's clock pins. The top's tree must treat each clock pin as a
 sink with the block's insertion delay, so that the block's registers see the
 edge together with the top's registers. The figures below are the arrival
 at the block's register clock pins, measured from the clock pin by the
-project's clock check on the final layout of ``RELEASE_RUN``.
+project's clock check on the final layout of the release run.
 
 .. list-table:: Insertion delay at the register clock pins (ns)
    :header-rows: 1
@@ -113,26 +114,26 @@ project's clock check on the final layout of ``RELEASE_RUN``.
      - ``clk_ring`` mean
      - ``clk_ring`` range
    * - slow
-     - 2.292
-     - 2.027 to 2.811
-     - 1.320
-     - 1.094 to 1.421
+     - 2.287
+     - 2.025 to 2.752
+     - 1.296
+     - 1.118 to 1.412
    * - typical
-     - 1.446
-     - 1.277 to 1.759
-     - 0.833
-     - 0.692 to 0.898
+     - 1.442
+     - 1.271 to 1.722
+     - 0.816
+     - 0.705 to 0.892
    * - fast
-     - 0.976
-     - 0.864 to 1.169
-     - 0.562
-     - 0.471 to 0.603
+     - 0.972
+     - 0.859 to 1.157
+     - 0.551
+     - 0.478 to 0.598
 
 Balance to the mean. The registers behind the ports sit close to it (at
-slow within 0.349 ns for ``clk_pic`` and 0.226 ns for ``clk_ring`` in the
-sign-off run of ``RELEASE_RUN``), and the port budgets count from it. The
+slow within 0.462 ns for ``clk_pic`` and 0.177 ns for ``clk_ring`` in the
+release run's sign-off), and the port budgets count from it. The
 models also state a least and a largest clock tree path (for ``clk_pic`` at
-slow, 1.549 and 2.734 ns in the models of ``RELEASE_RUN``). These span every
+slow, 1.550 and 2.641 ns in the release run's models). These span every
 clock sink, SRAMs and clock gates included, so their midpoint is not the
 register mean. A tree builder that takes the insertion delay from the model
 should be given the mean in the table instead.
@@ -190,7 +191,7 @@ The block has one supply pair. Its supply pins are its TopMetal1 straps,
 alternate across its width. The SRAMs' own supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) are joined to them inside the block. Positions
 are from the block's origin, as read from the final database of
-``RELEASE_RUN``.
+the release run.
 
 .. list-table:: TopMetal1 supply straps
    :header-rows: 1
@@ -232,18 +233,18 @@ that only connects, for example::
     add_pdn_connect -grid pic_connect -layers {TopMetal1 TopMetal2}
 
 The specification gives the block 2% static drop on each rail, and the
-top's drop adds to it. The sign-off run of ``RELEASE_RUN`` measured 0.079%
-on ``VDD`` (0.94 mV) and 0.105% on ``VSS`` (1.27 mV), at 1.2 V with 57.04
+top's drop adds to it. The release run's sign-off measured 0.095%
+on ``VDD`` (1.13 mV) and 0.111% on ``VSS`` (1.33 mV), at 1.2 V with 57.29
 mW, the typical-corner power of the sustained workload. That analysis holds
 every TopMetal1 strap at the supply over its whole length. The drop along
 the straps between the top's TopMetal2 lines therefore belongs to the top's
 share.
 
-As an example, the block draws 47.5 mA at that power, 1.64 mA per strap
+As an example, the block draws 47.7 mA at that power, 1.65 mA per strap
 spread over 1,361 um. A 2.2 um strap has 9.5 mOhm/um (0.021 Ohm per
 square). With TopMetal2 lines every 200 um, the drop along a strap between
 two of them is at most 1.2 uA/um x 9.5 mOhm/um x (200 um)^2 / 8 = 0.06 mV.
-A strap fed from one end only would drop 10.7 mV (0.9%), so every strap
+A strap fed from one end only would drop about 10.8 mV (0.9%), so every strap
 should be crossed at several places over its length.
 
 Inside the block, Metal5 straps 2.0 um wide run east to west over each SRAM
@@ -286,7 +287,7 @@ on every input against that gate area, and it may count the diffusion of
 the outputs as the kit's rules allow. The block's own wiring on these nets
 passed sign-off's antenna check.
 
-.. list-table:: Antenna figures of the pins (um2), ``RELEASE_RUN``
+.. list-table:: Antenna figures of the pins (um2), release run
    :header-rows: 1
 
    * - Pins
@@ -299,6 +300,12 @@ passed sign-off's antenna check.
      - 0.1092
      - 2.0154
    * - ``scan_in[0]``
+     - 0.7254
+     -
+   * - ``scan_en``
+     - 0.5746
+     -
+   * - ``scan_in[6]``
      - 0.3146
      -
    * - every other input
@@ -309,7 +316,7 @@ passed sign-off's antenna check.
      - 0.7086
 
 Each clock pin drives two ``sg13g2_buf_16``, and every output is driven by
-an ``sg13g2_buf_1``. The flow's antenna repair placed 104 diodes
+an ``sg13g2_buf_1``. The flow's antenna repair placed 88 diodes
 (``sg13g2_antennanp``) where the block's own wires needed them. Two of them
 sit on input nets, ``s_axis_re_tvalid`` and ``scan_in[1]``, so those two
 pins also carry the diode's diffusion. Every other input has gate area only,
@@ -320,7 +327,7 @@ Fill and density
 ================
 
 The block holds standard-cell fill only (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 93,972 cells). It has no decap cells, because the kit's
+``sg13g2_fill_8``, 94,043 cells). It has no decap cells, because the kit's
 decap cells break Metal1 spacing (M1.b) beside routed cells. There is no
 metal, Activ or GatPoly density fill.
 
@@ -332,7 +339,7 @@ notes we ran the kit's density deck (``rule_decks/density.drc``) on
 the block is below the kit's die-wide minimum on every layer but GatPoly,
 and below the window minimum on Metal2 to Metal5.
 
-.. list-table:: Density of the block alone, final layout of ``RELEASE_RUN``
+.. list-table:: Density of the block alone, final layout of the release run
    :header-rows: 1
 
    * - Layer
@@ -446,7 +453,7 @@ In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at
 reset pins act on the registers directly, past the synchronizers. Every flop
 is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains, final layout of ``RELEASE_RUN``
+.. list-table:: Scan chains, final layout of the release run
    :header-rows: 1
 
    * - Chain
@@ -476,7 +483,7 @@ is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
    * - 5
      - ``clk_pic``
      - 1,164
-     - no
+     - yes
    * - 6
      - ``clk_pic``
      - 1,164
@@ -491,9 +498,9 @@ describe functional mode only, so the top times shift flat, with ``pic.v``,
 the SPEF and ``pic.shift.sdc``, or holds its scan wiring to the budgets of
 shift mode above.
 
-In functional mode ``scan_mode`` and ``scan_en`` must be low. Chains 0, 1, 5
+In functional mode ``scan_mode`` and ``scan_en`` must be low. Chains 0, 1
 and 6 end on data registers without reset, so ``scan_out[0]``,
-``scan_out[1]``, ``scan_out[5]`` and ``scan_out[6]`` are unknown after reset
+``scan_out[1]`` and ``scan_out[6]`` are unknown after reset
 until those registers are written. The top should not observe ``scan_out``
 outside test, and must mask it in four-state simulation.
 
@@ -507,7 +514,7 @@ Not in the hand-off
 - No SPICE netlist of the block. The top's LVS netlist comes from
   ``pic.pg.v`` and the kit's cell netlists.
 - No typical Liberty model, no shift-mode model and no power data in the
-  models. The block's power is the 57.04 mW above.
+  models. The block's power is the 57.29 mW above.
 - No SDF.
 - No metal, Activ or GatPoly fill.
 - No DEF of the block and no scan chain order file.

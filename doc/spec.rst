@@ -684,60 +684,62 @@ least.
      - Skew
      - 1st to 99th percentile
    * - ``clk_pic`` slow
-     - 2.027
-     - 2.292
-     - 2.811
-     - 0.783
-     - 2.143 to 2.641 (0.498)
+     - 2.025
+     - 2.287
+     - 2.752
+     - 0.727
+     - 2.086 to 2.647 (0.560)
    * - ``clk_pic`` typical
-     - 1.277
-     - 1.446
-     - 1.759
-     - 0.482
-     - 1.347 to 1.655 (0.308)
+     - 1.271
+     - 1.442
+     - 1.722
+     - 0.452
+     - 1.326 to 1.681 (0.356)
    * - ``clk_pic`` fast
-     - 0.864
-     - 0.976
-     - 1.169
-     - 0.305
-     - 0.912 to 1.111 (0.199)
+     - 0.859
+     - 0.972
+     - 1.157
+     - 0.298
+     - 0.893 to 1.150 (0.257)
    * - ``clk_ring`` slow
-     - 1.094
-     - 1.320
-     - 1.421
-     - 0.327
-     - 1.138 to 1.408 (0.269)
+     - 1.118
+     - 1.296
+     - 1.412
+     - 0.294
+     - 1.136 to 1.410 (0.273)
    * - ``clk_ring`` typical
-     - 0.692
-     - 0.833
-     - 0.898
-     - 0.207
-     - 0.721 to 0.889 (0.168)
+     - 0.705
+     - 0.816
+     - 0.892
+     - 0.187
+     - 0.717 to 0.890 (0.173)
    * - ``clk_ring`` fast
-     - 0.471
-     - 0.562
-     - 0.603
-     - 0.132
-     - 0.493 to 0.598 (0.105)
+     - 0.478
+     - 0.551
+     - 0.598
+     - 0.120
+     - 0.487 to 0.596 (0.109)
 
-The SRAM leads are 0.37 to 0.62 ns at the slow corner (mean 0.53 ns), 0.23 to
-0.38 ns at the typical corner and 0.15 to 0.24 ns at the fast corner. The
-``u_acc_bank[2]`` and ``u_acc_bank[3]`` pins lead least. The registers on
-port paths lie within 0.349 ns of the ``clk_pic`` mean at the slow corner
-(sign-off's port skew, 4.3% of the period).
+The SRAM leads are 0.34 to 0.63 ns at the slow corner (mean 0.50 ns), 0.21 to
+0.38 ns at the typical corner and 0.13 to 0.25 ns at the fast corner. The
+``u_acc_bank[2]`` pin leads least, 7 ps under the clock check's band at the
+slow corner: its branch was tapped for 0.499 ns on placement estimates, and
+its routed wire arrives 0.16 ns later. The registers on port paths lie within
+0.462 ns of the ``clk_pic`` mean at the slow corner (sign-off's port skew,
+5.7% of the period, against its bar of 0.5 ns for a block with macros).
 
-Sign-off's clock skew of 0.783 ns at the slow corner is taken over the
+Sign-off's clock skew of 0.727 ns at the slow corner is taken over the
 register clock pins alone, so all of it is register spread and none of it is
-the SRAM lead. The outer 2% of the registers account for 0.285 ns of it. Had
-the SRAM clock pins been counted, the earliest of them (``u_acc_bank[1]``, at
-1.670 ns) would have added its 0.357 ns below the least register, for 1.140
+the SRAM lead. The outer 2% of the registers account for 0.167 ns of it. Had
+the SRAM clock pins been counted, the earliest of them (``u_acc_bank[0]``, at
+1.660 ns) would have added its 0.365 ns below the least register, for 1.092
 ns in all.
 
 Skew on the critical paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 What setup sees is the skew between the two ends of a path. On the 100 worst
-setup paths in functional mode at the slow corner (slack 0.151 to 0.519 ns,
+setup paths in functional mode at the slow corner (slack 0.060 to 0.419 ns,
 paths from ports and the crossings left out), capture latency less launch
 latency is as follows, with the late and early derates as timed.
 
@@ -749,28 +751,30 @@ latency is as follows, with the late and early derates as timed.
      - Mean
      - Largest
    * - Capture less launch latency
-     - -0.666
-     - -0.254
-     - 0.323
+     - -0.605
+     - -0.252
+     - 0.270
    * - CRPR credit
      - 0.000
-     - 0.043
-     - 0.174
+     - 0.055
+     - 0.190
    * - Skew with the credit
-     - -0.666
-     - -0.211
-     - 0.377
+     - -0.605
+     - -0.197
+     - 0.367
 
-The skew costs setup on 84 of the 100 paths, also with the credit. In 66 of
-them the capturing register sits behind a clock gate of ``u_metric`` or a
-lane and its clock arrives at 2.10 to 2.29 ns, while the launching register
-arrives at 2.39 to 2.82 ns. The worst path, ``u_lane[0].u_unit.free`` to
-``u_lane[1].u_unit.operand_estimate[19]``, loses 0.530 ns this way. The 16
-paths that gain are the ``u_grid[0]`` reads into ``read_data``, where the SRAM
-lead gives 0.24 to 0.32 ns as planned.
+The skew costs setup on 78 of the 100 paths, also with the credit. In 68 of
+them the capturing register sits behind a clock gate of ``u_metric`` or of
+``u_lane[1]`` and its clock arrives at 2.04 to 2.26 ns, while the launching
+register arrives at 2.32 to 2.66 ns. The worst of them, ``u_lane[0].u_unit.free``
+to ``u_lane[1].u_unit.operand_estimate[2]``, loses 0.605 ns this way and
+keeps 0.274 ns of slack. The 22 paths that gain are the ``u_grid[0]`` and
+``u_grid[1]`` reads into ``read_data``, where the SRAM lead gives 0.08 to 0.27
+ns, and the three worst setup paths of the block are among them.
 
-These figures come from the clock check on the final layout of
-RELEASE_RUN.
+These figures come from the clock check on the final layout of the release
+run (commit 9cb1c26), and the path split from a timing session on the same
+layout.
 
 We left the tree as built. At the tree stage, on placement parasitics, the
 same pairs of registers differ by only 0.13 to 0.19 ns, and the launching

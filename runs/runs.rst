@@ -275,6 +275,48 @@ the core left beside the macros and their halos).
      - 1,100,350
      - 56.2%
      - 58bdf81
+   * - ``correlation``, last stage with hold repair on the ECO database of
+       58bdf81, sign-off's cell Liberty
+     - last fixes
+     - +0.151
+     - 0
+     - +0.040
+     - 0
+     - 0 router, 0 antenna
+     - 1,100,454
+     - 56.2%
+     - 9184aeb
+   * - ``release``, first start
+     - ECO, stopped
+     - -0.022
+     - -0.022
+     - -0.053
+     - 0
+     - 0 router, 0 antenna
+     - 1,096,386
+     - 56.0%
+     - 87e7818
+   * - ``release``, one round of the last stage on the first start's ECO
+     - last fixes
+     - +0.060
+     - 0
+     - -0.006
+     - 0
+     - 0 router, 0 antenna
+     - n/a
+     - n/a
+     - 1e5fef2
+   * - ``release``, release 1.0 from a fresh clone
+     - last fixes in two rounds, fill, GDS, views, hand-off set, whole
+       sign-off run: SIGNOFF PASS
+     - +0.060 (sign-off)
+     - 0
+     - +0.044 (sign-off)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,096,897
+     - 56.0%
+     - 9cb1c26
 
 Each folder holds the record of its runs:
 
@@ -299,6 +341,10 @@ Each folder holds the record of its runs:
   outline and the fences for the stream units.
 - ``closure/closure.rst``: routing, the ECO, its last fixes and the whole
   sign-off runs on the final outline.
+- ``correlation/correlation.rst``: the flow's figures against sign-off's,
+  their cause and fix, and the hold margin of the last stage.
+- ``release/release.rst``: the starts towards release 1.0, the release run
+  from a fresh clone, and its worst paths (``worst_paths.txt``).
 
 The pictures in each folder are made by ``make pictures`` from the run's
 placed database.

@@ -11,6 +11,7 @@ CLASSES = [
     ("canceller", lambda start, end: "u_cancel" in end),
     ("lane", lambda start, end: "u_lane" in end or "u_lane" in start),
     ("register file", lambda start, end: "u_pilot_rf" in end or "u_pilot_rf" in start),
+    ("RE input stage", lambda start, end: "u_re_in" in end),
 ]
 
 

@@ -117,3 +117,9 @@ integration notes, Fill and density), which adds capacitance to clock and
 data wires alike after sign-off. Hold at the SRAM inputs, the block's worst,
 rests on the skew between the SRAM branch and the register leaves, which
 such fill can move and this run does not measure.
+
+In the release run (``runs/release``) the flow's final report read +0.060
+ns setup and +0.044 ns hold, and sign-off read +0.0596 and +0.0443 ns on the
+same layout: the same figures, to the report's rounding. The last stage
+there needed its second round, because a slew buffer's unrouted net hid a
+hold miss of 6 ps from the first.

@@ -11,86 +11,116 @@ demodulator. It is one flat block on IHP SG13G2, clocked at 122.88 MHz
 20 MHz `clk_ring`.
 
 
-![Routed layout, signal wiring on Metal2 to Metal5](runs/closure/routed.png)
+![Routed layout of the release, signal wiring on Metal2 to Metal5](runs/release/routed.png)
 
 The specification is `doc/spec.rst`, what the ports and the ring show is in
-`doc/interface.rst`, the design review is `doc/design_review.rst`, and the
-hand-off files are listed in `doc/integration.rst`.
+`doc/interface.rst`, the design review is `doc/design_review.rst`, and what
+the modem top needs is in `doc/integration.rst`.
 
-## Status
+## Release 1.0
 
-The block is **signed off**: `make signoff THREADS=8
-SIGNOFF_FLAGS=--record` on the flow of commit 58bdf81 rebuilt the layout
-and ended `SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt,
-levels, faults, record`, and the project's own checks passed on the same
-layout (`runs/closure`). The RTL is frozen at commit c25c345
-(`runs/freeze`), and the outline was fixed then at 2,202.72 by 1,383.48 um.
-The figures below come from that run and are recorded in
-`runs/signoff.csv`. `signoff/pending` is empty.
+Release 1.0 is commit 9cb1c26. From a fresh clone of it with an empty
+`build/` and an empty HOME, `make signoff THREADS=12 ROUTE_THREADS=12
+SIGNOFF_FLAGS=--record` rebuilt the layout from the frozen RTL in 107
+minutes and ended the sign-off with `SIGNOFF PASS pic: 28 passed; not
+applicable: lock, frozen, rebuilt, levels, faults, record`, the outline goal
+`die_area_um2` included. The lock check had nothing to compare in the
+clone; run in the project's working tree it passes with the outline goal. The hand-off set, its checks and their
+planted faults passed in the same run (`runs/release`).
+
+It contains the RTL (frozen at c25c345), the flow that builds the layout
+and the hand-off set (`make handoff`: GDS, LEF with antenna figures,
+netlists with and without supplies, SPEF at slow, typical and fast, SDC of
+both modes, slow and fast Liberty), the specification, interface and
+integration notes, the testbench and model, and the run records. All figures
+below come from that run unless a row names another.
+
+One of the project's own checks missed, and it is listed in
+`signoff/pending`: the clock check holds each SRAM's clock lead to 0.35 to
+0.65 ns at the slow corner, and `u_acc_bank[2]` leads by 0.343 ns. Its
+branch was tapped for 0.499 ns on placement estimates and its routed wire
+arrives 0.16 ns later. Sign-off's setup and hold on that bank's paths pass.
+The release is therefore signed off by the sign-off command, with that
+project check open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.151 ns (func), +6.295 ns (shift at 25 MHz) | `runs/closure` |
-| Hold | 50 ps uncertainty | +0.006 ns at the fast corner, both modes | `runs/closure` |
-| Cells | about 31,000 (size limit 93,000 at synthesis) | 51,001 at synthesis, 66,204 placed and routed | `runs/synth`, `runs/closure` |
-| Utilization | 56% as the plan defines it | 56.2% (1,100,350 of 1,958,703 um2) | `runs/closure` |
-| Outline | near 1.6:1, fixed at RTL freeze | die 2,202.72 x 1,383.48 um (3.047 mm2), core 2,182.56 x 1,360.80 um | `runs/freeze` |
-| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | bench `+test=workload` |
-| Register file | area and worst read slack in every run | 130,809 um2, read slack +0.109 ns (flow, final) | `runs/closure` |
-| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | `runs/closure` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | `runs/closure` |
-| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | `runs/closure` |
-| Equivalence, RTL match, crossings | proved, clean | PASS | `runs/closure` |
-| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flush on `final.v` | `make check-scan` |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers near the mean | 116.0 ps; port skew 0.349 ns (`clk_pic`, limit 0.5) | `runs/closure` |
-| SRAM clock lead | about 0.5 ns ahead of the register mean | 0.366 to 0.603 ns at the slow corner | `scripts/check_clock.tcl` |
-| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | `runs/closure` |
-| Static IR drop | 2% per rail | 0.079% (VDD), 0.105% (VSS) | `runs/closure` |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | `scripts/check_gds_tm2.py` |
-| Routing, antennas, LVS | clean | PASS, 0 router violations | `runs/closure` |
-| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 1,936 s) | `runs/closure` |
-| Power | from the workload at 8.138 ns | 57.04 mW (typical corner) | `runs/closure` |
+| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.060 ns (func), +6.214 ns (shift at 25 MHz) | release |
+| Hold | 50 ps uncertainty | +0.044 ns at the fast corner in both modes | release |
+| Flow against sign-off | within 25 ps on the worst endpoints | 0.0 ps on the three worst setup and hold endpoints | `runs/correlation` |
+| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 | release |
+| Cells | about 31,000 (size limit 93,000 at synthesis) | 50,988 at synthesis, 66,035 placed and routed | release |
+| Utilization | 56% as the plan defines it | 56.0% (1,096,897 of 1,958,703 um2) | release |
+| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | release |
+| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | release |
+| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | release |
+| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | release |
+| Equivalence, RTL match, crossings | proved, clean | PASS | release |
+| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed on `final.v` | release |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 141.1 ps; port skew 0.462 ns (`clk_pic`, slow) | release |
+| Clock insertion, `clk_pic` | reported | 2.025 to 2.752 ns at slow (mean 2.287), 0.859 to 1.157 ns at fast | release, clock check |
+| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.343 to 0.628 ns at slow, **u_acc_bank[2] under by 7 ps** | release, clock check |
+| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | release |
+| Static IR drop | 2% per rail | 0.095% (VDD), 0.111% (VSS) | release |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | release |
+| Routing, antennas, LVS | clean | PASS, 0 router violations | release |
+| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 1,953 s) | release |
+| Power | from the workload at 8.138 ns | 57.29 mW (typical corner) | release |
+| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back 0.0 to 4.2 ps, models within 0.5 ps | release |
 
 The block is flat, so flat timing across a hierarchy does not arise.
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL of every
-unit and its freeze; the reference model and the ten bench runs, which
-compare every output beat and the status with the model; coverage and
-mutant bars; the constraints of both modes; the floorplan on the final
-outline, the power grid, placement with fences for the stream units, scan
-chains, the clock tree with the SRAM branch, global and detailed routing,
-the ECO and its last fixes, the GDS and the hand-off views; the project's
-own checks of the final layout (TopMetal2, clock slew and SRAM clock lead,
-floorplan and utilization, scan shift, four-state), each seen to fail once
-on a planted fault (`make flow-faults final-faults check-scan-fault`).
+unit and its freeze; the reference model and the ten bench runs; coverage
+and mutant bars; the constraints of both modes; the floorplan on the final
+outline, the power grid, placement, scan chains, the clock tree with the
+SRAM branch, routing, the ECO and the last stage's repairs; the flow's
+figures, which now equal sign-off's because the flow reads the same cell
+Liberty (`runs/correlation`); the hand-off set with its checks and the
+integration notes; the project's own checks of the final layout, each seen
+to fail once on a planted fault (`make flow-faults final-faults
+check-scan-fault handoff-faults`).
 
 Open:
 
-- Figures from the flow's own multi-corner sessions are more pessimistic
-  than sign-off's (the final report reads -0.007 ns setup and -0.014 ns
-  hold where sign-off reads +0.151 and +0.006 ns). Sign-off is the
-  reference; the flow's figures are kept as reported.
-- Hold is met by 6 ps at the fast corner. The ECO's hold margin is 50 ps
-  before its reroute of every signal, which ate most of it.
+- The SRAM clock lead of `u_acc_bank[2]` is 0.343 ns at the slow corner, 7
+  ps under the clock check's band (`signoff/pending`). The branch taps are
+  chosen on placement estimates. The next step is to choose them again in
+  the last stage on extracted arrivals.
+- Setup is met by 60 ps, on `u_grid[0]`'s read data, where the SRAM's 6.78
+  ns clock-to-output and three wire buffers across the grid strip leave
+  little. The clock tree costs setup on 78 of the 100 worst paths
+  (launching registers on late leaves, capturing registers behind the lane
+  and metric clock gates), described in the specification's clock tree
+  section.
+- The layout was closed with revision 0.1.3 of the kit's cell Liberty, which
+  sign-off reads. The kit's newer revision 0.1.4 reads an earlier layout of
+  this block 158 ps slower at setup.
+- The block has no density fill, and alone it is below the kit's window
+  density on Metal2 to Metal5. The integration notes ask the top to fill
+  over it and to time the block again with that fill.
 - Two control mutants survive (`pic_cancel.sv` abort on a strobe while a
   pick waits, `pic_bank_sched.sv` slot logic that is equivalent with two
   lanes). No accepted input reaches the first, because of the
-  specification's spacing and deadline rules.
+  specification's spacing and deadline rules. The second changes slot
+  logic that behaves the same with two lanes as the mutant does; no
+  equivalence proof was run on it.
 - The overload run asked for by the review (a full register file with
   dropped pilots, compared exactly) cannot be built at the top: under the
   spacing and deadline rules the file peaks at 30 of 32 entries. The drop
   path is run by the file's unit bench (`tests/unit`), and the top-level
-  miss is listed in the review table.
-- `scan_out` is unknown after reset in functional mode where a chain ends
-  on a data register without reset. The four-state check judges
-  `m_axis_re_tvalid`, `m_axis_re_tlast` and `ring_out`.
-- The clock tree is the tool's tree, with its root buffer moved beside the
-  south clock pin, its first branch in the center corridor, the buffers
-  that fell across the center strip moved to their loads, and the SRAM
-  branch. It is not a hand-built trunk.
-- The RTL is 1.65 times the planned cell count (51,001 cells at synthesis
+  miss is listed in the review table (PIC-R5).
+- `scan_out[0]`, `scan_out[1]` and `scan_out[6]` are unknown after reset in
+  functional mode, because their chains end on data registers without
+  reset. The four-state check judges `m_axis_re_tvalid`, `m_axis_re_tlast`
+  and `ring_out`.
+- The clock tree is the tool's tree, with its root beside the south clock
+  pin, its first branch in the center corridor, buffers moved to their
+  loads across the center strip, and the SRAM branch. It is not a
+  hand-built trunk.
+- The RTL is 1.64 times the planned cell count (50,988 cells at synthesis
   against 31,000), within the size limit.
 
 ## Tools
@@ -113,12 +143,16 @@ matches nothing, an illegal macro or an unconnected supply. It then runs the
 floorplan check, the scan shift simulation, `signoff run --early` on the
 placed database and the four-state check of the synthesized netlist.
 
-`make signoff` rebuilds everything to the GDS and the hand-off views (clock
-tree, routing, ECO, last fixes, fill, stream, LEF and Liberty), runs the
-project's own checks on the final layout and netlist (TopMetal2, clock slew
-and SRAM clock lead, floorplan, scan shift, four-state) and then the whole
-`signoff run`. Every check runs even after one fails. It takes about two
-hours at 8 threads and runs outside CI.
+`make signoff` rebuilds everything to the GDS and the hand-off set (clock
+tree, routing, ECO, last fixes, fill, stream, views, `make handoff`), runs
+the project's own checks on the final layout and netlist (TopMetal2, clock
+tree figures and SRAM clock lead, floorplan, scan shift, four-state), then
+the whole `signoff run`, and then the checks of the hand-off set (`make
+handoff-check`: LEF against GDS, pin table, read-back in plain OpenSTA,
+Liberty against flat timing) and their planted faults (`make
+handoff-faults`). Every check runs even after one fails. It takes about two
+and a half hours at 12 threads and runs outside CI. `make worst-paths`
+prints the three worst setup and hold paths of the last sign-off run.
 
 ## Layout of the repository
 
@@ -130,10 +164,10 @@ hours at 8 threads and runs outside CI.
 | `tests/unit/`, `tests/xcheck/` | register file unit bench, four-state gate-level check (Icarus) |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | the flow's Tcl library and stage scripts, driven by the Makefile |
-| `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, pictures |
+| `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, hand-off set, pin table, worst paths, pictures |
 | `signoff/` | sign-off configuration; `pic.limits.toml` is the locked specification |
 | `runs/` | run table, records, pictures and report excerpts |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes and the generated pin table |
 
 `build/` holds everything that is built, and `make` rebuilds it from the
 committed files.
