@@ -334,8 +334,8 @@ metal, Activ or GatPoly density fill.
 Sign-off's DRC ran the kit's KLayout deck on the block, with its main, well
 and extra rules (862 rules, no marker). The density rules were not part of
 that run, and the run's report says that density was not checked. For these
-notes we ran the kit's density deck (``rule_decks/density.drc``) on
-``pic.gds`` alone, which takes about 9 minutes at two threads. On its own
+notes the kit's density deck (``rule_decks/density.drc``) was run on
+``pic.gds`` alone, in about 6 minutes at two threads. On its own
 the block is below the kit's die-wide minimum on every layer but GatPoly,
 and below the window minimum on Metal2 to Metal5.
 
@@ -351,7 +351,7 @@ and below the window minimum on Metal2 to Metal5.
      - none below
      - 35% and 25%
    * - GatPoly
-     - 21.3%
+     - 21.4%
      -
      - 15%
    * - Metal1
@@ -360,19 +360,19 @@ and below the window minimum on Metal2 to Metal5.
      - 35% and 25%
    * - Metal2
      - 19.3%
-     - 15 below, 15.3% to 24.0%
+     - 15 below, 15.4% to 24.0%
      - 35% and 25%
    * - Metal3
-     - 23.7%
-     - 11 below, 19.8% to 24.5%
+     - 24.0%
+     - 11 below, 19.8% to 24.8%
      - 35% and 25%
    * - Metal4
-     - 16.5%
-     - 15 below, 7.7% to 23.8%
+     - 16.6%
+     - 15 below, 7.8% to 24.0%
      - 35% and 25%
    * - Metal5
-     - 10.8%
-     - 15 below, 7.7% to 14.3%
+     - 11.5%
+     - 15 below, 8.0% to 14.8%
      - 35% and 25%
    * - TopMetal1
      - 5.7%
