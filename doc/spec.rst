@@ -646,7 +646,7 @@ south edge in the corridor (x = 854 um), and the port drives two root buffers
 placed beside it.
 One starts the tree of the 4,387 ungated registers, whose trunk runs north
 through the south corridor and the stream channel to its first branch in the
-center corridor (x = 1,105 um, y = 650 um). The other feeds the 75 clock
+center corridor. The other feeds the 75 clock
 gates, and each gate drives a small tree of its own (a lane, a metric
 register group, a register file entry, the phasor tables) for the other
 3,760 registers.
@@ -654,8 +654,8 @@ register group, a register file entry, the phasor tables) for the other
 The tool places branch points by geometry, and one that falls on an SRAM is
 moved to the macro's nearest edge. A buffer whose loads all lie across the
 center strip therefore drives its net round through a corridor, so every such
-buffer is moved to the center of its loads on their side afterwards (24 on
-this layout), and the net above it is repaired.
+buffer is moved to the center of its loads on their side afterwards (16 on
+the release layout), and the net above it is repaired.
 
 The SRAM clock pins are taken off the register tree. Each macro gets its own
 ``sg13g2_buf_8`` just outside its halo at the pin edge, fed from a buffer of
@@ -663,7 +663,7 @@ either tree chosen so that the pin leads the register mean by about 0.5 ns
 at the slow corner. The lead moves that much of the macros' 6.7 ns
 clock-to-output into the previous cycle, and the clock check fails where a
 lead at the slow corner falls outside 0.35 to 0.65 ns. ``clk_ring`` has its
-own tree of 104 buffers and one clock gate, rooted beside its pin in the
+own tree of 119 buffers and one clock gate, rooted beside its pin in the
 south corridor.
 
 Measured tree
