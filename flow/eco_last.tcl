@@ -27,11 +27,14 @@ set last_setup_margin 0.02
 # A new buffer's output net has no extracted wire while the repairs run, so
 # a buffer for slew on an SRAM input left that input 6 ps short of hold once
 # routed. A second round repairs again on the extraction of the first, and
-# runs only where the first leaves setup or hold short. Each round is a
-# session of its own on the database written before extraction, because
-# extraction drops the router's patches from the database in memory.
+# runs only where the first leaves setup below zero or hold under the hold
+# margin. With the SRAM branches tapped again in the ECO, the first round
+# ended at +0.024 ns of hold (an SRAM input), which the old floor of 0.02
+# let stand. Each round is a session of its own on the database written
+# before extraction, because extraction drops the router's patches from
+# the database in memory.
 set last_rounds 2
-set last_hold_floor 0.02
+set last_hold_floor $last_hold_margin
 set round [expr {[info exists ::env(LAST_ROUND)] ? $::env(LAST_ROUND) : 1}]
 set input [expr {$round == 1 ? "8_eco" : "8_last"}]
 
