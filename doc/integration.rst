@@ -14,8 +14,8 @@ the block is drawn on TopMetal2, which is left to the chip.
 
 What the ports and the ring show is specified in the Boxtel-PIC interface,
 and the behaviour behind it in the Boxtel-PIC specification. Figures below
-come from the release run of release 1.0: ``make signoff`` on a fresh clone
-of commit 9cb1c26, whose sign-off ended in SIGNOFF PASS.
+come from the release run of release 1.1: ``make signoff`` on a fresh clone
+of commit 1fe33d3, whose sign-off ended in SIGNOFF PASS.
 
 Hand-off set
 ============
@@ -79,16 +79,18 @@ standard-cell Liberty, the copy that the flow and sign-off read. The kit's
 own ``libs.ref`` holds revision 0.1.4, which reads this layout slower, by
 158 ps at setup and about 20 ps at hold on the worst endpoints of an
 earlier layout (Flow against sign-off, in the run records). That is more
-than the block's setup slack of 60 ps in the release run. A top that times ``pic.v`` flat must therefore read
+than the block's setup slack of 69 ps in the release run. A top that times ``pic.v`` flat must therefore read
 revision 0.1.3, or expect that difference. The Liberty models already hold
 the block's timing as signed off.
 
 The models carry no on-chip variation. ``write_timing_model`` writes the
 same tables with and without the 5% derates of the SDC, so a derate that the
 top sets reaches the models' delay arcs but not their setup and hold values.
-On this layout the derated figures are up to 0.30 ns larger for setup and
-0.22 ns for hold at the slow corner (0.11 and 0.09 ns at the fast corner),
-and clock-to-output moves by up to 0.20 ns. A top that closes on the models
+On the layout of release 1.0 the derated figures were up to 0.30 ns larger
+for setup and 0.22 ns for hold at the slow corner (0.11 and 0.09 ns at the
+fast corner), and clock-to-output moved by up to 0.20 ns; this comparison was
+not made again on release 1.1, whose clock tree differs only in five SRAM
+branch taps. A top that closes on the models
 must keep that margin at the block's ports, or time the block flat.
 
 .. include:: pins.rst
@@ -114,26 +116,26 @@ project's clock check on the final layout of the release run.
      - ``clk_ring`` mean
      - ``clk_ring`` range
    * - slow
-     - 2.287
-     - 2.025 to 2.752
+     - 2.293
+     - 2.027 to 2.744
      - 1.296
-     - 1.118 to 1.412
+     - 1.119 to 1.419
    * - typical
-     - 1.442
-     - 1.271 to 1.722
+     - 1.446
+     - 1.273 to 1.721
      - 0.816
-     - 0.705 to 0.892
+     - 0.705 to 0.896
    * - fast
-     - 0.972
-     - 0.859 to 1.157
+     - 0.975
+     - 0.862 to 1.155
      - 0.551
-     - 0.478 to 0.598
+     - 0.478 to 0.601
 
 Balance to the mean. The registers behind the ports sit close to it (at
-slow within 0.462 ns for ``clk_pic`` and 0.177 ns for ``clk_ring`` in the
+slow within 0.448 ns for ``clk_pic`` and 0.177 ns for ``clk_ring`` in the
 release run's sign-off), and the port budgets count from it. The
 models also state a least and a largest clock tree path (for ``clk_pic`` at
-slow, 1.550 and 2.641 ns in the release run's models). These span every
+slow, 1.557 and 2.633 ns in the release run's models). These span every
 clock sink, SRAMs and clock gates included, so their midpoint is not the
 register mean. A tree builder that takes the insertion delay from the model
 should be given the mean in the table instead.
@@ -233,8 +235,8 @@ that only connects, for example::
     add_pdn_connect -grid pic_connect -layers {TopMetal1 TopMetal2}
 
 The specification gives the block 2% static drop on each rail, and the
-top's drop adds to it. The release run's sign-off measured 0.095%
-on ``VDD`` (1.13 mV) and 0.111% on ``VSS`` (1.33 mV), at 1.2 V with 57.29
+top's drop adds to it. The release run's sign-off measured 0.096%
+on ``VDD`` (1.15 mV) and 0.106% on ``VSS`` (1.28 mV), at 1.2 V with 57.30
 mW, the typical-corner power of the sustained workload. That analysis holds
 every TopMetal1 strap at the supply over its whole length. The drop along
 the straps between the top's TopMetal2 lines therefore belongs to the top's
@@ -316,7 +318,7 @@ passed sign-off's antenna check.
      - 0.7086
 
 Each clock pin drives two ``sg13g2_buf_16``, and every output is driven by
-an ``sg13g2_buf_1``. The flow's antenna repair placed 88 diodes
+an ``sg13g2_buf_1``. The flow's antenna repair placed 82 diodes
 (``sg13g2_antennanp``) where the block's own wires needed them. Two of them
 sit on input nets, ``s_axis_re_tvalid`` and ``scan_in[1]``, so those two
 pins also carry the diode's diffusion. Every other input has gate area only,
@@ -327,7 +329,7 @@ Fill and density
 ================
 
 The block holds standard-cell fill only (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 94,043 cells). It has no decap cells, because the kit's
+``sg13g2_fill_8``, 94,053 cells). It has no decap cells, because the kit's
 decap cells break Metal1 spacing (M1.b) beside routed cells. There is no
 metal, Activ or GatPoly density fill.
 
@@ -335,7 +337,7 @@ Sign-off's DRC ran the kit's KLayout deck on the block, with its main, well
 and extra rules (862 rules, no marker). The density rules were not part of
 that run, and the run's report says that density was not checked. For these
 notes the kit's density deck (``rule_decks/density.drc``) was run on
-``pic.gds`` alone, in about 6 minutes at two threads. On its own
+``pic.gds`` of release 1.1 alone, in about 8 minutes at two threads. On its own
 the block is below the kit's die-wide minimum on every layer but GatPoly,
 and below the window minimum on Metal2 to Metal5.
 
@@ -364,15 +366,15 @@ and below the window minimum on Metal2 to Metal5.
      - 35% and 25%
    * - Metal3
      - 24.0%
-     - 11 below, 19.8% to 24.8%
+     - 11 below, 19.9% to 24.8%
      - 35% and 25%
    * - Metal4
      - 16.6%
-     - 15 below, 7.8% to 24.0%
+     - 15 below, 7.9% to 24.0%
      - 35% and 25%
    * - Metal5
-     - 11.5%
-     - 15 below, 8.0% to 14.8%
+     - 11.4%
+     - 15 below, 7.9% to 14.8%
      - 35% and 25%
    * - TopMetal1
      - 5.7%
@@ -514,7 +516,7 @@ Not in the hand-off
 - No SPICE netlist of the block. The top's LVS netlist comes from
   ``pic.pg.v`` and the kit's cell netlists.
 - No typical Liberty model, no shift-mode model and no power data in the
-  models. The block's power is the 57.29 mW above.
+  models. The block's power is the 57.30 mW above.
 - No SDF.
 - No metal, Activ or GatPoly fill.
 - No DEF of the block and no scan chain order file.

@@ -659,10 +659,29 @@ the release layout), and the net above it is repaired.
 
 The SRAM clock pins are taken off the register tree. Each macro gets its own
 ``sg13g2_buf_8`` just outside its halo at the pin edge, fed from a buffer of
-either tree chosen so that the pin leads the register mean by about 0.5 ns
-at the slow corner. The lead moves that much of the macros' 6.7 ns
-clock-to-output into the previous cycle, and the clock check fails where a
-lead at the slow corner falls outside 0.35 to 0.65 ns. ``clk_ring`` has its
+either tree above the clock gates. The lead moves that much of the macros'
+6.7 ns clock-to-output into the previous cycle, and the clock check fails
+where a lead at the slow corner falls outside 0.35 to 0.65 ns. The tap is
+chosen twice:
+
+- At the tree stage, on placement estimates, for a lead of 0.5 ns at the
+  slow corner. A routed branch can arrive later than estimated: on release
+  1.0, ``u_acc_bank[2]`` was tapped for 0.499 ns and routed to 0.343 ns.
+- In the ECO, on the routed clock wires, which the ECO keeps, so the leads
+  read there are the final ones within about 10 ps. Each branch more than
+  0.04 ns from a lead of 0.56 ns is moved. The branch delay from the tap's
+  output is fitted on the eight branches as routed (each branch's own delay
+  plus a slope on tap-to-buffer distance common to all, 16 ps per 100 um),
+  and the branch takes the tap whose predicted lead is nearest 0.56 ns, each
+  100 um of distance costing 10 ps, within 600 um. The old and new tap nets
+  are routed again with the signals.
+
+The ECO's target lies above the plan's 0.5 ns because the paths gain from a
+longer lead and lose nothing that binds. On release 1.0 the block's worst
+setup paths were SRAM reads (``u_grid[0]`` into ``read_data``, +0.060 ns),
+the SRAM inputs held the thinnest hold margins at the fast corner (+0.044 ns
+at ``u_acc_bank[2]``), and the SRAM inputs' setup kept 4.7 ns or more. A
+longer lead helps the first two and costs only the third. ``clk_ring`` has its
 own tree of 119 buffers and one clock gate, rooted beside its pin in the
 south corridor.
 
@@ -672,7 +691,8 @@ Measured tree
 The clock check reads the final layout at each corner, with the capacitance
 scaled as sign-off scales it. Insertion delay is the arrival at a register
 clock pin, midway between early and late, and skew is the largest less the
-least.
+least. The figures come from the release run of release 1.1 (commit
+1fe33d3).
 
 .. list-table:: Insertion delay at the register clock pins (ns)
    :header-rows: 1
@@ -684,62 +704,110 @@ least.
      - Skew
      - 1st to 99th percentile
    * - ``clk_pic`` slow
-     - 2.025
-     - 2.287
-     - 2.752
-     - 0.727
-     - 2.086 to 2.647 (0.560)
+     - 2.027
+     - 2.293
+     - 2.744
+     - 0.717
+     - 2.100 to 2.641 (0.541)
    * - ``clk_pic`` typical
-     - 1.271
-     - 1.442
-     - 1.722
-     - 0.452
-     - 1.326 to 1.681 (0.356)
+     - 1.273
+     - 1.446
+     - 1.721
+     - 0.447
+     - 1.334 to 1.677 (0.343)
    * - ``clk_pic`` fast
-     - 0.859
-     - 0.972
-     - 1.157
-     - 0.298
-     - 0.893 to 1.150 (0.257)
+     - 0.862
+     - 0.975
+     - 1.155
+     - 0.293
+     - 0.897 to 1.148 (0.250)
    * - ``clk_ring`` slow
-     - 1.118
+     - 1.119
      - 1.296
-     - 1.412
-     - 0.294
-     - 1.136 to 1.410 (0.273)
+     - 1.419
+     - 0.300
+     - 1.135 to 1.416 (0.282)
    * - ``clk_ring`` typical
      - 0.705
      - 0.816
-     - 0.892
-     - 0.187
-     - 0.717 to 0.890 (0.173)
+     - 0.896
+     - 0.191
+     - 0.716 to 0.894 (0.178)
    * - ``clk_ring`` fast
      - 0.478
      - 0.551
-     - 0.598
-     - 0.120
-     - 0.487 to 0.596 (0.109)
+     - 0.601
+     - 0.122
+     - 0.486 to 0.599 (0.113)
 
-The SRAM leads are 0.34 to 0.63 ns at the slow corner (mean 0.50 ns), 0.21 to
-0.38 ns at the typical corner and 0.13 to 0.25 ns at the fast corner. The
-``u_acc_bank[2]`` pin leads least, 7 ps under the clock check's band at the
-slow corner: its branch was tapped for 0.499 ns on placement estimates, and
-its routed wire arrives 0.16 ns later. The registers on port paths lie within
-0.462 ns of the ``clk_pic`` mean at the slow corner (sign-off's port skew,
-5.7% of the period, against its bar of 0.5 ns for a block with macros).
+.. list-table:: SRAM clock lead on the register mean (ns)
+   :header-rows: 1
 
-Sign-off's clock skew of 0.727 ns at the slow corner is taken over the
+   * - Macro
+     - Tap after the ECO
+     - Slow
+     - Typical
+     - Fast
+   * - ``u_acc_bank[0]``
+     - moved (0.639 before)
+     - 0.532
+     - 0.318
+     - 0.198
+   * - ``u_acc_bank[1]``
+     - kept (no nearer tap within 600 um)
+     - 0.627
+     - 0.382
+     - 0.245
+   * - ``u_acc_bank[2]``
+     - moved (0.349 before)
+     - 0.544
+     - 0.329
+     - 0.207
+   * - ``u_acc_bank[3]``
+     - kept
+     - 0.592
+     - 0.377
+     - 0.253
+   * - ``u_grid[0]``
+     - moved (0.507 before)
+     - 0.537
+     - 0.360
+     - 0.260
+   * - ``u_grid[1]``
+     - moved (0.373 before)
+     - 0.564
+     - 0.360
+     - 0.244
+   * - ``u_grid[2]``
+     - moved (0.439 before)
+     - 0.581
+     - 0.353
+     - 0.226
+   * - ``u_grid[3]``
+     - kept
+     - 0.532
+     - 0.339
+     - 0.225
+
+The ECO predicted the five moved leads within 46 ps (0.557, 0.559, 0.574,
+0.575 and 0.535 ns against 0.532, 0.544, 0.537, 0.564 and 0.581 ns). All
+eight lie inside the clock check's band of 0.35 to 0.65 ns at the slow
+corner. The registers on port paths lie within 0.448 ns of the ``clk_pic``
+mean at the slow corner (sign-off's port skew, against its bar of 0.5 ns for
+a block with macros).
+
+Sign-off's clock skew of 0.717 ns at the slow corner is taken over the
 register clock pins alone, so all of it is register spread and none of it is
-the SRAM lead. The outer 2% of the registers account for 0.167 ns of it. Had
-the SRAM clock pins been counted, the earliest of them (``u_acc_bank[0]``, at
-1.660 ns) would have added its 0.365 ns below the least register, for 1.092
-ns in all.
+the SRAM lead. The outer 2% of the registers account for 0.176 ns of it.
+Had the SRAM clock pins been counted, the earliest of them (``u_acc_bank[1]``,
+at 1.667 ns) would have added its 0.360 ns below the least register, for
+1.077 ns in all.
 
 Skew on the critical paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 What setup sees is the skew between the two ends of a path. On the 100 worst
-setup paths in functional mode at the slow corner (slack 0.060 to 0.419 ns,
+setup paths in functional mode at the slow corner (slack 0.069 to 0.456 ns,
 paths from ports and the crossings left out), capture latency less launch
 latency is as follows, with the late and early derates as timed.
 
@@ -751,36 +819,41 @@ latency is as follows, with the late and early derates as timed.
      - Mean
      - Largest
    * - Capture less launch latency
-     - -0.605
-     - -0.252
-     - 0.270
+     - -0.583
+     - -0.308
+     - 0.335
    * - CRPR credit
      - 0.000
-     - 0.055
-     - 0.190
+     - 0.043
+     - 0.165
    * - Skew with the credit
-     - -0.605
-     - -0.197
-     - 0.367
+     - -0.534
+     - -0.265
+     - 0.435
 
-The skew costs setup on 78 of the 100 paths, also with the credit. In 68 of
-them the capturing register sits behind a clock gate of ``u_metric`` or of
-``u_lane[1]`` and its clock arrives at 2.04 to 2.26 ns, while the launching
-register arrives at 2.32 to 2.66 ns. The worst of them, ``u_lane[0].u_unit.free``
-to ``u_lane[1].u_unit.operand_estimate[2]``, loses 0.605 ns this way and
-keeps 0.274 ns of slack. The 22 paths that gain are the ``u_grid[0]`` and
-``u_grid[1]`` reads into ``read_data``, where the SRAM lead gives 0.08 to 0.27
-ns, and the three worst setup paths of the block are among them.
+The skew costs setup on 87 of the 100 paths, also with the credit. In 72 of
+them the capturing register sits behind a clock gate (46 of ``u_metric``, 18
+of the lanes, 8 of ``u_phasor_gen``), whose registers arrive at about 2.1
+ns, while the launching registers arrive at 2.3 to 2.7 ns. The tightest of
+them, ``u_phasor_gen.angle[14]`` to ``g_next[0].entry[19]``, loses 0.340 ns
+this way and keeps 0.204 ns of slack; the largest loss, ``u_metric``'s
+``add_stream[1]`` to ``low_value[1]``, is 0.583 ns with 0.336 ns kept. The
+13 paths that gain are the ``u_grid[0]`` reads into ``read_data``, where the
+SRAM lead gives 0.232 to 0.335 ns; the block's three worst setup paths are
+among them.
 
 These figures come from the clock check on the final layout of the release
-run (commit 9cb1c26), and the path split from a timing session on the same
-layout.
+run of release 1.1 (commit 1fe33d3), and the path split from a timing
+session on the same layout.
 
-We left the tree as built. At the tree stage, on placement parasitics, the
-same pairs of registers differ by only 0.13 to 0.19 ns, and the launching
-registers lie within 0.1 ns of the mean, so a repair there has almost
-nothing to move. The rest of the skew appears with the routed clock wires.
-The next step is to clock the few late launch registers (``u_metric``'s
-``add_stream``, the lanes' ``free`` flags, ``u_pilot_extract``'s
-``cell_nrs``) from earlier taps in the ECO, on extracted parasitics, bounded
-by the setup slack of their own inputs.
+The tree follows the paths where they bind: the worst class is the SRAM
+reads, and the ECO's SRAM taps lengthen the leads that they gain from. The
+register tree was left as built. At the tree stage, on placement
+parasitics, the register pairs above differ by only 0.13 to 0.19 ns, and
+the launching registers lie within 0.1 ns of the mean, so a repair there
+has almost nothing to move; the rest of the skew appears with the routed
+clock wires. The paths that lose to skew keep 0.204 ns or more. The next
+step, if the block needs more setup margin off the SRAM reads, is to clock
+the few late launch registers (``u_metric``'s ``add_stream``, the lanes'
+``free`` flags, ``u_phasor_gen``'s ``angle``) from earlier taps in the ECO,
+on extracted parasitics, bounded by the setup slack of their own inputs.

@@ -317,6 +317,28 @@ the core left beside the macros and their halos).
      - 1,096,897
      - 56.0%
      - 9cb1c26
+   * - ``release_1_1``, trial on a copy of release 1.0's routed database
+     - ECO with SRAM taps chosen again, last fixes in one round, then two
+     - +0.047, then +0.069
+     - 0
+     - +0.024, then +0.042
+     - 0
+     - 0 router, 0 antenna
+     - n/a
+     - n/a
+     - flow of 1fe33d3, the first try with the old second-round floor
+   * - ``release_1_1``, release 1.1 from a fresh clone
+     - ECO with SRAM taps chosen again, last fixes in two rounds, fill,
+       GDS, views, hand-off set, whole sign-off run: SIGNOFF PASS, project
+       checks pass
+     - +0.069 (sign-off)
+     - 0
+     - +0.036 (sign-off, shift; +0.042 func)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,096,756
+     - 56.0%
+     - 1fe33d3
 
 Each folder holds the record of its runs:
 
@@ -345,6 +367,9 @@ Each folder holds the record of its runs:
   their cause and fix, and the hold margin of the last stage.
 - ``release/release.rst``: the starts towards release 1.0, the release run
   from a fresh clone, and its worst paths (``worst_paths.txt``).
+- ``release_1_1/release.rst``: the SRAM clock taps chosen again in the ECO,
+  the trial on release 1.0's routed database, the release 1.1 run from a
+  fresh clone, and its worst paths (``worst_paths.txt``).
 
 The pictures in each folder are made by ``make pictures`` from the run's
 placed database.

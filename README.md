@@ -11,22 +11,31 @@ demodulator. It is one flat block on IHP SG13G2, clocked at 122.88 MHz
 20 MHz `clk_ring`.
 
 
-![Routed layout of the release, signal wiring on Metal2 to Metal5](runs/release/routed.png)
+![Routed layout of release 1.1, signal wiring on Metal2 to Metal5](runs/release_1_1/routed.png)
 
 The specification is `doc/spec.rst`, what the ports and the ring show is in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
 the modem top needs is in `doc/integration.rst`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 9cb1c26. From a fresh clone of it with an empty
+Release 1.1 is commit 1fe33d3. From a fresh clone of it with an empty
 `build/` and an empty HOME, `make signoff THREADS=12 ROUTE_THREADS=12
-SIGNOFF_FLAGS=--record` rebuilt the layout from the frozen RTL in 107
+SIGNOFF_FLAGS=--record` rebuilt the layout from the frozen RTL in 105
 minutes and ended the sign-off with `SIGNOFF PASS pic: 28 passed; not
 applicable: lock, frozen, rebuilt, levels, faults, record`, the outline goal
-`die_area_um2` included. The lock check had nothing to compare in the
-clone; run in the project's working tree it passes with the outline goal. The hand-off set, its checks and their
-planted faults passed in the same run (`runs/release`).
+`die_area_um2` included. The project's own checks of the final layout
+(clock tree and SRAM clock lead, floorplan, TopMetal2, scan shift,
+four-state), the hand-off set, its checks and their planted faults passed in
+the same run, so `make signoff` exited without error (`runs/release_1_1`).
+The lock check had nothing to compare in the clone; run in the project's
+working tree it passes with the outline goal.
+
+Release 1.1 differs from release 1.0 (9cb1c26, `runs/release`) only after
+detailed routing: the ECO taps the SRAM clock branches again on the routed
+clock wires, which brings every SRAM clock lead into the clock check's band
+(release 1.0 missed it by 7 ps on `u_acc_bank[2]`), and the last stage's
+second round runs whenever hold is under its 40 ps margin.
 
 It contains the RTL (frozen at c25c345), the flow that builds the layout
 and the hand-off set (`make handoff`: GDS, LEF with antenna figures,
@@ -35,38 +44,30 @@ both modes, slow and fast Liberty), the specification, interface and
 integration notes, the testbench and model, and the run records. All figures
 below come from that run unless a row names another.
 
-One of the project's own checks missed, and it is listed in
-`signoff/pending`: the clock check holds each SRAM's clock lead to 0.35 to
-0.65 ns at the slow corner, and `u_acc_bank[2]` leads by 0.343 ns. Its
-branch was tapped for 0.499 ns on placement estimates and its routed wire
-arrives 0.16 ns later. Sign-off's setup and hold on that bank's paths pass.
-The release is therefore signed off by the sign-off command, with that
-project check open.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.060 ns (func), +6.214 ns (shift at 25 MHz) | release |
-| Hold | 50 ps uncertainty | +0.044 ns at the fast corner in both modes | release |
+| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.069 ns (func), +6.221 ns (shift at 25 MHz) | release 1.1 |
+| Hold | 50 ps uncertainty | +0.042 ns (func) and +0.036 ns (shift) at the fast corner | release 1.1 |
 | Flow against sign-off | within 25 ps on the worst endpoints | 0.0 ps on the three worst setup and hold endpoints | `runs/correlation` |
-| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 | release |
-| Cells | about 31,000 (size limit 93,000 at synthesis) | 50,988 at synthesis, 66,035 placed and routed | release |
-| Utilization | 56% as the plan defines it | 56.0% (1,096,897 of 1,958,703 um2) | release |
-| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | release |
-| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | release |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | release |
-| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | release |
-| Equivalence, RTL match, crossings | proved, clean | PASS | release |
-| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed on `final.v` | release |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 141.1 ps; port skew 0.462 ns (`clk_pic`, slow) | release |
-| Clock insertion, `clk_pic` | reported | 2.025 to 2.752 ns at slow (mean 2.287), 0.859 to 1.157 ns at fast | release, clock check |
-| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.343 to 0.628 ns at slow, **u_acc_bank[2] under by 7 ps** | release, clock check |
-| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | release |
-| Static IR drop | 2% per rail | 0.095% (VDD), 0.111% (VSS) | release |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | release |
-| Routing, antennas, LVS | clean | PASS, 0 router violations | release |
-| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 1,953 s) | release |
-| Power | from the workload at 8.138 ns | 57.29 mW (typical corner) | release |
-| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back 0.0 to 4.2 ps, models within 0.5 ps | release |
+| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 | release 1.1 |
+| Cells | about 31,000 (size limit 93,000 at synthesis) | 50,988 at synthesis, 66,025 placed and routed | release 1.1 |
+| Utilization | 56% as the plan defines it | 56.0% (1,096,756 of 1,958,703 um2) | release 1.1 |
+| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | release 1.1 |
+| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | release 1.1 |
+| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | release 1.1 |
+| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | release 1.1 |
+| Equivalence, RTL match, crossings | proved, clean | PASS | release 1.1 |
+| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed on `final.v` | release 1.1 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 139.1 ps; port skew 0.448 ns (`clk_pic`, slow) | release 1.1 |
+| Clock insertion, `clk_pic` | reported | 2.027 to 2.744 ns at slow (mean 2.293), 0.862 to 1.155 ns at fast | release 1.1, clock check |
+| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.532 to 0.627 ns at slow | release 1.1, clock check |
+| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | release 1.1 |
+| Static IR drop | 2% per rail | 0.096% (VDD), 0.106% (VSS) | release 1.1 |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | release 1.1 |
+| Routing, antennas, LVS | clean | PASS, 0 router violations | release 1.1 |
+| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 2,000 s) | release 1.1 |
+| Power | from the workload at 8.138 ns | 57.30 mW (typical corner) | release 1.1 |
+| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back 0.0 to 4.9 ps, models within 0.5 ps | release 1.1 |
 
 The block is flat, so flat timing across a hierarchy does not arise.
 
@@ -76,7 +77,9 @@ Closed: the specification, interface and review table; the RTL of every
 unit and its freeze; the reference model and the ten bench runs; coverage
 and mutant bars; the constraints of both modes; the floorplan on the final
 outline, the power grid, placement, scan chains, the clock tree with the
-SRAM branch, routing, the ECO and the last stage's repairs; the flow's
+SRAM branch and its taps chosen again on the routed tree, routing, the ECO
+and the last stage's repairs; the SRAM clock leads, all inside the clock
+check's band; the flow's
 figures, which now equal sign-off's because the flow reads the same cell
 Liberty (`runs/correlation`); the hand-off set with its checks and the
 integration notes; the project's own checks of the final layout, each seen
@@ -85,16 +88,19 @@ check-scan-fault handoff-faults`).
 
 Open:
 
-- The SRAM clock lead of `u_acc_bank[2]` is 0.343 ns at the slow corner, 7
-  ps under the clock check's band (`signoff/pending`). The branch taps are
-  chosen on placement estimates. The next step is to choose them again in
-  the last stage on extracted arrivals.
-- Setup is met by 60 ps, on `u_grid[0]`'s read data, where the SRAM's 6.78
-  ns clock-to-output and three wire buffers across the grid strip leave
-  little. The clock tree costs setup on 78 of the 100 worst paths
-  (launching registers on late leaves, capturing registers behind the lane
-  and metric clock gates), described in the specification's clock tree
-  section.
+- Setup is met by 69 ps, on `u_grid[0]`'s read data, where the SRAM's 6.75
+  ns clock-to-output and two or three wire buffers across the grid strip
+  leave little; the specification places those read registers at the
+  macro's pin edge, and placement does not hold them there. The clock tree
+  costs setup on 87 of the 100 worst paths (launching registers on late
+  leaves, capturing registers behind the metric, lane and phasor clock
+  gates), all of which keep 0.204 ns or more; the register tree was left as
+  built (specification, clock tree section).
+- Hold is met by 42 ps in functional mode and 36 ps in shift mode at the
+  fast corner. The shift-mode figure is the removal check of `rst_pic_n` at
+  its reset synchronizer, a port path that the last stage, repairing on
+  functional-mode constraints, does not see as worst; it is 4 ps under that
+  stage's 40 ps margin.
 - The layout was closed with revision 0.1.3 of the kit's cell Liberty, which
   sign-off reads. The kit's newer revision 0.1.4 reads an earlier layout of
   this block 158 ps slower at setup.
