@@ -20,7 +20,8 @@ OPENROAD_COMMON = $(FLOW_COMMON) flow/lib.tcl
 OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults final-faults clean-flow FORCE \
-	cases check-cases model-test unit-test bench-signoff ci xcheck signoff worst-paths
+	cases check-cases model-test unit-test bench-signoff ci xcheck signoff worst-paths \
+	check-liberty sram-read
 all: flow
 
 flow: place
@@ -165,9 +166,22 @@ signoff: $(BUILD)/final.gds views handoff
 	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final.v || failed="$$failed check-scan"; \
 	sh tests/xcheck/run.sh $(BUILD)/final.v || failed="$$failed xcheck"; \
 	$(SIGNOFF) run signoff/pic.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
+	$(MAKE) check-liberty || failed="$$failed check-liberty"; \
+	$(MAKE) sram-read || failed="$$failed sram-read"; \
 	$(MAKE) handoff-check SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-check"; \
 	$(MAKE) handoff-faults SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-faults"; \
+	$(MAKE) handoff-derates || failed="$$failed handoff-derates"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# Timing of the final layout at the kit's cell Liberty revision 0.1.4, on
+# the sign-off run's parasitics, in both modes at slow and fast
+PARASITICS_DIR ?= build/signoff/full/parasitics
+check-liberty: $(BUILD)/final.odb
+	PARASITICS_DIR=$(PARASITICS_DIR) $(OPENROAD) scripts/check_liberty_revision.tcl
+
+# SRAM read registers: distance, delay and slack from each macro's A_DOUT
+sram-read: $(BUILD)/final.odb
+	$(OPENROAD) scripts/sram_read_report.tcl
 
 # Worst setup and hold paths of the whole sign-off run
 worst-paths:

@@ -5,7 +5,7 @@ HANDOFF_FILES = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.gds .lef .v .pg.v .slow.s
 	.func.sdc .shift.sdc .slow.lib .fast.lib)
 SIGNOFF_REPORT ?= build/signoff/full/report.json
 
-.PHONY: handoff handoff-check handoff-faults pin-table
+.PHONY: handoff handoff-check handoff-faults handoff-derates pin-table
 
 handoff: $(BUILD)/stamps/handoff.done
 
@@ -37,6 +37,10 @@ handoff-check: handoff
 	SIGNOFF_REPORT=$(SIGNOFF_REPORT) sta -no_init -threads $(THREADS) -exit scripts/check_handoff_readback.tcl || failed="$$failed readback"; \
 	sta -no_init -threads $(THREADS) -exit scripts/check_handoff_liberty.tcl || failed="$$failed liberty"; \
 	if [ -n "$$failed" ]; then echo "make handoff-check failed:$$failed"; exit 1; fi
+
+# Flat timing with and without the SDC's derates, which the models leave out
+handoff-derates: handoff
+	DERATED=1 sta -no_init -threads $(THREADS) -exit scripts/check_handoff_liberty.tcl
 
 handoff-faults: handoff
 	@BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) sh flow/handoff_faults.sh

@@ -5,6 +5,13 @@ set handoff_dir [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : 
 set work_dir $build_dir/handoff_liberty
 set report $build_dir/reports/handoff_liberty.txt
 
+# With DERATED set, the script compares flat timing with and without the
+# SDC's derates instead, and reports how far the models, which carry none,
+# lie from derated flat timing. That comparison has no tolerance.
+set derated [info exists ::env(DERATED)]
+set other_side [expr {$derated ? "derated" : "model"}]
+if {$derated} { set report $build_dir/reports/handoff_derates.txt }
+
 # Tolerance
 # Setup and hold values are single numbers taken at the ideal port slews
 # that both sides use (no driving cell), so they agree to the 0.01 ps that
@@ -53,7 +60,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
     set rows {}
     foreach corner $corners {
         array unset figures
-        foreach side {flat model} {
+        foreach side [list flat $other_side] {
             set file $work_dir/$side.$corner.txt
             file delete $file
             set ::env(CHECK_CORNER) $corner
@@ -76,24 +83,24 @@ if {![info exists ::env(CHECK_CORNER)]} {
         set worst 0.0
         set worst_label none
         set outside 0
-        foreach key [lsort [dict keys [dict merge $figures(flat) $figures(model)]]] {
+        foreach key [lsort [dict keys [dict merge $figures(flat) $figures($other_side)]]] {
             lassign $key port kind clock edge transition
             set label "$port $kind $transition ($clock [expr {$edge eq "^" ? "rise" : "fall"}])"
-            if {![dict exists $figures(model) $key]} {
+            if {![dict exists $figures($other_side) $key]} {
                 lappend failures "$corner: $label is missing from the model"
                 lappend rows [format "%-5s %-44s %9.4f %9s" $corner $label [dict get $figures(flat) $key] none]
                 continue
             }
             if {![dict exists $figures(flat) $key]} {
                 lappend failures "$corner: $label is in the model but not in the flat timing"
-                lappend rows [format "%-5s %-44s %9s %9.4f" $corner $label none [dict get $figures(model) $key]]
+                lappend rows [format "%-5s %-44s %9s %9.4f" $corner $label none [dict get $figures($other_side) $key]]
                 continue
             }
             set flat [dict get $figures(flat) $key]
-            set model [dict get $figures(model) $key]
+            set model [dict get $figures($other_side) $key]
             set difference [expr {$model - $flat}]
             set mark ""
-            if {abs($difference) > $tolerance} {
+            if {!$derated && abs($difference) > $tolerance} {
                 incr outside
                 set mark " FAIL"
                 lappend failures [format "%s: %s model %.4f ns, flat %.4f ns" $corner $label $model $flat]
@@ -104,12 +111,26 @@ if {![info exists ::env(CHECK_CORNER)]} {
             }
             lappend rows [format "%-5s %-44s %9.4f %9.4f %9.4f%s" $corner $label $flat $model $difference $mark]
         }
-        set summary($corner) [format "%s: %d figures, %d outside %.4f ns, worst %.4f ns at %s" \
-            $corner [dict size $figures(flat)] $outside $tolerance $worst $worst_label]
+        foreach kind {setup hold max min} {
+            set largest($corner,$kind) 0.0
+        }
+        foreach key [dict keys $figures(flat)] {
+            if {![dict exists $figures($other_side) $key]} continue
+            set kind [lindex $key 1]
+            set difference [expr {[dict get $figures($other_side) $key] - [dict get $figures(flat) $key]}]
+            if {abs($difference) > abs($largest($corner,$kind))} { set largest($corner,$kind) $difference }
+        }
+        if {$derated} {
+            set summary($corner) [format "%s: %d figures, largest change %.4f ns at %s" \
+                $corner [dict size $figures(flat)] $worst $worst_label]
+        } else {
+            set summary($corner) [format "%s: %d figures, %d outside %.4f ns, worst %.4f ns at %s" \
+                $corner [dict size $figures(flat)] $outside $tolerance $worst $worst_label]
+        }
     }
 
     set handle [open $report w]
-    puts $handle [format "%-5s %-44s %9s %9s %9s" corner "pin and figure" flat model diff]
+    puts $handle [format "%-5s %-44s %9s %9s %9s" corner "pin and figure" flat $other_side diff]
     foreach row $rows {
         puts $handle $row
     }
@@ -118,6 +139,15 @@ if {![info exists ::env(CHECK_CORNER)]} {
         puts $handle $summary($corner)
         puts $summary($corner)
     }
+    if {$derated} {
+        foreach corner $corners {
+            if {![info exists largest($corner,setup)]} continue
+            set line [format "%s: largest change by the derates, setup %+.4f, hold %+.4f, clock-to-output latest %+.4f, earliest %+.4f ns" \
+                $corner $largest($corner,setup) $largest($corner,hold) $largest($corner,max) $largest($corner,min)]
+            puts $handle $line
+            puts $line
+        }
+    }
     close $handle
     if {[llength $failures]} {
         foreach failure [lrange $failures 0 9] {
@@ -125,7 +155,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
         }
         verdict "HANDOFF-LIBERTY FAIL: [llength $failures] problems, first [lindex $failures 0]"
     }
-    verdict "HANDOFF-LIBERTY PASS"
+    verdict [expr {$derated ? "HANDOFF-DERATES DONE" : "HANDOFF-LIBERTY PASS"}]
 }
 
 set corner $::env(CHECK_CORNER)
@@ -141,7 +171,7 @@ proc fail {message} {
     exit 1
 }
 
-if {$side eq "flat"} {
+if {$side in {flat derated}} {
     set netlist $handoff_dir/$design.v
     set spef $handoff_dir/$design.$corner.spef
     set sdc $handoff_dir/$design.func.sdc
@@ -159,6 +189,7 @@ if {$side eq "flat"} {
     # ignores derates, so the flat side leaves out the SDC's port delays and
     # derates, and its driving cells as flow/views.tcl does.
     set left_out {set_input_delay set_output_delay set_driving_cell set_timing_derate}
+    if {$side eq "derated"} { set left_out {set_input_delay set_output_delay set_driving_cell} }
     foreach command $left_out {
         rename ::$command ::sdc_$command
         proc ::$command {args} {}
