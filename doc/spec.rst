@@ -598,9 +598,9 @@ area left beside the macros and their halos, 56%. The macros take 4 x
      - ``u_acc_bank[2]`` at the west edge and ``u_acc_bank[3]`` at the east
        edge, in MX, central corridor of about 614 um
    * - Lane channel (about 462 um)
-     - bank input and output registers along both pin edges, the lanes, the
-       register file at the center, the metric registers and valid bits
-       beside the lanes
+     - bank read registers along both pin edges, the lanes, the register
+       file at the center, the metric registers and valid bits beside the
+       lanes
    * - North strip
      - ``u_acc_bank[0]`` and ``u_acc_bank[1]`` against the north edge, in R0
        so their pins face south
@@ -634,6 +634,19 @@ extraction to the stream channel west of it, during global placement only.
 The canceller's accumulator word is registered once after the bank select
 in ``pic_bank_sched``, so the way from the north banks to the stream
 channel has a cycle of its own.
+
+Each SRAM's read registers sit at its pin edge. After global placement the
+placement script follows every connected ``A_DOUT`` pin to the register it
+feeds, through the register's enable mux where it has one, puts the
+register just outside the halo at the pin's x position and the mux one row
+further out, and fixes both (480 cells). Legalization frees them only for
+its own run, so a register that repair has resized moves no further than
+its overlap needs. Left to the placer, ``u_grid[0]``'s read registers sat up
+to 1,385 um from their pins behind two or three wire buffers (release 1.1),
+pulled toward the canceller. The address, write data and enable registers
+are left to the placer. Their paths into the macro keep over 4.7 ns of
+setup, and the wire to the pins gives the SRAM inputs part of the hold
+that the macro's input hold time of up to 1.05 ns needs.
 
 Clock tree
 ----------

@@ -18,8 +18,8 @@ set corners {slow fast}
 
 # Cell timing comes from the flow's copy of the kit's Liberty (revision
 # 0.1.3), which is what sign-off reads. The kit's own libs.ref holds
-# revision 0.1.4, whose tables read this layout 158 ps slower at setup and
-# 20 ps worse at hold. The SRAM views are the same in both places.
+# revision 0.1.4, whose tables read release 1.1 155 ps slower at setup.
+# The SRAM views are the same in both places.
 set cell_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set cell_lib(slow) $cell_lib_dir/sg13g2_stdcell_slow_1p08V_125C.lib
 set cell_lib(typ) $cell_lib_dir/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -27,6 +27,15 @@ set cell_lib(fast) $cell_lib_dir/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_libs(slow) [lmap sram $sram_cells {string cat $sram_dir/lib/$sram _slow_1p08V_125C.lib}]
 set sram_libs(typ) [lmap sram $sram_cells {string cat $sram_dir/lib/$sram _typ_1p20V_25C.lib}]
 set sram_libs(fast) [lmap sram $sram_cells {string cat $sram_dir/lib/$sram _fast_1p32V_m55C.lib}]
+
+# Revision 0.1.4 as corners of the repair steps
+# An integrator who times the block with the kit's current Liberty must see
+# it close as well, so placement, the tree, global route, the ECO and the
+# last fixes repair on both revisions at slow and fast, each repair closing
+# the worse of the two. Reports and sign-off figures stay on 0.1.3.
+set newer_revision 0.1.4
+set newer_corners {slow_0p1p4 fast_0p1p4}
+set repair_corners [concat $corners $newer_corners]
 
 # Probe, isolation and sighold cells are never wanted. The clock gates only
 # come from pic_clock_gate, and sg13g2_dfrbp_2 has no scan twin of one drive.

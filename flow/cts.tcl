@@ -88,7 +88,7 @@ set input $build_dir/4_scan.odb
 if {![file exists $input]} { set input $build_dir/4_place.odb }
 puts "clock tree from $input"
 
-read_views 0
+read_views 0 $repair_corners
 read_db $input
 set ::scan_enable_free 1
 read_constraints $sdc_func
@@ -138,7 +138,7 @@ foreach port {clk_pic clk_ring} {
 
 # The tree's buffers are legalized before any repair, so that repair sees
 # the cells where they will stay.
-detailed_placement
+legalize
 
 # buffers across the center strip
 # The builder places its branch points by geometry, and a point that falls
@@ -197,7 +197,7 @@ foreach net [$block getNets] {
 puts "clock buffers moved across the center strip: $moved"
 repair_clock_nets
 
-detailed_placement
+legalize
 
 # port budgets from the tree
 set ::clock_tree_built 1
@@ -260,7 +260,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # detailed placement
-detailed_placement
+legalize
 if {[catch {check_placement -verbose} message]} {
     fail "placement is not legal after the tree: $message"
 }

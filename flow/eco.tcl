@@ -29,7 +29,7 @@ set eco_sram_lead 0.56
 set eco_sram_window 0.04
 set eco_sram_reach 600
 
-read_views 0
+read_views 0 $repair_corners
 read_db $build_dir/7_drt.odb
 set ::clock_tree_built 1
 set ::scan_enable_free 1
@@ -250,7 +250,7 @@ foreach {name master} $routed {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
 }
-detailed_placement
+legalize
 
 # signal reroute
 # Pin swaps and removed buffers change nets whose cells all stay put, and

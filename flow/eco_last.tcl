@@ -38,10 +38,19 @@ set last_hold_floor $last_hold_margin
 set round [expr {[info exists ::env(LAST_ROUND)] ? $::env(LAST_ROUND) : 1}]
 set input [expr {$round == 1 ? "8_eco" : "8_last"}]
 
-read_views 0
+# Shift mode
+# Its hold differs from the functional mode's only at the tester ports,
+# whose hold the functional constraints leave out (release 1.1: 36 ps at
+# the reset synchronizer's removal check from rst_pic_n). After the
+# functional rounds one round repairs hold on the shift constraints, and a
+# functional round follows it when it changed the layout.
+set mode [expr {[info exists ::env(LAST_MODE)] ? $::env(LAST_MODE) : "func"}]
+set shift_done [expr {[info exists ::env(LAST_SHIFT_DONE)] ? $::env(LAST_SHIFT_DONE) : 0}]
+
+read_views 0 $repair_corners
 read_db $build_dir/$input.odb
 set ::clock_tree_built 1
-read_constraints $sdc_func
+read_constraints [expr {$mode eq "shift" ? $sdc_shift : $sdc_func}]
 set_dont_use $dont_use
 set_kit_rc
 set_routing_layers -signal [join $route_layers -] -clock [join $route_layers -]
@@ -65,9 +74,11 @@ set spef $build_dir/$input.spef
 set copy $build_dir/8_last_margin.spef
 exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $last_cap_scale PF/" $spef > $copy
 read_spef -corner slow $copy
+read_spef -corner slow_0p1p4 $copy
 set copy $build_dir/8_last_start_fast.spef
 exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT [dict get $corner_cap_scale fast] PF/" $spef > $copy
 read_spef -corner fast $copy
+read_spef -corner fast_0p1p4 $copy
 
 # nets near or over a limit
 set report $build_dir/reports/8_last_electrical_$round.txt
@@ -113,7 +124,7 @@ dict for {name net} $nets {
     lappend rewired $net
 }
 set buffered [llength $rewired]
-puts "round $round, nets buffered: $buffered"
+puts "round $round ($mode), nets buffered: $buffered"
 
 # setup, then hold
 set pins_before [net_pins]
@@ -132,72 +143,108 @@ dict for {name pins} [net_pins] {
         incr held
     }
 }
-puts "round $round, nets changed by setup and hold repair: $held"
+puts "round $round ($mode), nets changed by setup and hold repair: $held"
 
-# legalize the new and resized cells alone
-set locked {}
-foreach {inst master} $routed {
-    if {[[$inst getMaster] getName] ne $master} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
+# Legalize the new and resized cells alone, route the changed nets and
+# extract at sign-off's corner scales.
+proc route_changes {rewired buffered held} {
+    global build_dir route_end_iteration antenna_diode antenna_margin rcx_rules routed round mode
+    # legalize the new and resized cells alone
+    set locked {}
+    foreach {inst master} $routed {
+        if {[[$inst getMaster] getName] ne $master} continue
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+    legalize
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
 
-# route the changed nets
-# Each buffered net keeps its name on the buffer's output, so its old
-# wire no longer starts at its driver and is removed. The buffer's input
-# net is new and has no wire.
-foreach net $rewired {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -allow_congestion
-global_connect
-if {[catch {check_placement -verbose} message]} {
-    fail "placement is not legal after the last fixes: $message"
-}
-detailed_route -droute_end_iter $route_end_iteration \
-    -output_drc $build_dir/reports/8_last_violations.rpt -verbose 1
-set antenna_round 0
-while {[check_antennas -report_file $build_dir/reports/8_last_antenna.txt] && $antenna_round < 4} {
-    incr antenna_round
-    repair_antennas $antenna_diode -ratio_margin $antenna_margin
+    # route the changed nets
+    # Each buffered net keeps its name on the buffer's output, so its old
+    # wire no longer starts at its driver and is removed. The buffer's input
+    # net is new and has no wire.
+    foreach net $rewired {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -allow_congestion
     global_connect
+    if {[catch {check_placement -verbose} message]} {
+        fail "placement is not legal after the last fixes: $message"
+    }
     detailed_route -droute_end_iter $route_end_iteration \
         -output_drc $build_dir/reports/8_last_violations.rpt -verbose 1
-}
-set violations [drt::detailed_route_num_drvs]
-check_antennas -report_file $build_dir/reports/8_last_antenna.txt
-set handle [open $build_dir/reports/8_last_summary.txt [expr {$round == 1 ? "w" : "a"}]]
-puts $handle "round $round, nets routed again [llength $rewired], $buffered buffered for slew or load, $held changed by setup and hold repair"
-puts $handle "router violations $violations"
-puts $handle "antenna nets [ant::antenna_violation_count]"
-close $handle
+    set antenna_round 0
+    while {[check_antennas -report_file $build_dir/reports/8_last_antenna.txt] && $antenna_round < 4} {
+        incr antenna_round
+        repair_antennas $antenna_diode -ratio_margin $antenna_margin
+        global_connect
+        detailed_route -droute_end_iter $route_end_iteration \
+            -output_drc $build_dir/reports/8_last_violations.rpt -verbose 1
+    }
+    set violations [drt::detailed_route_num_drvs]
+    check_antennas -report_file $build_dir/reports/8_last_antenna.txt
+    set handle [open $build_dir/reports/8_last_summary.txt a]
+    puts $handle "round $round ($mode), nets routed again [llength $rewired], $buffered buffered for slew or load, $held changed by setup and hold repair"
+    puts $handle "router violations $violations"
+    puts $handle "antenna nets [ant::antenna_violation_count]"
+    close $handle
 
-# extraction at sign-off's corner scales
-write_db $build_dir/8_last.odb
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/8_last.spef
-read_corner_parasitics $build_dir/8_last.spef
+    # extraction at sign-off's corner scales
+    write_db $build_dir/8_last.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/8_last.spef
+    read_corner_parasitics $build_dir/8_last.spef
+}
+
+# A round that changes nothing keeps its input database.
+set summary [open $build_dir/reports/8_last_summary.txt [expr {$round == 1 ? "w" : "a"}]]
+if {![llength $rewired]} {
+    puts $summary "round $round ($mode), nothing to repair"
+    close $summary
+    if {$input eq "8_eco"} {
+        file copy -force $build_dir/8_eco.odb $build_dir/8_last.odb
+        file copy -force $build_dir/8_eco.spef $build_dir/8_last.spef
+    }
+    read_corner_parasitics $build_dir/8_last.spef
+} else {
+    close $summary
+    route_changes $rewired $buffered $held
+}
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set handle [open $build_dir/reports/8_last_summary.txt a]
-puts $handle [format "round %d, extracted: setup %.4f ns, hold %.4f ns" $round $setup $hold]
+puts $handle [format "round %d (%s), extracted: setup %.4f ns, hold %.4f ns, all corners" $round $mode $setup $hold]
 close $handle
 puts [exec cat $build_dir/reports/8_last_summary.txt]
-if {($setup < 0 || $hold < $last_hold_floor) && $round < $last_rounds} {
+
+# next round
+set next ""
+if {$mode eq "func" && ($setup < 0 || $hold < $last_hold_floor) && $round < $last_rounds} {
+    set next func
+} elseif {$mode eq "func" && !$shift_done} {
+    set next shift
+} elseif {$mode eq "shift" && [llength $rewired]} {
+    set next func
+}
+if {$mode eq "shift"} {
+    report_checks -path_delay min -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_shift_hold_after.txt
+    set shift_done 1
+} else {
+    report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/8_last_electrical_after.txt
+    report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_after.txt
+    report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_after.txt
+    stage_report 8_last 1
+}
+if {$next ne ""} {
     set ::env(LAST_ROUND) [expr {$round + 1}]
+    set ::env(LAST_MODE) $next
+    set ::env(LAST_SHIFT_DONE) $shift_done
     if {[catch {exec openroad -no_init -threads $threads -exit [info script] >@ stdout 2>@ stderr}]} {
         fail "round [expr {$round + 1}] of the last fixes failed"
     }
-    exit
 }
-
-report_check_types -max_slew -max_capacitance -violators -corner slow > $build_dir/reports/8_last_electrical_after.txt
-report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_after.txt
-report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_after.txt
-stage_report 8_last 1

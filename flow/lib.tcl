@@ -9,8 +9,11 @@ proc fail {message} {
 }
 
 # views
-proc read_views {{with_lef 1}} {
-    global tech_lef cell_lef sram_dir sram_cells corners cell_lib sram_libs
+# Each session keeps its corner list in session_corners. A corner named
+# after revision 0.1.4 reads that revision's cells and its base corner's
+# SRAM views.
+proc read_views {{with_lef 1} {corner_list ""}} {
+    global tech_lef cell_lef sram_dir sram_cells corners cell_lib sram_libs session_corners
     if {$with_lef} {
         read_lef $tech_lef
         read_lef $cell_lef
@@ -18,13 +21,57 @@ proc read_views {{with_lef 1}} {
             read_lef $sram_dir/lef/$sram.lef
         }
     }
-    define_corners {*}$corners
-    foreach corner $corners {
-        read_liberty -corner $corner $cell_lib($corner)
-        foreach lib $sram_libs($corner) {
+    set session_corners [expr {$corner_list eq "" ? $corners : $corner_list}]
+    define_corners {*}$session_corners
+    foreach corner $session_corners {
+        set base [base_corner $corner]
+        if {$corner eq $base} {
+            read_liberty -corner $corner $cell_lib($corner)
+            set macros $sram_libs($corner)
+        } else {
+            read_liberty -corner $corner [newer_liberty [cell_dir_lib_file $base] $corner]
+            set macros [lmap lib $sram_libs($base) { newer_liberty $lib $corner }]
+        }
+        foreach lib $macros {
             read_liberty -corner $corner $lib
         }
     }
+}
+
+proc base_corner {corner} {
+    return [regsub {_0p1p4$} $corner ""]
+}
+
+# The kit's Liberty of revision 0.1.4 for a corner of the flow's list
+proc cell_dir_lib_file {corner} {
+    global cell_dir cell_lib newer_revision
+    set file $cell_dir/lib/[file tail $cell_lib($corner)]
+    set handle [open $file]
+    set head [read $handle 4000]
+    close $handle
+    if {![regexp {revision\s*:\s*"\$Revision: ([0-9.]+) \$"} $head -> found] || $found ne $newer_revision} {
+        fail "$file is not revision $newer_revision"
+    }
+    return $file
+}
+
+# Both revisions give their libraries the same names, so the second corner
+# reads a run-time copy whose library name carries the corner.
+proc newer_liberty {file corner} {
+    global build_dir
+    set copy $build_dir/liberty/[file rootname [file tail $file]]_$corner.lib
+    file mkdir $build_dir/liberty
+    set handle [open $file]
+    set text [read $handle]
+    close $handle
+    if {![regsub {library\s*\(\s*"?([A-Za-z0-9_]+)"?\s*\)} $text "library (\\1_$corner)" text]} {
+        fail "no library name in $file"
+    }
+    set handle [open $copy.new w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.new $copy
+    return $copy
 }
 
 # Parasitic estimates use the kit's own fit of layer and via resistance and
@@ -139,6 +186,40 @@ proc check_macros {} {
     }
 }
 
+# Detailed placement with the fixed standard cells (the SRAM read
+# registers) freed for its run. A cell that still sits where it was fixed
+# stays, and one that repair has resized moves only as far as its overlap
+# needs.
+proc legalize {} {
+    set fixed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] ne "FIRM" || [[$inst getMaster] isBlock]} continue
+        $inst setPlacementStatus PLACED
+        lappend fixed $inst
+    }
+    detailed_placement
+    foreach inst $fixed {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    set units [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]]
+}
+
+proc output_iterm {inst} {
+    set found ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            if {$found ne ""} { return "" }
+            set found $iterm
+        }
+    }
+    return $found
+}
+
 proc macro_instances {} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -203,6 +284,10 @@ proc stage_report {stage {require_register_file 0}} {
     puts $file [format "%-30s %10.3f ns" "setup WNS (slow)" $setup]
     puts $file [format "%-30s %10.3f ns" "setup TNS (slow)" $tns]
     puts $file [format "%-30s %10.3f ns" "hold WNS (fast)" $hold]
+    foreach {corner check delay} {slow_0p1p4 setup max fast_0p1p4 hold min} {
+        if {$corner ni $::session_corners} continue
+        puts $file [format "%-30s %10.3f ns" "$check WNS ($corner)" [sta::worst_slack -$delay -corner $corner]]
+    }
     puts $file [format "%-30s %10d" "standard cells" [llength [get_cells -quiet -filter "is_hierarchical==0" *]]]
     puts $file [format "%-30s %10.0f um2" "standard-cell area" $area]
     puts $file [format "%-30s %10.0f um2" "free core area" $free]

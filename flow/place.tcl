@@ -1,7 +1,7 @@
 # Placement: global, port buffers, electrical repair, setup repair, detailed
 source flow/lib.tcl
 
-read_views 0
+read_views 0 $repair_corners
 read_db $build_dir/3_pdn.odb
 set ::scan_enable_free 1
 read_constraints $sdc_func
@@ -81,13 +81,86 @@ foreach {group region} $fences {
     odb::dbRegion_destroy $region
 }
 
+# SRAM read registers at the pin edge
+# Each A_DOUT pin drives its read register, directly or through the
+# register's enable mux, and the macro's clock-to-output leaves under 1 ns
+# for that wire at the slow corner. Global placement pulls the registers
+# toward their loads instead (release 1.1: u_grid[0]'s 0.7 ns of wire and
+# buffers across the grid strip). They are placed at their pins, outside
+# the halo, and fixed. Repair may still resize them, so every legalization
+# frees them for its run, which moves a cell only where it overlaps. The input registers stay with placement,
+# since the wire to the macro gives the SRAM inputs part of their hold.
+set registers {}
+foreach cell [all_registers -cells] {
+    dict set registers [[sta::sta_to_db_inst $cell] getName] 1
+}
+set pinned {}
+set report [open $build_dir/reports/4_place_sram_read.txt w]
+puts $report [format "%-32s %6s %10s" macro cells "farthest (um) before"]
+foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    set farthest 0.0
+    set count 0
+    foreach iterm [$macro getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lassign [iterm_center $iterm] pin_x pin_y
+        set facing_up [expr {abs($pin_y - [$box yMax] / double($units)) < abs($pin_y - [$box yMin] / double($units))}]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal] || [$load getInst] eq $macro} continue
+            set chain [list [$load getInst]]
+            if {![dict exists $registers [[$load getInst] getName]]} {
+                set output [output_iterm [$load getInst]]
+                if {$output eq "" || [$output getNet] eq "NULL"} continue
+                set next {}
+                foreach far [[$output getNet] getITerms] {
+                    if {[$far isInputSignal] && [dict exists $registers [[$far getInst] getName]]} { lappend next [$far getInst] }
+                }
+                if {[llength $next] != 1} continue
+                lappend chain {*}$next
+            }
+            # register next to the edge, its mux one row further out
+            set row 0
+            foreach inst [lreverse $chain] {
+                set master [$inst getMaster]
+                set height [$master getHeight]
+                set x [expr {round($pin_x * $units) - [$master getWidth] / 2}]
+                if {$facing_up} {
+                    set y [expr {[$box yMax] + round($halo * $units) + $row * $height}]
+                } else {
+                    set y [expr {[$box yMin] - round($halo * $units) - ($row + 1) * $height}]
+                }
+                set old [$inst getBBox]
+                set old_x [expr {([$old xMin] + [$old xMax]) / 2.0 / $units}]
+                set old_y [expr {([$old yMin] + [$old yMax]) / 2.0 / $units}]
+                set farthest [expr {max($farthest, abs($old_x - $pin_x) + abs($old_y - $pin_y))}]
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                lappend pinned $inst
+                incr row
+                incr count
+            }
+        }
+    }
+    puts $report [format "%-32s %6d %10.1f" [$macro getName] $count $farthest]
+}
+close $report
+if {![llength $pinned]} { fail "no SRAM read register found at an A_DOUT pin" }
+foreach inst $pinned {
+    $inst setPlacementStatus FIRM
+}
+legalize
+puts "SRAM read registers and muxes fixed at the pin edges: [llength $pinned]"
+puts [exec cat $build_dir/reports/4_place_sram_read.txt]
+
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design -max_wire_length $max_wire_length
 
 # legalization
-detailed_placement
+legalize
 estimate_parasitics -placement
 puts [format "before setup repair: WNS %.3f ns, TNS %.1f ns (slow)" \
     [sta::worst_slack -max -corner slow] [sta::total_negative_slack -max -corner slow]]
@@ -102,7 +175,7 @@ repair_timing -setup -setup_margin $place_setup_margin -repair_tns $repair_tns_p
 puts "setup repair took [expr {[clock seconds] - $repair_start}] s"
 
 # detailed placement
-detailed_placement
+legalize
 optimize_mirroring
 if {[catch {check_placement -verbose} message]} {
     fail "placement is not legal: $message"

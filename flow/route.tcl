@@ -16,7 +16,7 @@ proc congested_tiles {report} {
     return $count
 }
 
-read_views 0
+read_views 0 $repair_corners
 read_db $build_dir/$input
 set ::clock_tree_built 1
 set ::scan_enable_free 1
@@ -81,7 +81,7 @@ if {$stage eq "global"} {
     repair_design
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
-    detailed_placement
+    legalize
     file delete $congestion
     global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
         -congestion_report_file $congestion
@@ -129,7 +129,7 @@ if {$stage eq "global"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rcx_rules
     write_spef $build_dir/7_drt.spef
-    foreach corner $corners {
+    foreach corner $session_corners {
         read_spef -corner $corner $build_dir/7_drt.spef
     }
     stage_report 7_drt 1

@@ -208,7 +208,7 @@ puts [format "stitching wire, center to center: %.0f um" $stitch_length]
 # repair and legalization
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
-detailed_placement
+legalize
 if {[catch {check_placement -verbose} message]} {
     fail "placement is not legal: $message"
 }
