@@ -38,9 +38,12 @@ handoff-check: handoff
 	sta -no_init -threads $(THREADS) -exit scripts/check_handoff_liberty.tcl || failed="$$failed liberty"; \
 	if [ -n "$$failed" ]; then echo "make handoff-check failed:$$failed"; exit 1; fi
 
-# Flat timing with and without the SDC's derates, which the models leave out
+# Flat timing with and without the SDC's derates, which the models leave
+# out, and with the kit's cell Liberty revision 0.1.4 against the 0.1.3
+# that the models are written with
 handoff-derates: handoff
 	DERATED=1 sta -no_init -threads $(THREADS) -exit scripts/check_handoff_liberty.tcl
+	NEWER_REVISION=1 sta -no_init -threads $(THREADS) -exit scripts/check_handoff_liberty.tcl
 
 handoff-faults: handoff
 	@BUILD=$(BUILD) THREADS=$(THREADS) SIGNOFF_REPORT=$(SIGNOFF_REPORT) sh flow/handoff_faults.sh

@@ -7,10 +7,14 @@ set report $build_dir/reports/handoff_liberty.txt
 
 # With DERATED set, the script compares flat timing with and without the
 # SDC's derates instead, and reports how far the models, which carry none,
-# lie from derated flat timing. That comparison has no tolerance.
-set derated [info exists ::env(DERATED)]
-set other_side [expr {$derated ? "derated" : "model"}]
-if {$derated} { set report $build_dir/reports/handoff_derates.txt }
+# lie from derated flat timing. With NEWER_REVISION set, it compares flat
+# timing with the kit's cell Liberty revision 0.1.4 against the flat timing
+# at 0.1.3 that the models hold. Neither comparison has a tolerance.
+set other_side model
+if {[info exists ::env(DERATED)]} { set other_side derated }
+if {[info exists ::env(NEWER_REVISION)]} { set other_side newer }
+set derated [expr {$other_side ne "model"}]
+if {$derated} { set report $build_dir/reports/handoff_$other_side.txt }
 
 # Tolerance
 # Setup and hold values are single numbers taken at the ideal port slews
@@ -142,8 +146,8 @@ if {![info exists ::env(CHECK_CORNER)]} {
     if {$derated} {
         foreach corner $corners {
             if {![info exists largest($corner,setup)]} continue
-            set line [format "%s: largest change by the derates, setup %+.4f, hold %+.4f, clock-to-output latest %+.4f, earliest %+.4f ns" \
-                $corner $largest($corner,setup) $largest($corner,hold) $largest($corner,max) $largest($corner,min)]
+            set line [format "%s: largest change (%s), setup %+.4f, hold %+.4f, clock-to-output latest %+.4f, earliest %+.4f ns" \
+                $corner $other_side $largest($corner,setup) $largest($corner,hold) $largest($corner,max) $largest($corner,min)]
             puts $handle $line
             puts $line
         }
@@ -155,7 +159,7 @@ if {![info exists ::env(CHECK_CORNER)]} {
         }
         verdict "HANDOFF-LIBERTY FAIL: [llength $failures] problems, first [lindex $failures 0]"
     }
-    verdict [expr {$derated ? "HANDOFF-DERATES DONE" : "HANDOFF-LIBERTY PASS"}]
+    verdict [expr {$derated ? "HANDOFF-[string toupper $other_side] DONE" : "HANDOFF-LIBERTY PASS"}]
 }
 
 set corner $::env(CHECK_CORNER)
@@ -171,14 +175,18 @@ proc fail {message} {
     exit 1
 }
 
-if {$side in {flat derated}} {
+if {$side in {flat derated newer}} {
     set netlist $handoff_dir/$design.v
     set spef $handoff_dir/$design.$corner.spef
     set sdc $handoff_dir/$design.func.sdc
     foreach file [list $netlist $spef $sdc] {
         if {![file exists $file]} { fail "$file is missing" }
     }
-    read_liberty $cell_lib($corner)
+    if {$side eq "newer"} {
+        read_liberty $cell_dir/lib/[file tail $cell_lib($corner)]
+    } else {
+        read_liberty $cell_lib($corner)
+    }
     foreach lib $sram_libs($corner) {
         read_liberty $lib
     }
