@@ -159,6 +159,7 @@ foreach inst [macro_instances] {
     lappend strip_spans [list [$box xMin] [$box xMax]]
 }
 set moved 0
+set split {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
@@ -183,7 +184,11 @@ foreach net [$block getNets] {
     set far {}
     if {$y <= $strip_high && [llength $north] / 2 == [llength $loads]} { set far $north }
     if {$y >= $strip_low && [llength $south] / 2 == [llength $loads]} { set far $south }
-    if {![llength $far]} continue
+    if {![llength $far]} {
+        if {$y > $strip_high && [llength $south]} { dict set split [$driver getName] [list $net $strip_low south] }
+        if {$y < $strip_low && [llength $north]} { dict set split [$driver getName] [list $net $strip_high north] }
+        continue
+    }
     set count [expr {[llength $far] / 2}]
     set sum_x 0
     set sum_y 0
@@ -195,6 +200,62 @@ foreach net [$block getNets] {
     incr moved
 }
 puts "clock buffers moved across the center strip: $moved"
+
+# A buffer beside the strip with loads on both sides drives its far loads
+# round through a corridor too. In the release 1.2 candidate one such net
+# ran from the lane channel to a leaf of u_re_in in the stream channel,
+# which left 165.66 ps of slew at a register's clock pin at the typical
+# corner and that leaf's port register 0.535 ns behind the mean. The far
+# loads therefore get a copy of the buffer among them, fed from the
+# buffer's own input, so that the level count stays. A parent net without
+# spare fanout keeps the crossing, and the count is printed.
+set copies 0
+set kept 0
+dict for {name entry} $split {
+    lassign $entry net edge side
+    set driver [$block findInst $name]
+    set input [[$driver findITerm A] getNet]
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {($side eq "south" && $load_y < $edge) || ($side eq "north" && $load_y > $edge)} { lappend far $iterm }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        incr sum_x $load_x
+        incr sum_y $load_y
+    }
+    set x [expr {$sum_x / [llength $far]}]
+    set y [expr {$sum_y / [llength $far]}]
+    set under 0
+    foreach span $strip_spans {
+        if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} { set under 1 }
+    }
+    set parent_loads 0
+    foreach iterm [$input getITerms] { if {![$iterm isOutputSignal]} { incr parent_loads } }
+    if {!$under} continue
+    if {$parent_loads >= $cts_max_fanout} {
+        incr kept
+        continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] ${name}_$side]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block [$net getName]_$side]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    incr copies
+}
+puts "clock buffers copied across the center strip: $copies, crossings kept for want of fanout: $kept"
+global_connect
 repair_clock_nets
 
 legalize
