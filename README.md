@@ -88,6 +88,16 @@ check-scan-fault handoff-faults`).
 
 Open:
 
+- Release 1.2 (issue of timing at the kit's cell Liberty revision 0.1.4,
+  SRAM read registers at their pin edges, hold in both modes) is not yet
+  released. Its first release run (fresh clone of 0865fdd,
+  `runs/release_1_2`) met setup at both revisions (+0.378 ns at 0.1.3,
+  +0.2055 ns at 0.1.4), hold at 41.6 ps or more in both modes, and every
+  check but sign-off's clock check, which failed on one `u_re_in` clock
+  leaf fed round an SRAM (port skew 0.535 ns, clock-pin slew 165.66 ps at
+  typical; `signoff/pending`). The tree stage was fixed in bffa405. Until a
+  release run of the fix passes, release 1.1 below is the signed-off
+  release, and `main`'s flow is not signed off.
 - Setup is met by 69 ps, on `u_grid[0]`'s read data, where the SRAM's 6.75
   ns clock-to-output and two or three wire buffers across the grid strip
   leave little; the specification places those read registers at the
