@@ -339,6 +339,39 @@ the core left beside the macros and their halos).
      - 1,096,756
      - 56.0%
      - 1fe33d3
+   * - ``liberty_revision``, release 1.1's final layout at cell Liberty
+       revision 0.1.4
+     - timing only (``make check-liberty``): LIBERTY-0.1.4 FAIL
+     - -0.086 at 0.1.4 (+0.069 at 0.1.3)
+     - -0.344 at 0.1.4, 11 endpoints
+     - +0.008 at 0.1.4 (shift)
+     - 0
+     - n/a
+     - 1,096,756
+     - 56.0%
+     - layout of 1fe33d3, check of 1d23a74
+   * - ``release_1_2``, trial ``build/x1``
+     - repairs at both revisions, read registers fixed at the pin edge,
+       last stage with a shift round, to the final database
+     - +0.378 (0.1.3), +0.205 (0.1.4)
+     - 0
+     - +0.055 (0.1.3), +0.042 (0.1.4)
+     - 0
+     - 0 router, 0 antenna
+     - 1,100,256
+     - 56.2%
+     - 3a64656
+   * - ``release_1_2``, first release run from a fresh clone
+     - whole sign-off run: SIGNOFF FAIL on clocks (port skew 0.535 ns,
+       clock-pin slew 165.66 ps at typical), every other check passes
+     - +0.378 (sign-off), +0.2055 (0.1.4)
+     - 0
+     - +0.055 (sign-off, both modes), +0.0416 (0.1.4)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,100,256
+     - 56.2%
+     - 0865fdd
 
 Each folder holds the record of its runs:
 
@@ -370,6 +403,12 @@ Each folder holds the record of its runs:
 - ``release_1_1/release.rst``: the SRAM clock taps chosen again in the ECO,
   the trial on release 1.0's routed database, the release 1.1 run from a
   fresh clone, and its worst paths (``worst_paths.txt``).
+- ``liberty_revision/baseline.rst``: release 1.1 timed at the kit's cell
+  Liberty revision 0.1.4, by path class, with its SRAM read registers and
+  derated model figures as the before side of release 1.2.
+- ``release_1_2/release.rst``: repairs at both revisions, SRAM read
+  registers at the pin edge, hold in shift mode, the trial, and the release
+  runs.
 
 The pictures in each folder are made by ``make pictures`` from the run's
 placed database.
