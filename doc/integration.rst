@@ -14,8 +14,8 @@ the block is drawn on TopMetal2, which is left to the chip.
 
 What the ports and the ring show is specified in the Boxtel-PIC interface,
 and the behaviour behind it in the Boxtel-PIC specification. Figures below
-come from the release run of release 1.1: ``make signoff`` on a fresh clone
-of commit 1fe33d3, whose sign-off ended in SIGNOFF PASS.
+come from the release run of release 1.2: ``make signoff`` on a fresh clone
+of commit bffa405, whose sign-off ended in SIGNOFF PASS.
 
 Hand-off set
 ============
@@ -74,24 +74,51 @@ when it fails.
        from each model against flat timing of the routed block at the same
        corner, within 5 ps.
 
-Cell timing of the block comes from revision 0.1.3 of the kit's
-standard-cell Liberty, the copy that the flow and sign-off read. The kit's
-own ``libs.ref`` holds revision 0.1.4, which reads this layout slower, by
-158 ps at setup and about 20 ps at hold on the worst endpoints of an
-earlier layout (Flow against sign-off, in the run records). That is more
-than the block's setup slack of 69 ps in the release run. A top that times ``pic.v`` flat must therefore read
-revision 0.1.3, or expect that difference. The Liberty models already hold
-the block's timing as signed off.
+The block was closed at both revisions of the kit's standard-cell Liberty.
+Sign-off reads revision 0.1.3, the copy in the flow platform. The kit's own
+``libs.ref`` holds revision 0.1.4, whose cells are about 4% slower, and the
+flow repaired every stage on both, so a top may time ``pic.v`` flat with
+either. On the final layout of the release run, with sign-off's parasitics,
+SDC, derates and uncertainty:
+
+.. list-table:: Worst slack of the release layout at both revisions (ns)
+   :header-rows: 1
+
+   * - Mode and check
+     - Corner
+     - 0.1.3 (sign-off)
+     - 0.1.4
+   * - func, setup
+     - slow
+     - +0.399
+     - +0.167
+   * - func, hold
+     - fast
+     - +0.058
+     - +0.042
+   * - shift, setup
+     - slow
+     - +6.085
+     - +6.053
+   * - shift, hold
+     - fast
+     - +0.058
+     - +0.042
+
+The Liberty models ``pic.slow.lib`` and ``pic.fast.lib`` are written with
+revision 0.1.3. Timed flat at 0.1.4, the block's port figures move from
+those in the models by at most 0.153 ns for setup, 0.035 ns for hold and 0.029 ns for clock-to-output at the slow corner, and by at
+most 0.083, 0.019 and 0.017 ns at the fast corner (``make handoff-derates``). A top that
+closes on the models with the newer revision loaded for its own cells
+should keep that much at the block's ports, or time the block flat.
 
 The models carry no on-chip variation. ``write_timing_model`` writes the
 same tables with and without the 5% derates of the SDC, so a derate that the
 top sets reaches the models' delay arcs but not their setup and hold values.
-On the layout of release 1.0 the derated figures were up to 0.30 ns larger
-for setup and 0.22 ns for hold at the slow corner (0.11 and 0.09 ns at the
-fast corner), and clock-to-output moved by up to 0.20 ns; this comparison was
-not made again on release 1.1, whose clock tree differs only in five SRAM
-branch taps. A top that closes on the models
-must keep that margin at the block's ports, or time the block flat.
+On the release layout the derated flat figures are up to 0.30 ns larger for setup and 0.23 ns for hold, with clock-to-output moved by up to 0.18 ns, at the
+slow corner, and up to 0.11 and 0.10 ns, with clock-to-output moved by up to 0.07 ns at the fast corner (``make
+handoff-derates``). A top that closes on the models must keep that margin at
+the block's ports, or time the block flat.
 
 .. include:: pins.rst
 
@@ -116,26 +143,26 @@ project's clock check on the final layout of the release run.
      - ``clk_ring`` mean
      - ``clk_ring`` range
    * - slow
-     - 2.293
-     - 2.027 to 2.744
-     - 1.296
-     - 1.119 to 1.419
+     - 2.285
+     - 2.011 to 2.747
+     - 1.303
+     - 1.147 to 1.412
    * - typical
-     - 1.446
-     - 1.273 to 1.721
-     - 0.816
-     - 0.705 to 0.896
+     - 1.442
+     - 1.268 to 1.730
+     - 0.823
+     - 0.725 to 0.894
    * - fast
-     - 0.975
-     - 0.862 to 1.155
-     - 0.551
-     - 0.478 to 0.601
+     - 0.973
+     - 0.861 to 1.166
+     - 0.557
+     - 0.493 to 0.601
 
 Balance to the mean. The registers behind the ports sit close to it (at
-slow within 0.448 ns for ``clk_pic`` and 0.177 ns for ``clk_ring`` in the
+slow within 0.354 ns for ``clk_pic`` and 0.156 ns for ``clk_ring`` in the
 release run's sign-off), and the port budgets count from it. The
 models also state a least and a largest clock tree path (for ``clk_pic`` at
-slow, 1.557 and 2.633 ns in the release run's models). These span every
+slow, 1.569 and 2.637 ns in the release run's models). These span every
 clock sink, SRAMs and clock gates included, so their midpoint is not the
 register mean. A tree builder that takes the insertion delay from the model
 should be given the mean in the table instead.
@@ -235,14 +262,14 @@ that only connects, for example::
     add_pdn_connect -grid pic_connect -layers {TopMetal1 TopMetal2}
 
 The specification gives the block 2% static drop on each rail, and the
-top's drop adds to it. The release run's sign-off measured 0.096%
-on ``VDD`` (1.15 mV) and 0.106% on ``VSS`` (1.28 mV), at 1.2 V with 57.30
+top's drop adds to it. The release run's sign-off measured 0.082%
+on ``VDD`` (0.99 mV) and 0.096% on ``VSS`` (1.15 mV), at 1.2 V with 57.47
 mW, the typical-corner power of the sustained workload. That analysis holds
 every TopMetal1 strap at the supply over its whole length. The drop along
 the straps between the top's TopMetal2 lines therefore belongs to the top's
 share.
 
-As an example, the block draws 47.7 mA at that power, 1.65 mA per strap
+As an example, the block draws 47.9 mA at that power, 1.65 mA per strap
 spread over 1,361 um. A 2.2 um strap has 9.5 mOhm/um (0.021 Ohm per
 square). With TopMetal2 lines every 200 um, the drop along a strap between
 two of them is at most 1.2 uA/um x 9.5 mOhm/um x (200 um)^2 / 8 = 0.06 mV.
@@ -298,17 +325,17 @@ passed sign-off's antenna check.
    * - ``clk_pic``, ``clk_ring``
      - 2.9016
      -
-   * - ``s_axis_re_tvalid``, ``scan_in[1]``
+   * - ``s_axis_re_tvalid``
+     - 0.2184
+     - 4.0308
+   * - ``scan_in[1]``
      - 0.1092
-     - 2.0154
+     - 4.0308
    * - ``scan_in[0]``
      - 0.7254
      -
    * - ``scan_en``
      - 0.5746
-     -
-   * - ``scan_in[6]``
-     - 0.3146
      -
    * - every other input
      - 0.1092 or 0.1807
@@ -318,10 +345,10 @@ passed sign-off's antenna check.
      - 0.7086
 
 Each clock pin drives two ``sg13g2_buf_16``, and every output is driven by
-an ``sg13g2_buf_1``. The flow's antenna repair placed 82 diodes
-(``sg13g2_antennanp``) where the block's own wires needed them. Two of them
-sit on input nets, ``s_axis_re_tvalid`` and ``scan_in[1]``, so those two
-pins also carry the diode's diffusion. Every other input has gate area only,
+an ``sg13g2_buf_1``. The flow's antenna repair placed 100 diodes
+(``sg13g2_antennanp``) where the block's own wires needed them. Four of them
+sit on input nets, two each on ``s_axis_re_tvalid`` and ``scan_in[1]``, so
+those two pins also carry the diodes' diffusion. Every other input has gate area only,
 and where the top's wire to it is too long for the kit's ratio, the top
 must add its own diode or a buffer near the pin.
 
@@ -329,7 +356,7 @@ Fill and density
 ================
 
 The block holds standard-cell fill only (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 94,053 cells). It has no decap cells, because the kit's
+``sg13g2_fill_8``, 93,377 cells). It has no decap cells, because the kit's
 decap cells break Metal1 spacing (M1.b) beside routed cells. There is no
 metal, Activ or GatPoly density fill.
 
@@ -337,7 +364,7 @@ Sign-off's DRC ran the kit's KLayout deck on the block, with its main, well
 and extra rules (862 rules, no marker). The density rules were not part of
 that run, and the run's report says that density was not checked. For these
 notes the kit's density deck (``rule_decks/density.drc``) was run on
-``pic.gds`` of release 1.1 alone, in about 8 minutes at two threads. On its own
+``pic.gds`` of release 1.2 alone, in about 7 minutes at two threads. On its own
 the block is below the kit's die-wide minimum on every layer but GatPoly,
 and below the window minimum on Metal2 to Metal5.
 
@@ -361,20 +388,20 @@ and below the window minimum on Metal2 to Metal5.
      - none below
      - 35% and 25%
    * - Metal2
-     - 19.3%
-     - 15 below, 15.4% to 24.0%
+     - 19.4%
+     - 15 below, 15.5% to 24.2%
      - 35% and 25%
    * - Metal3
      - 24.0%
-     - 11 below, 19.9% to 24.8%
+     - 11 below, 19.7% to 25.0%
      - 35% and 25%
    * - Metal4
-     - 16.6%
-     - 15 below, 7.9% to 24.0%
+     - 16.8%
+     - 15 below, 7.8% to 24.6%
      - 35% and 25%
    * - Metal5
-     - 11.4%
-     - 15 below, 7.9% to 14.8%
+     - 11.9%
+     - 15 below, 8.1% to 15.9%
      - 35% and 25%
    * - TopMetal1
      - 5.7%
@@ -516,12 +543,12 @@ Not in the hand-off
 - No SPICE netlist of the block. The top's LVS netlist comes from
   ``pic.pg.v`` and the kit's cell netlists.
 - No typical Liberty model, no shift-mode model and no power data in the
-  models. The block's power is the 57.30 mW above.
+  models. The block's power is the 57.47 mW above.
 - No SDF.
 - No metal, Activ or GatPoly fill.
 - No DEF of the block and no scan chain order file.
 - No views of the kit's cells and SRAMs. ``pic.v`` names them, and the top
-  reads them from the IHP SG13G2 kit, with the standard-cell Liberty of
-  revision 0.1.3 for flat timing.
+  reads them from the IHP SG13G2 kit. The block closes with the
+  standard-cell Liberty of revision 0.1.3 or 0.1.4.
 - No timing of a capture cycle in test mode. Functional and shift are the
   only timed modes.

@@ -667,8 +667,14 @@ register group, a register file entry, the phasor tables) for the other
 The tool places branch points by geometry, and one that falls on an SRAM is
 moved to the macro's nearest edge. A buffer whose loads all lie across the
 center strip therefore drives its net round through a corridor, so every such
-buffer is moved to the center of its loads on their side afterwards (16 on
-the release layout), and the net above it is repaired.
+buffer is moved to the center of its loads on their side afterwards, and
+the net above it is repaired. A buffer beside the strip whose loads lie on
+both sides keeps its near loads, and its far loads get a copy of it among
+them, fed from its own input, so the level count stays and only the
+parent's net to the copy goes round the strip. In release 1.2's first
+release run one such net fed a ``u_re_in`` leaf round ``u_acc_bank[2]``,
+which failed sign-off's clock-pin slew at the typical corner (165.66 ps)
+and its port skew (0.535 ns).
 
 The SRAM clock pins are taken off the register tree. Each macro gets its own
 ``sg13g2_buf_8`` just outside its halo at the pin edge, fed from a buffer of
@@ -704,8 +710,8 @@ Measured tree
 The clock check reads the final layout at each corner, with the capacitance
 scaled as sign-off scales it. Insertion delay is the arrival at a register
 clock pin, midway between early and late, and skew is the largest less the
-least. The figures come from the release run of release 1.1 (commit
-1fe33d3).
+least. The figures come from the release run of release 1.2 (commit
+bffa405).
 
 .. list-table:: Insertion delay at the register clock pins (ns)
    :header-rows: 1
@@ -717,110 +723,98 @@ least. The figures come from the release run of release 1.1 (commit
      - Skew
      - 1st to 99th percentile
    * - ``clk_pic`` slow
-     - 2.027
-     - 2.293
-     - 2.744
-     - 0.717
-     - 2.100 to 2.641 (0.541)
+     - 2.011
+     - 2.285
+     - 2.747
+     - 0.736
+     - 2.098 to 2.711 (0.613)
    * - ``clk_pic`` typical
-     - 1.273
-     - 1.446
-     - 1.721
-     - 0.447
-     - 1.334 to 1.677 (0.343)
+     - 1.268
+     - 1.442
+     - 1.730
+     - 0.462
+     - 1.333 to 1.707 (0.374)
    * - ``clk_pic`` fast
-     - 0.862
-     - 0.975
-     - 1.155
-     - 0.293
-     - 0.897 to 1.148 (0.250)
+     - 0.861
+     - 0.973
+     - 1.166
+     - 0.305
+     - 0.900 to 1.152 (0.252)
    * - ``clk_ring`` slow
-     - 1.119
-     - 1.296
-     - 1.419
-     - 0.300
-     - 1.135 to 1.416 (0.282)
+     - 1.147
+     - 1.303
+     - 1.412
+     - 0.264
+     - 1.170 to 1.410 (0.240)
    * - ``clk_ring`` typical
-     - 0.705
-     - 0.816
-     - 0.896
-     - 0.191
-     - 0.716 to 0.894 (0.178)
+     - 0.725
+     - 0.823
+     - 0.894
+     - 0.168
+     - 0.738 to 0.892 (0.154)
    * - ``clk_ring`` fast
-     - 0.478
-     - 0.551
+     - 0.493
+     - 0.557
      - 0.601
-     - 0.122
-     - 0.486 to 0.599 (0.113)
+     - 0.108
+     - 0.501 to 0.600 (0.099)
 
 .. list-table:: SRAM clock lead on the register mean (ns)
    :header-rows: 1
 
    * - Macro
-     - Tap after the ECO
      - Slow
      - Typical
      - Fast
    * - ``u_acc_bank[0]``
-     - moved (0.639 before)
-     - 0.532
-     - 0.318
-     - 0.198
+     - 0.575
+     - 0.349
+     - 0.219
    * - ``u_acc_bank[1]``
-     - kept (no nearer tap within 600 um)
-     - 0.627
-     - 0.382
-     - 0.245
+     - 0.598
+     - 0.362
+     - 0.230
    * - ``u_acc_bank[2]``
-     - moved (0.349 before)
-     - 0.544
-     - 0.329
-     - 0.207
+     - 0.562
+     - 0.344
+     - 0.219
    * - ``u_acc_bank[3]``
-     - kept
-     - 0.592
-     - 0.377
-     - 0.253
+     - 0.599
+     - 0.380
+     - 0.264
    * - ``u_grid[0]``
-     - moved (0.507 before)
-     - 0.537
-     - 0.360
-     - 0.260
+     - 0.561
+     - 0.355
+     - 0.235
    * - ``u_grid[1]``
-     - moved (0.373 before)
-     - 0.564
-     - 0.360
-     - 0.244
+     - 0.606
+     - 0.387
+     - 0.261
    * - ``u_grid[2]``
-     - moved (0.439 before)
-     - 0.581
-     - 0.353
-     - 0.226
+     - 0.577
+     - 0.368
+     - 0.249
    * - ``u_grid[3]``
-     - kept
-     - 0.532
-     - 0.339
-     - 0.225
+     - 0.487
+     - 0.312
+     - 0.210
 
-The ECO predicted the five moved leads within 46 ps (0.557, 0.559, 0.574,
-0.575 and 0.535 ns against 0.532, 0.544, 0.537, 0.564 and 0.581 ns). All
-eight lie inside the clock check's band of 0.35 to 0.65 ns at the slow
-corner. The registers on port paths lie within 0.448 ns of the ``clk_pic``
-mean at the slow corner (sign-off's port skew, against its bar of 0.5 ns for
-a block with macros).
+All eight leads lie inside the clock check's band of 0.35 to 0.65 ns at the
+slow corner. The registers on port paths lie within 0.354 ns of the
+``clk_pic`` mean at the slow corner in functional mode (sign-off's port
+skew, against its bar of 0.5 ns for a block with macros), and the worst
+clock-pin slew at the typical corner is 96.2 ps.
 
-Sign-off's clock skew of 0.717 ns at the slow corner is taken over the
+Sign-off's clock skew of 0.736 ns at the slow corner is taken over the
 register clock pins alone, so all of it is register spread and none of it is
-the SRAM lead. The outer 2% of the registers account for 0.176 ns of it.
-Had the SRAM clock pins been counted, the earliest of them (``u_acc_bank[1]``,
-at 1.667 ns) would have added its 0.360 ns below the least register, for
-1.077 ns in all.
+the SRAM lead. Had the SRAM clock pins been counted, the earliest of them
+would have added 0.332 ns below the least register, for 1.068 ns in all.
 
 Skew on the critical paths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 What setup sees is the skew between the two ends of a path. On the 100 worst
-setup paths in functional mode at the slow corner (slack 0.069 to 0.456 ns,
+setup paths in functional mode at the slow corner (slack 0.399 to 0.600 ns,
 paths from ports and the crossings left out), capture latency less launch
 latency is as follows, with the late and early derates as timed.
 
@@ -832,32 +826,26 @@ latency is as follows, with the late and early derates as timed.
      - Mean
      - Largest
    * - Capture less launch latency
-     - -0.583
-     - -0.308
-     - 0.335
+     - -0.751
+     - -0.362
+     - -0.121
    * - CRPR credit
      - 0.000
-     - 0.043
-     - 0.165
+     - 0.039
+     - 0.168
    * - Skew with the credit
-     - -0.534
-     - -0.265
-     - 0.435
+     - -0.655
+     - -0.323
+     - -0.091
 
-The skew costs setup on 87 of the 100 paths, also with the credit. In 72 of
-them the capturing register sits behind a clock gate (46 of ``u_metric``, 18
-of the lanes, 8 of ``u_phasor_gen``), whose registers arrive at about 2.1
-ns, while the launching registers arrive at 2.3 to 2.7 ns. The tightest of
-them, ``u_phasor_gen.angle[14]`` to ``g_next[0].entry[19]``, loses 0.340 ns
-this way and keeps 0.204 ns of slack; the largest loss, ``u_metric``'s
-``add_stream[1]`` to ``low_value[1]``, is 0.583 ns with 0.336 ns kept. The
-13 paths that gain are the ``u_grid[0]`` reads into ``read_data``, where the
-SRAM lead gives 0.232 to 0.335 ns; the block's three worst setup paths are
-among them.
-
-These figures come from the clock check on the final layout of the release
-run of release 1.1 (commit 1fe33d3), and the path split from a timing
-session on the same layout.
+The skew costs setup on all 100 paths. With the SRAM read registers at the
+pin edge, the SRAM reads, which gained from the SRAM lead, have left the 100
+worst paths (they keep 0.98 ns or more). The worst paths end at the lanes'
+operand registers, the canceller's products and the metric accumulators,
+whose capturing registers sit behind clock gates and arrive early. They keep
+0.399 ns at revision 0.1.3 and 0.167 ns at 0.1.4, so the tree was left as
+built. These figures come from the clock check on the final layout of the
+release run of release 1.2.
 
 The tree follows the paths where they bind: the worst class is the SRAM
 reads, and the ECO's SRAM taps lengthen the leads that they gain from. The

@@ -372,6 +372,17 @@ the core left beside the macros and their halos).
      - 1,100,256
      - 56.2%
      - 0865fdd
+   * - ``release_1_2``, release 1.2 from a fresh clone
+     - tree with copied buffers across the strip, whole sign-off run:
+       SIGNOFF PASS, project checks pass, LIBERTY-0.1.4 PASS
+     - +0.399 (sign-off), +0.1665 (0.1.4)
+     - 0
+     - +0.058 (sign-off, both modes), +0.0424 (0.1.4)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,100,464
+     - 56.2%
+     - bffa405
 
 Each folder holds the record of its runs:
 

@@ -158,3 +158,113 @@ gets a copy among its far loads, fed from its own input, where the parent
 net has spare fanout. The tree stage of the next run copied four buffers
 and found no parent without fanout, and the ``u_re_in`` leaf is now fed
 from a copy at y = 482 um.
+
+Release run
+-----------
+
+``make signoff THREADS=12 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record`` on a
+fresh clone of bffa405 with an empty ``build/`` and HOME, on a 15-core
+machine, took 124 minutes and exited without error. Sign-off ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The project's checks of the final layout passed in the same run: CLOCK
+PASS, the floorplan (56.2%), TopMetal2, scan shift of all eight chains on
+``final.v``, four-state, ``LIBERTY-0.1.4 PASS``, the SRAM read report, the
+hand-off checks and their five planted faults, and the derated and
+revision comparisons. The tree stage copied four clock buffers across the
+center strip, and the ``u_re_in`` leaf that failed the first run now sees
+the block's worst clock-pin slew at typical is 96.2 ps (now at
+``u_acc_bank[1]``), with port skew 0.354 ns.
+
+.. list-table:: Release 1.1 against release 1.2 (ns unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - setup, func, slow, 0.1.3 (sign-off)
+     - +0.0692
+     - +0.3992
+   * - setup, func, slow, 0.1.4
+     - -0.0863 (11 endpoints)
+     - +0.1665
+   * - hold, func, fast, 0.1.3 (sign-off)
+     - +0.0418
+     - +0.0580
+   * - hold, shift, fast, 0.1.3 (sign-off)
+     - +0.0358
+     - +0.0580
+   * - hold, func and shift, fast, 0.1.4
+     - +0.0094 and +0.0083
+     - +0.0424 and +0.0424
+   * - setup, shift, slow, 0.1.3
+     - +6.221
+     - +6.085
+   * - ``u_grid[0]`` read registers, farthest from ``A_DOUT`` (um)
+     - 1,384.6
+     - 34.8
+   * - ``u_grid[0]`` delay from ``A_DOUT`` to register (ns)
+     - 1.095
+     - 0.206
+   * - worst SRAM read slack, any macro
+     - +0.0692 (``u_grid[0]``)
+     - +0.9829 (``u_grid[3]``)
+   * - ``clk_pic`` insertion at slow, least to largest (mean)
+     - 2.027 to 2.744 (2.293)
+     - 2.011 to 2.747 (2.285)
+   * - clock-pin slew at typical (ps)
+     - 139.1
+     - 96.2
+   * - port skew, ``clk_pic``, slow
+     - 0.448
+     - 0.354
+   * - cells placed and routed
+     - 66,025
+     - 66,270
+   * - utilization
+     - 56.0%
+     - 56.2%
+   * - power (typical)
+     - 57.30 mW
+     - 57.47 mW
+   * - IR drop, VDD and VSS
+     - 0.096% and 0.106%
+     - 0.082% and 0.096%
+
+Sign-off's figures and the flow's own final report agree on the worst
+setup and hold (+0.399 and +0.058 ns in both), and ``make check-liberty``
+with revision 0.1.3 (``liberty_0p1p3.txt``) reads the same per mode and
+corner, so the flow's 0.1.3 figures still equal sign-off's. The worst
+endpoints by class at both revisions are in ``classes.txt``, and the
+three worst paths of each kind in ``worst_paths.txt``. The log excerpt is
+``signoff.txt``. The SRAM
+reads, which were the worst class of release 1.1, now keep +0.97 ns or
+more, and the worst setup at 0.1.3 is a register file read into a lane's
+operand register, at 0.1.4 a canceller product. Revision 0.1.4 still adds
+about 0.26 to 0.28 ns to the long logic paths, and the repairs at both
+revisions left 0.17 ns of slack there.
+
+The skew between launch and capture costs setup on all of the 100 worst
+paths (0.399 to 0.600 ns of slack; capture less launch latency -0.751 to
+-0.121 ns, mean -0.362). The tree was left as built, because every path
+keeps 0.399 ns at 0.1.3 and 0.167 ns at 0.1.4.
+
+The last stage ran three rounds. The shift round buffered one net and
+repaired two for hold, and the functional round after it found nothing
+to repair:
+
+.. code-block:: text
+
+   round 1 (func), extracted: setup 0.1665 ns, hold 0.0424 ns, all corners
+   round 2 (shift), nets routed again 3, 1 buffered for slew or load, 2 changed by setup and hold repair
+   round 2 (shift), extracted: setup 6.0526 ns, hold 0.0424 ns, all corners
+   round 3 (func), nothing to repair
+
+Not run on the release layout: ``make flow-faults`` (run on the trial's
+placement, all six caught) and ``make final-faults`` (last run on release
+1.1; the checks that it plants faults for did not change). The density of
+the release GDS was read with the kit's density deck apart from the
+sign-off run (integration notes, Fill and density).

@@ -11,31 +11,41 @@ demodulator. It is one flat block on IHP SG13G2, clocked at 122.88 MHz
 20 MHz `clk_ring`.
 
 
-![Routed layout of release 1.1, signal wiring on Metal2 to Metal5](runs/release_1_1/routed.png)
+![Routed layout of release 1.2, signal wiring on Metal2 to Metal5](runs/release_1_2/routed.png)
 
 The specification is `doc/spec.rst`, what the ports and the ring show is in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
 the modem top needs is in `doc/integration.rst`.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 1fe33d3. From a fresh clone of it with an empty
+Release 1.2 is commit bffa405. From a fresh clone of it with an empty
 `build/` and an empty HOME, `make signoff THREADS=12 ROUTE_THREADS=12
-SIGNOFF_FLAGS=--record` rebuilt the layout from the frozen RTL in 105
-minutes and ended the sign-off with `SIGNOFF PASS pic: 28 passed; not
-applicable: lock, frozen, rebuilt, levels, faults, record`, the outline goal
-`die_area_um2` included. The project's own checks of the final layout
-(clock tree and SRAM clock lead, floorplan, TopMetal2, scan shift,
-four-state), the hand-off set, its checks and their planted faults passed in
-the same run, so `make signoff` exited without error (`runs/release_1_1`).
-The lock check had nothing to compare in the clone; run in the project's
-working tree it passes with the outline goal.
+SIGNOFF_FLAGS=--record` rebuilt the layout from the frozen RTL in 124
+minutes on a 15-core machine and ended the sign-off with `SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`,
+the outline goal `die_area_um2` included. The project's own checks of the
+final layout (timing at the kit's cell Liberty revision 0.1.4, clock tree
+and SRAM clock lead, floorplan, TopMetal2, scan shift, four-state), the
+hand-off set, its checks and their planted faults passed in the same run,
+so `make signoff` exited without error (`runs/release_1_2`). The lock check
+had nothing to compare in the clone; run in the project's working tree it
+passes.
 
-Release 1.1 differs from release 1.0 (9cb1c26, `runs/release`) only after
-detailed routing: the ECO taps the SRAM clock branches again on the routed
-clock wires, which brings every SRAM clock lead into the clock check's band
-(release 1.0 missed it by 7 ps on `u_acc_bank[2]`), and the last stage's
-second round runs whenever hold is under its 40 ps margin.
+Release 1.2 differs from release 1.1 (1fe33d3, `runs/release_1_1`) in the
+flow only, and the function is unchanged:
+
+- Every repair step (placement, clock tree, global route, ECO, last stage)
+  also loads revision 0.1.4 of the kit's cell Liberty at slow and fast, so
+  the block closes at both revisions. Sign-off still reads 0.1.3.
+- Each SRAM's read registers are placed at its pin edge and fixed there.
+  `u_grid[0]`'s were up to 1,385 um from their pins in release 1.1.
+- The last stage repairs hold in shift mode as well.
+- `make signoff` times the final layout at revision 0.1.4 and fails on any
+  negative slack there (`make check-liberty`).
+- A clock buffer beside the center strip whose loads lie on both sides now
+  gets a copy among its far loads. The first release run (0865fdd) failed
+  sign-off's clock check on one `u_re_in` leaf fed round `u_acc_bank[2]`
+  (`runs/release_1_2`).
 
 It contains the RTL (frozen at c25c345), the flow that builds the layout
 and the hand-off set (`make handoff`: GDS, LEF with antenna figures,
@@ -46,28 +56,30 @@ below come from that run unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.069 ns (func), +6.221 ns (shift at 25 MHz) | release 1.1 |
-| Hold | 50 ps uncertainty | +0.042 ns (func) and +0.036 ns (shift) at the fast corner | release 1.1 |
-| Flow against sign-off | within 25 ps on the worst endpoints | 0.0 ps on the three worst setup and hold endpoints | `runs/correlation` |
-| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 | release 1.1 |
-| Cells | about 31,000 (size limit 93,000 at synthesis) | 50,988 at synthesis, 66,025 placed and routed | release 1.1 |
-| Utilization | 56% as the plan defines it | 56.0% (1,096,756 of 1,958,703 um2) | release 1.1 |
-| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | release 1.1 |
-| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | release 1.1 |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | release 1.1 |
-| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | release 1.1 |
-| Equivalence, RTL match, crossings | proved, clean | PASS | release 1.1 |
-| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed on `final.v` | release 1.1 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 139.1 ps; port skew 0.448 ns (`clk_pic`, slow) | release 1.1 |
-| Clock insertion, `clk_pic` | reported | 2.027 to 2.744 ns at slow (mean 2.293), 0.862 to 1.155 ns at fast | release 1.1, clock check |
-| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.532 to 0.627 ns at slow | release 1.1, clock check |
-| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | release 1.1 |
-| Static IR drop | 2% per rail | 0.096% (VDD), 0.106% (VSS) | release 1.1 |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | release 1.1 |
-| Routing, antennas, LVS | clean | PASS, 0 router violations | release 1.1 |
-| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 2,000 s) | release 1.1 |
-| Power | from the workload at 8.138 ns | 57.30 mW (typical corner) | release 1.1 |
-| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back 0.0 to 4.9 ps, models within 0.5 ps | release 1.1 |
+| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.399 ns (func), +6.085 ns (shift at 25 MHz) | release 1.2 |
+| Hold | 50 ps uncertainty | +0.058 ns (func) and +0.058 ns (shift) at the fast corner | release 1.2 |
+| Timing at the kit's cell Liberty revision 0.1.4 | setup and hold at or above zero in both modes at slow and fast (project target) | LIBERTY-0.1.4 PASS: setup +0.1665 ns (func, slow), hold +0.0424 ns (func and shift, fast); release 1.1 read -0.0863 ns there | release 1.2, `make check-liberty` |
+| Flow against sign-off | within 25 ps on the worst endpoints | 0.0 ps on the worst setup and hold (flow +0.399 and +0.058 ns); hand-off read-back within 3.1 ps | release 1.2 |
+| SRAM read registers | at the macro's pin edge | at most 40.8 um from their `A_DOUT` pins, 0.258 ns from pin to register | release 1.2, `make sram-read` |
+| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 | release 1.2 |
+| Cells | about 31,000 (size limit 93,000 at synthesis) | 50,988 at synthesis, 66,270 placed and routed | release 1.2 |
+| Utilization | 56% as the plan defines it | 56.2% (1,100,464 of 1,958,703 um2) | release 1.2 |
+| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | release 1.2 |
+| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | release 1.2 |
+| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | release 1.2 |
+| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | release 1.2 |
+| Equivalence, RTL match, crossings | proved, clean | PASS | release 1.2 |
+| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed on `final.v` | release 1.2 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 96.2 ps; port skew 0.354 ns (`clk_pic`, slow) | release 1.2 |
+| Clock insertion, `clk_pic` | reported | 2.011 to 2.747 ns at slow (mean 2.285), 0.861 to 1.166 ns at fast | release 1.2, clock check |
+| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.487 to 0.606 ns at slow | release 1.2, clock check |
+| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | release 1.2 |
+| Static IR drop | 2% per rail | 0.082% (VDD), 0.096% (VSS) | release 1.2 |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | release 1.2 |
+| Routing, antennas, LVS | clean | PASS, 0 router violations | release 1.2 |
+| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 1,907 s) | release 1.2 |
+| Power | from the workload at 8.138 ns | 57.47 mW (typical corner) | release 1.2 |
+| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back 0.0 to 3.1 ps, models within 0.4 ps | release 1.2 |
 
 The block is flat, so flat timing across a hierarchy does not arise.
 
@@ -76,44 +88,25 @@ The block is flat, so flat timing across a hierarchy does not arise.
 Closed: the specification, interface and review table; the RTL of every
 unit and its freeze; the reference model and the ten bench runs; coverage
 and mutant bars; the constraints of both modes; the floorplan on the final
-outline, the power grid, placement, scan chains, the clock tree with the
-SRAM branch and its taps chosen again on the routed tree, routing, the ECO
-and the last stage's repairs; the SRAM clock leads, all inside the clock
-check's band; the flow's
-figures, which now equal sign-off's because the flow reads the same cell
-Liberty (`runs/correlation`); the hand-off set with its checks and the
-integration notes; the project's own checks of the final layout, each seen
-to fail once on a planted fault (`make flow-faults final-faults
-check-scan-fault handoff-faults`).
+outline, the power grid, placement with the SRAM read registers fixed at
+their pin edges, scan chains, the clock tree with the SRAM branch and its
+taps chosen again on the routed tree, routing, the ECO and the last stage's
+repairs at both cell Liberty revisions and, for hold, in both modes; the
+SRAM clock leads, all inside the clock check's band; the flow's figures,
+which equal sign-off's because the flow reads the same cell Liberty for its
+reports (`runs/correlation`); timing at revision 0.1.4 as the project's own
+target; the hand-off set with its checks and the integration notes; the
+project's own checks of the final layout, each seen to fail once on a
+planted fault or, for the revision 0.1.4 check, on release 1.1's layout
+(`make flow-faults final-faults check-scan-fault handoff-faults`,
+`runs/liberty_revision`).
 
 Open:
 
-- Release 1.2 (issue of timing at the kit's cell Liberty revision 0.1.4,
-  SRAM read registers at their pin edges, hold in both modes) is not yet
-  released. Its first release run (fresh clone of 0865fdd,
-  `runs/release_1_2`) met setup at both revisions (+0.378 ns at 0.1.3,
-  +0.2055 ns at 0.1.4), hold at 41.6 ps or more in both modes, and every
-  check but sign-off's clock check, which failed on one `u_re_in` clock
-  leaf fed round an SRAM (port skew 0.535 ns, clock-pin slew 165.66 ps at
-  typical; `signoff/pending`). The tree stage was fixed in bffa405. Until a
-  release run of the fix passes, release 1.1 below is the signed-off
-  release, and `main`'s flow is not signed off.
-- Setup is met by 69 ps, on `u_grid[0]`'s read data, where the SRAM's 6.75
-  ns clock-to-output and two or three wire buffers across the grid strip
-  leave little; the specification places those read registers at the
-  macro's pin edge, and placement does not hold them there. The clock tree
-  costs setup on 87 of the 100 worst paths (launching registers on late
-  leaves, capturing registers behind the metric, lane and phasor clock
-  gates), all of which keep 0.204 ns or more; the register tree was left as
-  built (specification, clock tree section).
-- Hold is met by 42 ps in functional mode and 36 ps in shift mode at the
-  fast corner. The shift-mode figure is the removal check of `rst_pic_n` at
-  its reset synchronizer, a port path that the last stage, repairing on
-  functional-mode constraints, does not see as worst; it is 4 ps under that
-  stage's 40 ps margin.
-- The layout was closed with revision 0.1.3 of the kit's cell Liberty, which
-  sign-off reads. The kit's newer revision 0.1.4 reads an earlier layout of
-  this block 158 ps slower at setup.
+- The clock tree costs setup on all of the 100 worst setup paths
+  (launch later than capture by 0.12 to 0.75 ns), and every one keeps 0.399
+  ns at revision 0.1.3 and 0.167 ns at 0.1.4, so the register tree was
+  left as built (specification, clock tree section).
 - The block has no density fill, and alone it is below the kit's window
   density on Metal2 to Metal5. The integration notes ask the top to fill
   over it and to time the block again with that fill.
@@ -166,9 +159,14 @@ tree figures and SRAM clock lead, floorplan, scan shift, four-state), then
 the whole `signoff run`, and then the checks of the hand-off set (`make
 handoff-check`: LEF against GDS, pin table, read-back in plain OpenSTA,
 Liberty against flat timing) and their planted faults (`make
-handoff-faults`). Every check runs even after one fails. It takes about two
-and a half hours at 12 threads and runs outside CI. `make worst-paths`
-prints the three worst setup and hold paths of the last sign-off run.
+handoff-faults`). After the sign-off command it times the final layout at
+the kit's cell Liberty revision 0.1.4 (`make check-liberty`, which fails on
+any negative slack), reports the SRAM read registers (`make sram-read`) and
+compares flat timing with derates and at revision 0.1.4 against the models
+(`make handoff-derates`). Every check runs even after one fails. The
+release 1.2 run took 124 minutes at 12 threads on a 15-core machine,
+and `make signoff` runs outside CI. `make worst-paths` prints the three
+worst setup and hold paths of the last sign-off run.
 
 ## Layout of the repository
 
@@ -180,7 +178,7 @@ prints the three worst setup and hold paths of the last sign-off run.
 | `tests/unit/`, `tests/xcheck/` | register file unit bench, four-state gate-level check (Icarus) |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | the flow's Tcl library and stage scripts, driven by the Makefile |
-| `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, hand-off set, pin table, worst paths, pictures |
+| `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, timing at Liberty revision 0.1.4, SRAM read registers, hand-off set, pin table, worst paths, pictures |
 | `signoff/` | sign-off configuration; `pic.limits.toml` is the locked specification |
 | `runs/` | run table, records, pictures and report excerpts |
 | `doc/` | specification, interface, design review, integration notes and the generated pin table |
