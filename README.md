@@ -47,7 +47,7 @@ flow only, and the function is unchanged:
   sign-off's clock check on one `u_re_in` leaf fed round `u_acc_bank[2]`
   (`runs/release_1_2`).
 
-It contains the RTL (frozen at c25c345), the flow that builds the layout
+Release 1.1 stays buildable from its own commit. It contains the RTL (frozen at c25c345), the flow that builds the layout
 and the hand-off set (`make handoff`: GDS, LEF with antenna figures,
 netlists with and without supplies, SPEF at slow, typical and fast, SDC of
 both modes, slow and fast Liberty), the specification, interface and
