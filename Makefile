@@ -140,37 +140,57 @@ bench-signoff:
 	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # Continuous integration
-ci: model-test check-cases unit-test bench-signoff flow-ci xcheck
+ci: model-test check-cases unit-test bench-signoff flow-ci xcheck eco-xcheck-copy
 
 # Clock tree, routing and streaming
 -include flow/backend.mk
 -include flow/scan.mk
 -include flow/handoff.mk
+-include eco/eco.mk
+-include eco/xcheck.mk
 
 # Four-state check of the synthesized netlist (Icarus)
 xcheck: $(BUILD)/1_synth.v
 	sh tests/xcheck/run.sh $(BUILD)/1_synth.v
 
 # Whole sign-off
-# Rebuilds everything to GDS and the hand-off set, runs the project's own
-# checks on the final layout and netlist, then the sign-off command on every
-# check, and then the checks of the hand-off set and their planted faults.
-# Each check runs even when an earlier one fails, and the target fails if
-# any did.
+# Rebuilds release 1.2's layout and signs it off, and meanwhile builds the
+# ECO on it with its hand-off set. The ECO is signed off on its own, and the
+# project's checks of the final layout and the hand-off set's checks and
+# planted faults run on it. Each check runs even when an earlier one
+# fails, and the target fails if any did. The two sign-off runs share the
+# machine, so each gets half of the threads.
 SIGNOFF_FLAGS ?=
-signoff: $(BUILD)/final.gds views handoff
+SIGNOFF_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+signoff: $(BUILD)/final.gds
+	@mkdir -p build/signoff
 	@failed=""; \
-	$(MAKE) check-gds || failed="$$failed check-gds"; \
-	$(MAKE) check-clock || failed="$$failed check-clock"; \
-	CHECK_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
-	$(MAKE) check-scan SCAN_NETLIST=$(BUILD)/final.v || failed="$$failed check-scan"; \
-	sh tests/xcheck/run.sh $(BUILD)/final.v || failed="$$failed xcheck"; \
-	$(SIGNOFF) run signoff/pic.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full || failed="$$failed signoff"; \
-	$(MAKE) check-liberty || failed="$$failed check-liberty"; \
-	$(MAKE) sram-read || failed="$$failed sram-read"; \
-	$(MAKE) handoff-check SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-check"; \
-	$(MAKE) handoff-faults SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-faults"; \
-	$(MAKE) handoff-derates || failed="$$failed handoff-derates"; \
+	echo "== signoff pic (release 1.2 database), log build/signoff/pic.log"; \
+	$(SIGNOFF) run signoff/pic.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full \
+		> build/signoff/pic.log 2>&1 & release=$$!; \
+	$(MAKE) eco-gds || failed="$$failed eco"; \
+	if [ -z "$$failed" ]; then \
+		echo "== signoff pic_eco, log build/signoff/pic_eco.log"; \
+		$(SIGNOFF) run signoff/pic_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
+			> build/signoff/pic_eco.log 2>&1 & eco=$$!; \
+		$(ECO_MAKE) views handoff || failed="$$failed handoff"; \
+		$(ECO_MAKE) check-gds || failed="$$failed check-gds"; \
+		$(ECO_MAKE) check-clock || failed="$$failed check-clock"; \
+		BUILD_DIR=$(ECO_BUILD) CHECK_DB=$(ECO_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+		$(ECO_MAKE) check-scan SCAN_NETLIST=$(ECO_BUILD)/final.v || failed="$$failed check-scan"; \
+		sh tests/xcheck/run.sh $(ECO_BUILD)/final.v || failed="$$failed xcheck"; \
+		$(MAKE) eco-xcheck eco-xcheck-before || failed="$$failed eco-xcheck"; \
+		$(ECO_MAKE) sram-read || failed="$$failed sram-read"; \
+		$(ECO_MAKE) final-faults || failed="$$failed final-faults"; \
+		wait $$eco || failed="$$failed signoff-eco"; \
+		tail -3 build/signoff/pic_eco.log; \
+		$(ECO_MAKE) check-liberty PARASITICS_DIR=build/signoff/eco/parasitics || failed="$$failed check-liberty"; \
+		$(ECO_MAKE) handoff-check SIGNOFF_REPORT=build/signoff/eco/report.json || failed="$$failed handoff-check"; \
+		$(ECO_MAKE) handoff-faults SIGNOFF_REPORT=build/signoff/eco/report.json || failed="$$failed handoff-faults"; \
+		$(ECO_MAKE) handoff-derates || failed="$$failed handoff-derates"; \
+	fi; \
+	wait $$release || failed="$$failed signoff-pic"; \
+	tail -3 build/signoff/pic.log; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # Timing of the final layout at the kit's cell Liberty revision 0.1.4, on
@@ -183,6 +203,7 @@ check-liberty: $(BUILD)/final.odb
 sram-read: $(BUILD)/final.odb
 	$(OPENROAD) scripts/sram_read_report.tcl
 
-# Worst setup and hold paths of the whole sign-off run
+# Worst setup and hold paths of the shipped database's sign-off run
+SIGNOFF_RUN ?= build/signoff/eco
 worst-paths:
-	@$(PYTHON) scripts/worst_paths.py build/signoff/full 3
+	@$(PYTHON) scripts/worst_paths.py $(SIGNOFF_RUN) 3

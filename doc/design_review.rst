@@ -176,6 +176,20 @@ yet says so.
        placement.
      - Engine unit bench (word four cycles after the request), all bench
        runs, ``runs/freeze``
+   * - PIC-R18
+     - Chains 0, 1 and 6 end on data registers without reset, so
+       ``scan_out[0]``, ``scan_out[1]`` and ``scan_out[6]`` are unknown
+       after reset in functional mode, and every ``scan_out`` follows data
+       while the block runs. Judged on release 1.2's final netlist, bits 1
+       and 6 stay unknown, bit 3 is high and bit 0 toggles. A top's
+       four-state simulation sees the unknowns at the block's outputs.
+     - medium
+     - Release 1.3 ECO on release 1.2's routed database: each
+       ``scan_out[i]`` is the port buffer's output ANDed with ``scan_mode``
+       and buffered again at the port.
+     - Four-state check with ``scan_out`` judged (``make eco-xcheck``, and
+       ``make eco-xcheck-before`` failing on release 1.2's netlist), scan
+       shift of all eight chains on the ECO's netlist, ``runs/release_1_3``
 
 Checked and found sound: the bank slots never clash, 28-bit sums hold
 2,048 repetitions of 17-bit values, the 36-bit metric holds 48 positions,

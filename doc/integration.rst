@@ -527,11 +527,24 @@ describe functional mode only, so the top times shift flat, with ``pic.v``,
 the SPEF and ``pic.shift.sdc``, or holds its scan wiring to the budgets of
 shift mode above.
 
-In functional mode ``scan_mode`` and ``scan_en`` must be low. Chains 0, 1
-and 6 end on data registers without reset, so ``scan_out[0]``,
-``scan_out[1]`` and ``scan_out[6]`` are unknown after reset
-until those registers are written. The top should not observe ``scan_out``
-outside test, and must mask it in four-state simulation.
+In functional mode ``scan_mode`` and ``scan_en`` must be low. Each
+``scan_out[i]`` is then low from power-up, because release 1.3 drives it
+through an AND gate of the chain's last flop and ``scan_mode``
+(``eco/scan_out.tcl``). In release 1.2 and earlier the ports followed the
+chains' last flops in functional mode, and ``scan_out[0]``, ``scan_out[1]``
+and ``scan_out[6]`` stayed unknown after reset. For the top this changes
+three things:
+
+- ``scan_out`` needs no mask in four-state simulation, and it can be left
+  unobserved or observed in functional mode alike.
+- The ports no longer toggle with data in functional mode.
+- In shift mode each ``scan_out`` path has a gate and a buffer more ahead
+  of the port, 0.23 to 0.29 ns at the slow corner, and the shift-mode
+  budgets above still hold with 28.0 ns to spare.
+
+The chains, their lengths and order, and the tester's sequence are as
+before. The gate is open through capture too, so the first bit of an unload
+is at the port right after the capture edge.
 
 Not in the hand-off
 ===================

@@ -120,9 +120,26 @@ Ports
      - out
      - 8
      - both
-     - chain outputs, tied low in the RTL and connected at scan insertion
+     - chain outputs, low while ``scan_mode`` is low
 
 ``scan_en`` and ``scan_mode`` are low in functional operation.
+
+.. list-table:: ``scan_out[i]`` by mode
+   :header-rows: 1
+
+   * - ``scan_mode``
+     - ``scan_en``
+     - ``scan_out[i]``
+   * - 0
+     - any
+     - 0, from power-up, whatever chain ``i`` holds
+   * - 1
+     - 1 (shift)
+     - the last flop of chain ``i``
+   * - 1
+     - 0 (capture)
+     - the last flop of chain ``i``, so its captured value is at the port
+       right after the capture edge
 
 RE input
 --------

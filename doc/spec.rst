@@ -544,6 +544,20 @@ MHz and every clock gate is open through its test enable, which is
 ``scan_en``. Every flop is a scan flop. Chains 0 to 6 are on ``clk_pic`` and
 chain 7 on ``clk_ring``, and no chain ends on a synchronizer's first stage.
 
+Each ``scan_out[i]`` is the AND of chain ``i``'s last flop and
+``scan_mode``, buffered at the port, so the port is low whenever ``scan_mode`` is low, from
+power-up and whatever the chain holds. Chains 0, 1 and 6 end on data
+registers without reset, and without the gate their ports would be unknown
+after reset and every port would follow data in normal operation. We gate
+with ``scan_mode`` rather than ``scan_en`` because ``scan_mode`` is static
+for a whole test session, so the gate is open through capture as well.
+After the capture edge the last flop's captured value is at the port at
+once, and the tester strobes the first bit of the unload before the first
+shift edge, exactly as with a bare chain. A ``scan_en`` gate would hold that
+bit back until ``scan_en`` rises and has crossed the block, on a path from
+``scan_en`` to ``scan_out`` that neither mode times, since both modes hold
+``scan_en`` constant. The gates were added by the release 1.3 ECO (below).
+
 Clock gates (``pic_clock_gate`` around ``sg13g2_slgcp_1``) cover the
 register file entries, the metric registers, idle lanes, the phasor tables
 and the ring shadow.
@@ -858,3 +872,61 @@ step, if the block needs more setup margin off the SRAM reads, is to clock
 the few late launch registers (``u_metric``'s ``add_stream``, the lanes'
 ``free`` flags, ``u_phasor_gen``'s ``angle``) from earlier taps in the ECO,
 on extracted parasitics, bounded by the setup slack of their own inputs.
+
+Release 1.3 ECO
+---------------
+
+The scan output gates of the clocks, resets and modes section were added
+to release 1.2's routed database by an ECO (``eco/scan_out.tcl``), so that
+the RTL, constraints and flow of release 1.2 stay frozen and ``make`` still
+builds its database. The script finds each ``scan_out`` port, the buffer
+that drives it and the chain's last flop behind that buffer, and checks the
+flop against the stitched chain list. Each gate (``sg13g2_and2_1``) takes
+the port buffer's output, and a new port buffer of the same cell drives the
+port from the gate, because sign-off wants a buffer between every port and
+the logic. The chain's net and its wire therefore stay as they are, and
+only the short nets at the port are routed again. One ``sg13g2_buf_1``
+after the ``scan_mode`` port buffer feeds the eight gates, because that
+buffer's net already has two loads and the cells' fanout limit is 8.
+
+The database is filled, so a new cell goes on sites that hold only fill
+cells, as close to its port buffer as it fits. It also keeps off sites
+under another net's Metal1 or Metal2 wire, so that the router can reach its
+pins without moving other nets. Every other cell is locked while the new
+cells are legalized, the changed nets lose their wires and are routed
+again, and the gaps left beside the new cells are filled.
+
+The ECO has its own sign-off configuration (``signoff/pic_eco.toml``) with
+the same limits. Its frozen table starts from release 1.2's final database
+and keeps ports, pin shapes and order, outline, clock tree and the
+placement of every cell that was there. Its targets come from the patch
+itself and were set before it was run:
+
+.. list-table:: ECO targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``
+     - at most 17
+     - eight gates, eight port buffers and one ``scan_mode`` buffer (fill
+       is not counted)
+   * - ``cells_removed``, ``cells_resized``, ``cells_moved``
+     - 0
+     - no start cell is touched, only fill under the new cells
+   * - ``nets_rerouted``
+     - at most 26
+     - eight port nets, eight new nets from the old port buffer to its gate,
+       eight from the gate to the new port buffer, the ``scan_mode`` net
+       after its port buffer and the new branch to the gates
+   * - ``setup_slack_ns``, ``hold_slack_ns``
+     - release 1.2's +0.399 ns and +0.058 ns, within 0.163 ns
+     - the record's tolerance of 2% of the 8.138 ns period, with hold kept
+       at or above zero
+   * - ``power_mw``, ``ir_drop_pct``
+     - release 1.2's 57.47 mW and 0.0959%, within 2%
+     - the record's tolerance
+
+The project's timing at the kit's cell Liberty revision 0.1.4 must also
+stay at or above zero in both modes on the ECO's layout.

@@ -142,12 +142,11 @@ legalize
 
 # buffers across the center strip
 # The builder places its branch points by geometry, and a point that falls
-# on an SRAM is moved to the macro's nearest edge. Level-7 buffers over
-# u_acc_bank[2] thus landed on one side of the strip with their loads on
-# the other, and their nets went round through the corridor (0.203 ns of
-# slew at a register's clock pin at the typical corner). Each such buffer
-# moves to the centre of its loads on their side, and the longer net above
-# it is repaired.
+# on an SRAM is moved to the macro's nearest edge. A buffer can thus end up
+# on one side of the strip with all its loads on the other, and its net goes
+# round through a corridor with a slow edge at the clock pins. Each such
+# buffer moves to the centre of its loads on their side, and the longer net
+# above it is repaired.
 set strip_low [[$block getCoreArea] yMax]
 set strip_high 0
 set strip_spans {}
@@ -202,13 +201,11 @@ foreach net [$block getNets] {
 puts "clock buffers moved across the center strip: $moved"
 
 # A buffer beside the strip with loads on both sides drives its far loads
-# round through a corridor too. In the release 1.2 candidate one such net
-# ran from the lane channel to a leaf of u_re_in in the stream channel,
-# which left 165.66 ps of slew at a register's clock pin at the typical
-# corner and that leaf's port register 0.535 ns behind the mean. The far
-# loads therefore get a copy of the buffer among them, fed from the
-# buffer's own input, so that the level count stays. A parent net without
-# spare fanout keeps the crossing, and the count is printed.
+# round through a corridor too, which slows their clock edge and makes them
+# late against the mean. The far loads therefore get a copy of the buffer
+# among them, fed from the buffer's own input, so that the level count
+# stays. A parent net without spare fanout keeps the crossing, and the count
+# is printed.
 set copies 0
 set kept 0
 dict for {name entry} $split {

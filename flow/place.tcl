@@ -10,16 +10,12 @@ set_routing_layers -signal [join $signal_layers -]
 
 # stream channel fences
 # No signal crosses an SRAM, yet global placement sees no cost in a net
-# that does. Left free, part of the canceller went north of u_acc_bank[3]
-# (runs/signoff), and with the canceller alone fenced, part of the
-# extraction went north of u_acc_bank[2] (runs/freeze), so those nets
-# detoured through the corridor with up to 425 fF. The canceller is
-# therefore fenced to the middle of the stream channel, and the input
-# stage, the sequence generator and the extraction to the stream channel
-# west of it, during global placement only. One fence over the whole
-# channel and its corridors left global placement at an overflow of 0.19
-# (runs/freeze). The fences are removed again before repair and
-# legalization, which move cells only locally.
+# that does, so a stream unit can be split across the center strip with its
+# nets detouring through the corridor. The canceller is fenced to the middle
+# of the stream channel, and the input stage, the sequence generator and the
+# extraction to the stream channel west of it, because one fence over the
+# whole channel and its corridors does not converge. The fences hold for
+# global placement only, since repair and legalization move cells locally.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set units [$block getDbUnitsPerMicron]
@@ -85,11 +81,11 @@ foreach {group region} $fences {
 # Each A_DOUT pin drives its read register, directly or through the
 # register's enable mux, and the macro's clock-to-output leaves under 1 ns
 # for that wire at the slow corner. Global placement pulls the registers
-# toward their loads instead (release 1.1: u_grid[0]'s 0.7 ns of wire and
-# buffers across the grid strip). They are placed at their pins, outside
-# the halo, and fixed. Repair may still resize them, so every legalization
-# frees them for its run, which moves a cell only where it overlaps. The input registers stay with placement,
-# since the wire to the macro gives the SRAM inputs part of their hold.
+# toward their loads instead, with wire buffers on that path. They are
+# placed at their pins, outside the halo, and fixed. Repair may still resize
+# them, so every legalization frees them for its run, which moves a cell
+# only where it overlaps. The input registers stay with placement, since the
+# wire to the macro gives the SRAM inputs part of their hold.
 set registers {}
 foreach cell [all_registers -cells] {
     dict set registers [[sta::sta_to_db_inst $cell] getName] 1

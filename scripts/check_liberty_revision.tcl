@@ -123,7 +123,8 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set part $build_dir/reports/liberty_${tag}_${mode}_$corner.txt
 set spef $parasitics_dir/[corner_name $corner].spef
-foreach file [list $database $spef constraints/pic.$mode.sdc] {
+set sdc [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
+foreach file [list $database $spef $sdc] {
     if {![file exists $file]} { fail "$file is missing" }
 }
 
@@ -136,7 +137,7 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
 set ::clock_tree_built 1
-source constraints/pic.$mode.sdc
+source $sdc
 
 # Worst slack, failing endpoints and their total for each check
 set lines {}

@@ -39,7 +39,8 @@ Three causes were found in the reports:
   read copies scaled the same way (``flow/corners.tcl``).
 - The clock tree placed its level-7 branch points over ``u_acc_bank[2]``,
   and legalization moved them to the macro's far edge from their loads, so
-  a 5-load net ran 600 um round the macro. The tree stage now moves every
+  a 5-load net ran 600 um round the macro. Such nets gave the 200.08 ps of
+  clock-pin slew at the typical corner above. The tree stage now moves every
   clock buffer whose loads all lie across the center strip to their
   centroid (24 buffers), and repairs the clock nets again.
 - ``repair_design`` and ``repair_timing`` judge a net they change by a wire
