@@ -14,14 +14,16 @@ the block is drawn on TopMetal2, which is left to the chip.
 
 What the ports and the ring show is specified in the Boxtel-PIC interface,
 and the behaviour behind it in the Boxtel-PIC specification. Figures below
-come from the release run of release 1.2: ``make signoff`` on a fresh clone
-of commit bffa405, whose sign-off ended in SIGNOFF PASS.
+come from the release run of release 1.3: ``make signoff`` on a fresh clone
+of commit 3422a3b, whose two sign-off runs ended in SIGNOFF PASS. What is
+handed off is built from the database of the release 1.3 ECO.
 
 Hand-off set
 ============
 
-``make handoff`` writes the set from the final database into
-``build/pic/handoff`` (``$(BUILD)/handoff`` when ``BUILD`` is given).
+``make signoff`` writes the set from the ECO's final database into
+``build/eco/handoff``. ``make handoff`` writes it from any final database
+into ``$(BUILD)/handoff`` (``build/pic/handoff`` for release 1.2's).
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -107,16 +109,19 @@ SDC, derates and uncertainty:
 
 The Liberty models ``pic.slow.lib`` and ``pic.fast.lib`` are written with
 revision 0.1.3. Timed flat at 0.1.4, the block's port figures move from
-those in the models by at most 0.153 ns for setup, 0.035 ns for hold and 0.029 ns for clock-to-output at the slow corner, and by at
-most 0.083, 0.019 and 0.017 ns at the fast corner (``make handoff-derates``). A top that
+those in the models by at most 0.153 ns for setup, 0.035 ns for hold and
+0.026 ns for clock-to-output at the slow corner, and by at most 0.083, 0.019
+and 0.016 ns at the fast corner (``make handoff-derates``). A top that
 closes on the models with the newer revision loaded for its own cells
 should keep that much at the block's ports, or time the block flat.
 
 The models carry no on-chip variation. ``write_timing_model`` writes the
 same tables with and without the 5% derates of the SDC, so a derate that the
 top sets reaches the models' delay arcs but not their setup and hold values.
-On the release layout the derated flat figures are up to 0.30 ns larger for setup and 0.23 ns for hold, with clock-to-output moved by up to 0.18 ns, at the
-slow corner, and up to 0.11 and 0.10 ns, with clock-to-output moved by up to 0.07 ns at the fast corner (``make
+On the release layout the derated flat figures are up to 0.30 ns larger
+for setup and 0.23 ns for hold, with clock-to-output moved by up to 0.16 ns,
+at the slow corner, and up to 0.11 and 0.10 ns, with clock-to-output moved
+by up to 0.06 ns, at the fast corner (``make
 handoff-derates``). A top that closes on the models must keep that margin at
 the block's ports, or time the block flat.
 
@@ -145,17 +150,17 @@ project's clock check on the final layout of the release run.
    * - slow
      - 2.285
      - 2.011 to 2.747
-     - 1.303
-     - 1.147 to 1.412
+     - 1.304
+     - 1.148 to 1.412
    * - typical
      - 1.442
      - 1.268 to 1.730
-     - 0.823
-     - 0.725 to 0.894
+     - 0.824
+     - 0.726 to 0.894
    * - fast
      - 0.973
      - 0.861 to 1.166
-     - 0.557
+     - 0.558
      - 0.493 to 0.601
 
 Balance to the mean. The registers behind the ports sit close to it (at
@@ -356,7 +361,7 @@ Fill and density
 ================
 
 The block holds standard-cell fill only (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 93,377 cells). It has no decap cells, because the kit's
+``sg13g2_fill_8``, 93,375 cells). It has no decap cells, because the kit's
 decap cells break Metal1 spacing (M1.b) beside routed cells. There is no
 metal, Activ or GatPoly density fill.
 
@@ -364,7 +369,8 @@ Sign-off's DRC ran the kit's KLayout deck on the block, with its main, well
 and extra rules (862 rules, no marker). The density rules were not part of
 that run, and the run's report says that density was not checked. For these
 notes the kit's density deck (``rule_decks/density.drc``) was run on
-``pic.gds`` of release 1.2 alone, in about 7 minutes at two threads. On its own
+``pic.gds`` of release 1.3 alone, in about 7 minutes at two threads, and
+it read the same figures as on release 1.2's at the precision below. On its own
 the block is below the kit's die-wide minimum on every layer but GatPoly,
 and below the window minimum on Metal2 to Metal5.
 

@@ -896,6 +896,14 @@ pins without moving other nets. Every other cell is locked while the new
 cells are legalized, the changed nets lose their wires and are routed
 again, and the gaps left beside the new cells are filled.
 
+In functional mode no path reaches ``scan_out`` any more, so the false
+path to those ports would match nothing. The ECO's functional constraints
+are therefore a copy of the frozen ones with that line taken out
+(``eco/pic.func.sdc.patch``). The four-state check is changed the same way,
+by a patch applied to a copy (``eco/xcheck_scan_out.patch``), so that it
+judges all eight ``scan_out`` ports, each of which must be known and low
+from the fourth ``clk_pic`` edge after reset to the end of the run.
+
 The ECO has its own sign-off configuration (``signoff/pic_eco.toml``) with
 the same limits. Its frozen table starts from release 1.2's final database
 and keeps ports, pin shapes and order, outline, clock tree and the

@@ -383,6 +383,50 @@ the core left beside the macros and their halos).
      - 1,100,464
      - 56.2%
      - bffa405
+   * - ``release_1_3``, ECO with the gate before the old port buffer, on
+       release 1.2's database
+     - ECO stage only: 9 cells, 24 nets rerouted, six of them other nets
+     - +0.400 (flow)
+     - 0
+     - +0.056 (flow)
+     - 0
+     - 0 router, 0 antenna
+     - 1,100,544
+     - 56.2%
+     - working tree before 3422a3b
+   * - ``release_1_3``, ECO with the gate after the port buffer
+     - ECO stage and sign-off: FAIL on electrical (no buffer at 8 ports)
+       and exceptions (the false path to ``scan_out`` matches no path)
+     - +0.399 (flow)
+     - 0
+     - +0.058 (flow)
+     - 0
+     - 0 router, 0 antenna
+     - 1,100,544
+     - 56.2%
+     - working tree before 3422a3b
+   * - ``release_1_3``, rehearsal of ``make signoff`` on release 1.2's
+       database in the working tree
+     - both sign-off runs and every project check; SIGNOFF PASS pic,
+       pic_eco failed only the record, which had no row yet
+     - +0.399 (sign-off)
+     - 0
+     - +0.058 (sign-off)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,100,602
+     - 56.2%
+     - 3422a3b less its comment changes to two flow scripts
+   * - ``release_1_3``, release 1.3 from a fresh clone
+     - release 1.2 rebuilt byte for byte, the ECO on it, both sign-off runs: SIGNOFF PASS pic and pic_eco, project checks pass on the ECO, LIBERTY-0.1.4 PASS
+     - +0.399 (sign-off, both), +0.1665 (0.1.4)
+     - 0
+     - +0.058 (sign-off, both modes), +0.0424 (0.1.4)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,100,602
+     - 56.2%
+     - 3422a3b
 
 Each folder holds the record of its runs:
 
@@ -420,6 +464,9 @@ Each folder holds the record of its runs:
 - ``release_1_2/release.rst``: repairs at both revisions, SRAM read
   registers at the pin edge, hold in shift mode, the trial, and the release
   runs.
+- ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
+  functional mode, its three versions, its frozen figures and four-state
+  check, and the release run.
 
 The pictures in each folder are made by ``make pictures`` from the run's
 placed database.

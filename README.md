@@ -11,75 +11,96 @@ demodulator. It is one flat block on IHP SG13G2, clocked at 122.88 MHz
 20 MHz `clk_ring`.
 
 
-![Routed layout of release 1.2, signal wiring on Metal2 to Metal5](runs/release_1_2/routed.png)
+![Routed layout of release 1.3, signal wiring on Metal2 to Metal5](runs/release_1_3/routed.png)
 
 The specification is `doc/spec.rst`, what the ports and the ring show is in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
 the modem top needs is in `doc/integration.rst`.
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit bffa405. From a fresh clone of it with an empty
-`build/` and an empty HOME, `make signoff THREADS=12 ROUTE_THREADS=12
-SIGNOFF_FLAGS=--record` rebuilt the layout from the frozen RTL in 124
-minutes on a 15-core machine and ended the sign-off with `SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`,
-the outline goal `die_area_um2` included. The project's own checks of the
-final layout (timing at the kit's cell Liberty revision 0.1.4, clock tree
-and SRAM clock lead, floorplan, TopMetal2, scan shift, four-state), the
-hand-off set, its checks and their planted faults passed in the same run,
-so `make signoff` exited without error (`runs/release_1_2`). The lock check
-had nothing to compare in the clone; run in the project's working tree it
-passes.
+Release 1.3 is commit 3422a3b. What ships is the database of its ECO
+(`eco/scan_out.tcl`), which gates every `scan_out` with `scan_mode` on
+release 1.2's routed database, so that the ports are low in functional
+mode. From a fresh clone with an empty `build/` and an empty HOME, `make
+signoff THREADS=12 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` rebuilt release
+1.2's database from the frozen RTL and flow, built the ECO on it, and ended
+both sign-off runs with SIGNOFF PASS in 122 minutes on a 15-core
+machine:
 
-Release 1.2 differs from release 1.1 (1fe33d3, `runs/release_1_1`) in the
-flow only, and the function is unchanged:
+- `signoff/pic.toml` on release 1.2's database: `SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`
+- `signoff/pic_eco.toml` on the ECO's database: `SIGNOFF PASS pic_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record`
 
-- Every repair step (placement, clock tree, global route, ECO, last stage)
-  also loads revision 0.1.4 of the kit's cell Liberty at slow and fast, so
-  the block closes at both revisions. Sign-off still reads 0.1.3.
-- Each SRAM's read registers are placed at its pin edge and fixed there.
-  `u_grid[0]`'s were up to 1,385 um from their pins in release 1.1.
-- The last stage repairs hold in shift mode as well.
-- `make signoff` times the final layout at revision 0.1.4 and fails on any
-  negative slack there (`make check-liberty`).
-- A clock buffer beside the center strip whose loads lie on both sides now
-  gets a copy among its far loads. The first release run (0865fdd) failed
-  sign-off's clock check on one `u_re_in` leaf fed round `u_acc_bank[2]`
-  (`runs/release_1_2`).
+The project's own checks of the final layout, the hand-off set built from
+the ECO's database, its checks and their planted faults, and the planted
+faults of the final-layout checks passed in the same run, so `make signoff`
+exited without error (`runs/release_1_3`). The lock check had nothing to
+compare in the clone; run in the project's working tree it passes for both
+configurations.
 
-Release 1.1 stays buildable from its own commit. It contains the RTL (frozen at c25c345), the flow that builds the layout
-and the hand-off set (`make handoff`: GDS, LEF with antenna figures,
-netlists with and without supplies, SPEF at slow, typical and fast, SDC of
-both modes, slow and fast Liberty), the specification, interface and
-integration notes, the testbench and model, and the run records. All figures
-below come from that run unless a row names another.
+Release 1.3 differs from release 1.2 (bffa405, `runs/release_1_2`) only in
+the ECO:
+
+- Each `scan_out[i]` is its old port buffer's output ANDed with
+  `scan_mode` and buffered again at the port. Eight gates, eight port
+  buffers and one `scan_mode` buffer were added, no start cell moved, and
+  26 nets were routed, all within 40 um of the scan ports. The ECO's own
+  targets, set from the patch before it was run, are in the specification
+  (Release 1.3 ECO).
+- The ECO's functional constraints are the frozen ones with the false path
+  to `scan_out` taken out (`eco/pic.func.sdc.patch`), since no path reaches
+  those ports in functional mode any more.
+- The four-state check judges all eight `scan_out` ports on the ECO's
+  netlist (`eco/xcheck_scan_out.patch`, applied to a copy by `make
+  eco-xcheck`). It fails on release 1.2's netlist (`make
+  eco-xcheck-before`) and passes on the ECO's.
+
+The flow's scripts changed only in comments (and the check at revision
+0.1.4 now takes each mode's constraints from the flow's settings, so that
+it times the ECO with its own copy), and the release run rebuilt
+release 1.2's final database byte for byte (its DEF has the same SHA-256 as
+release 1.2's). Releases 1.1 (1fe33d3) and 1.2 (bffa405) stay buildable
+from their own commits.
+
+The repository contains the RTL (frozen at c25c345), the flow that builds
+release 1.2's layout, the ECO that turns it into release 1.3's, the
+hand-off set built from the ECO's database (`make handoff` on its folder:
+GDS, LEF with antenna figures, netlists with and without supplies, SPEF at
+slow, typical and fast, SDC of both modes, slow and fast Liberty), the
+specification, interface and integration notes, the testbench and model,
+and the run records. All figures below are the ECO's from the release run
+unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.399 ns (func), +6.085 ns (shift at 25 MHz) | release 1.2 |
-| Hold | 50 ps uncertainty | +0.058 ns (func) and +0.058 ns (shift) at the fast corner | release 1.2 |
-| Timing at the kit's cell Liberty revision 0.1.4 | setup and hold at or above zero in both modes at slow and fast (project target) | LIBERTY-0.1.4 PASS: setup +0.1665 ns (func, slow), hold +0.0424 ns (func and shift, fast); release 1.1 read -0.0863 ns there | release 1.2, `make check-liberty` |
-| Flow against sign-off | within 25 ps on the worst endpoints | 0.0 ps on the worst setup and hold (flow +0.399 and +0.058 ns); hand-off read-back within 3.1 ps | release 1.2 |
-| SRAM read registers | at the macro's pin edge | at most 40.8 um from their `A_DOUT` pins, 0.258 ns from pin to register | release 1.2, `make sram-read` |
-| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 | release 1.2 |
-| Cells | about 31,000 (size limit 93,000 at synthesis) | 50,988 at synthesis, 66,270 placed and routed | release 1.2 |
-| Utilization | 56% as the plan defines it | 56.2% (1,100,464 of 1,958,703 um2) | release 1.2 |
-| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | release 1.2 |
-| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | release 1.2 |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | release 1.2 |
-| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | release 1.2 |
-| Equivalence, RTL match, crossings | proved, clean | PASS | release 1.2 |
-| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed on `final.v` | release 1.2 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 96.2 ps; port skew 0.354 ns (`clk_pic`, slow) | release 1.2 |
-| Clock insertion, `clk_pic` | reported | 2.011 to 2.747 ns at slow (mean 2.285), 0.861 to 1.166 ns at fast | release 1.2, clock check |
-| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.487 to 0.606 ns at slow | release 1.2, clock check |
-| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | release 1.2 |
-| Static IR drop | 2% per rail | 0.082% (VDD), 0.096% (VSS) | release 1.2 |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | release 1.2 |
-| Routing, antennas, LVS | clean | PASS, 0 router violations | release 1.2 |
-| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 1,907 s) | release 1.2 |
-| Power | from the workload at 8.138 ns | 57.47 mW (typical corner) | release 1.2 |
-| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back 0.0 to 3.1 ps, models within 0.4 ps | release 1.2 |
+| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.399 ns (func), +6.085 ns (shift at 25 MHz) | release 1.3 |
+| Hold | 50 ps uncertainty | +0.058 ns (func) and +0.058 ns (shift) at the fast corner | release 1.3 |
+| Timing at the kit's cell Liberty revision 0.1.4 | setup and hold at or above zero in both modes at slow and fast (project target) | LIBERTY-0.1.4 PASS: setup +0.1665 ns (func, slow), hold +0.0424 ns (func and shift, fast); release 1.1 read -0.0863 ns there | release 1.3, `make check-liberty` |
+| Flow against sign-off | within 25 ps on the worst endpoints | 0.0 ps on the worst setup and hold (ECO stage +0.399 and +0.058 ns); hand-off read-back within 3.2 ps | release 1.3 |
+| SRAM read registers | at the macro's pin edge | at most 40.8 um from their `A_DOUT` pins, 0.258 ns from pin to register | release 1.3, `make sram-read` |
+| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 | release 1.3 |
+| Cells | about 31,000 (size limit 93,000 at synthesis) | 50,988 at synthesis, 66,287 placed and routed (17 added by the ECO) | release 1.3 |
+| Utilization | 56% as the plan defines it | 56.2% (1,100,602 of 1,958,703 um2) | release 1.3 |
+| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | release 1.3 |
+| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | release 1.3 |
+| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | release 1.3 |
+| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | release 1.3 |
+| Equivalence, RTL match, crossings | proved, clean | PASS | release 1.3 |
+| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed through the new gates on the ECO's `final.v` | release 1.3 |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 96.2 ps; port skew 0.354 ns (`clk_pic`, slow) | release 1.3 |
+| Clock insertion, `clk_pic` | reported | 2.011 to 2.747 ns at slow (mean 2.285), 0.861 to 1.166 ns at fast | release 1.3, clock check |
+| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.487 to 0.606 ns at slow | release 1.3, clock check |
+| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | release 1.3 |
+| Static IR drop | 2% per rail | 0.082% (VDD), 0.096% (VSS) | release 1.3 |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | release 1.3 |
+| Routing, antennas, LVS | clean | PASS, 0 router violations | release 1.3 |
+| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 2,042 s) | release 1.3 |
+| Power | from the workload at 8.138 ns | 57.47 mW (typical corner) | release 1.3 |
+| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back 0.0 to 3.2 ps, models within 0.4 ps | release 1.3 |
+| `scan_out` in functional mode | no control output unknown after reset (four-state check) | all eight `scan_out` known and low in 400 of 400 cycles on the ECO's netlist; release 1.2's netlist fails (bits 1 and 6 unknown, 3 high, 0 toggling) | release 1.3, `make eco-xcheck eco-xcheck-before` |
+| ECO cells | at most 17 added, none removed, resized or moved (goals, specification) | 17 added, 0 removed, 0 resized, 0 moved | release 1.3, `signoff/pic_eco.toml` |
+| ECO nets | at most 26 rerouted (goal) | 26 | release 1.3, `signoff/pic_eco.toml` |
+| ECO against release 1.2 | setup, hold, power and IR within the record's tolerance (goals) | setup +0.399 ns, hold +0.058 ns, 57.47 mW, 0.0959% | release 1.3, `signoff/pic_eco.toml` |
 
 The block is flat, so flat timing across a hierarchy does not arise.
 
@@ -99,7 +120,10 @@ target; the hand-off set with its checks and the integration notes; the
 project's own checks of the final layout, each seen to fail once on a
 planted fault or, for the revision 0.1.4 check, on release 1.1's layout
 (`make flow-faults final-faults check-scan-fault handoff-faults`,
-`runs/liberty_revision`).
+`runs/liberty_revision`); the release 1.3 ECO, which holds every
+`scan_out` low in functional mode, with its own sign-off configuration and
+targets, and the four-state check of all eight `scan_out` ports on its
+netlist (`runs/release_1_3`).
 
 Open:
 
@@ -121,10 +145,6 @@ Open:
   spacing and deadline rules the file peaks at 30 of 32 entries. The drop
   path is run by the file's unit bench (`tests/unit`), and the top-level
   miss is listed in the review table (PIC-R5).
-- `scan_out[0]`, `scan_out[1]` and `scan_out[6]` are unknown after reset in
-  functional mode, because their chains end on data registers without
-  reset. The four-state check judges `m_axis_re_tvalid`, `m_axis_re_tlast`
-  and `ring_out`.
 - The clock tree is the tool's tree, with its root beside the south clock
   pin, its first branch in the center corridor, buffers moved to their
   loads across the center strip, and the SRAM branch. It is not a
@@ -136,7 +156,7 @@ Open:
 
 The project needs the installed `signoff` command (the sign-off; only
 SIGNOFF PASS counts), Yosys with read_slang, OpenROAD, Verilator, Icarus
-Verilog, KLayout and Python 3 with pytest, and the IHP SG13G2 kit in
+Verilog, KLayout and Python 3 with pytest, GNU patch, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `.ci/run` installs the Debian and Python parts.
 
 ## Test command
@@ -150,23 +170,29 @@ lock,design,bench,coverage,mutants`, and takes the flow through placement
 and scan stitching, failing on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply. It then runs the
 floorplan check, the scan shift simulation, `signoff run --early` on the
-placed database and the four-state check of the synthesized netlist.
+placed database and the four-state check of the synthesized netlist, and
+checks that the ECO's patch to the four-state check still applies.
 
-`make signoff` rebuilds everything to the GDS and the hand-off set (clock
-tree, routing, ECO, last fixes, fill, stream, views, `make handoff`), runs
-the project's own checks on the final layout and netlist (TopMetal2, clock
-tree figures and SRAM clock lead, floorplan, scan shift, four-state), then
-the whole `signoff run`, and then the checks of the hand-off set (`make
-handoff-check`: LEF against GDS, pin table, read-back in plain OpenSTA,
-Liberty against flat timing) and their planted faults (`make
-handoff-faults`). After the sign-off command it times the final layout at
-the kit's cell Liberty revision 0.1.4 (`make check-liberty`, which fails on
-any negative slack), reports the SRAM read registers (`make sram-read`) and
-compares flat timing with derates and at revision 0.1.4 against the models
-(`make handoff-derates`). Every check runs even after one fails. The
-release 1.2 run took 124 minutes at 12 threads on a 15-core machine,
-and `make signoff` runs outside CI. `make worst-paths` prints the three
-worst setup and hold paths of the last sign-off run.
+`make signoff` rebuilds release 1.2's layout (clock tree, routing, ECO,
+last fixes, fill, stream) and signs it off with `signoff/pic.toml`. In the
+meantime it builds the release 1.3 ECO on that database (`make eco-gds`,
+in `build/eco`), its views and hand-off set, runs the project's own checks
+on the ECO's layout and netlist (TopMetal2, clock tree figures and SRAM
+clock lead, floorplan, scan shift, four-state with and without `scan_out`
+judged, SRAM read registers, and the planted faults of these checks), and
+signs the ECO off with `signoff/pic_eco.toml`. After that it times the
+ECO's layout at the kit's cell Liberty revision 0.1.4 (`make
+check-liberty`, which fails on any negative slack), checks the hand-off
+set (`make handoff-check`: LEF against GDS, pin table, read-back in plain
+OpenSTA, Liberty against flat timing) with its planted faults (`make
+handoff-faults`), and compares flat timing with derates and at revision
+0.1.4 against the models (`make handoff-derates`). The two sign-off runs
+share the machine, each with half of `THREADS`. Every check runs even
+after one fails. The release 1.3 run took 122 minutes at 12 threads on
+a 15-core machine, and `make signoff` runs outside CI. `make worst-paths`
+prints the three worst setup and hold paths of the ECO's last sign-off run,
+and `make eco-pictures` draws the ECO's layout and
+its region.
 
 ## Layout of the repository
 
@@ -179,7 +205,8 @@ worst setup and hold paths of the last sign-off run.
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | the flow's Tcl library and stage scripts, driven by the Makefile |
 | `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, timing at Liberty revision 0.1.4, SRAM read registers, hand-off set, pin table, worst paths, pictures |
-| `signoff/` | sign-off configuration; `pic.limits.toml` is the locked specification |
+| `eco/` | the release 1.3 ECO: its script, the patches to the constraints and the four-state check, their make rules and the region picture |
+| `signoff/` | sign-off configurations of release 1.2 (`pic.toml`) and of the ECO (`pic_eco.toml`); `pic.limits.toml` is the locked specification |
 | `runs/` | run table, records, pictures and report excerpts |
 | `doc/` | specification, interface, design review, integration notes and the generated pin table |
 
