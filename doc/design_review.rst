@@ -190,8 +190,90 @@ yet says so.
      - Four-state check with ``scan_out`` judged (``make eco-xcheck``, and
        ``make eco-xcheck-before`` failing on release 1.2's netlist), scan
        shift of all eight chains on the ECO's netlist, ``runs/release_1_3``
+   * - PIC-R19
+     - Release 1.4's clock plan gave a register file entry one leaf level
+       under its gate and a lane three. The gate (``sg13g2_slgcp_1``) drives
+       like a ``sg13g2_buf_1``: an entry's 40 registers span about 680 by
+       230 um, so five clusters put about 124 fF on the gate's net (509 ps
+       of slew at typical, 0.69 ns at slow), and a lane gate reaching its
+       eight middle buffers sees about 225 fF. 72 of the 75 gates would
+       arrive a stage (about 0.2 ns at slow) later than planned.
+     - high
+     - Each group's depth under its gate is taken from where its registers
+       are placed, with a buffer beside the gate where its net is long, and
+       the level a gate hangs from follows from the measured stage delays.
+       The arrival step may move a group as many levels as it needs.
+     - Tree stage figures by group (``runs/power``); not yet run on a
+       routed tree
+   * - PIC-R20
+     - The 32 register file entry gates sit within an 80 by 42 um box and
+       need the same level, which takes at least four nets of that level
+       there, while a balanced split has one. The nine phasor gates' group
+       centroids lie on ``u_acc_bank[3]``, and ``current_clk``'s 208
+       registers span three bands, so its region is undefined.
+     - medium
+     - A splitter buffer for each eight gates that hang together, counted
+       as a stage. A gate goes to the legal site nearest its centroid on
+       the side that holds most of its registers. A group that spans
+       regions is measured against the mean of all ungated registers.
+     - Tree stage figures by group; not yet run on a routed tree
+   * - PIC-R21
+     - Equal level counts do not give equal delays. At slow the stream
+       branch reaches its taps in about 0.84 ns and the lane branch in
+       about 0.95 ns, because the corridor buffer's 577 um net costs 252
+       ps. The lane taps would arrive 0.13 ns late, and no step trims
+       ungated taps. 3,201 against 1,186 ungated registers on a 2 to 1 tap
+       ratio also leaves the stream taps with 35% more sinks.
+     - medium
+     - Trunk buffers are sized for equal delay, the tap count follows the
+       sink count, and after the tree the tap arrivals at slow are trimmed
+       to within 30 ps on placement parasitics.
+     - Tree stage tap arrival report; not yet run on a routed tree
+   * - PIC-R22
+     - The clock network target of 11.0 mW was tighter than its own
+       derivation (11.07 mW). A measured leaf ``sg13g2_buf_8`` takes 9.0
+       uW, not 9.6, the 365 upper buffers include ``clk_ring``'s 36, and
+       the tool's levels between the taps and the leaves add about 38 mm
+       of clock wire. At the low ends the clock network comes to about
+       11.6 mW.
+     - medium
+     - Levers recomputed and the clock network target set at 11.6 mW. The
+       total stays at 51.7 mW, about 2.3 mW above the low-end estimate of
+       49.4 mW.
+     - ``signoff/pic.toml`` goals; release 1.4 sign-off (not yet run)
+   * - PIC-R23
+     - A ``sg13g2_buf_2`` leaf at 35 fF gives 126 ps of clock slew at slow
+       against about 45 ps for the ``sg13g2_buf_8`` leaves. The flop's
+       clock-to-output grows from 308 to 350 ps while its setup time falls
+       15 ps, so every register path loses about 27 ps (13 ps with
+       ``sg13g2_buf_4``), and the setup target allows no loss.
+     - medium
+     - Leaf drivers are ``sg13g2_buf_4`` (slew at slow about 80 ps at most),
+       and ``sg13g2_buf_2`` only where a cluster's load keeps it under that.
+     - Tree stage slew report; release 1.4 sign-off (not yet run)
+   * - PIC-R24
+     - The four-state check judges ``scan_out`` on the stitched and final
+       netlists, which carry the gates, and on the synthesized netlist,
+       which ties ``scan_out`` low, so with release 1.3's ECO rules gone it
+       would never be seen to fail on ``scan_out``.
+     - medium
+     - A planted fault bypasses one ``scan_out`` gate in a copy of the
+       netlist and must fail the check on ``scan_out`` alone.
+     - Planted fault of the four-state check (``flow/faults.sh``)
 
 Checked and found sound: the bank slots never clash, 28-bit sums hold
 2,048 repetitions of 17-bit values, the 36-bit metric holds 48 positions,
 and the queue peaks near 30 entries for four CRS streams, with or without
 shared REs.
+
+The release 1.4 plan (designed clock tree, scan output gates at
+stitching) was reviewed the same way, rows PIC-R19 to PIC-R24. Checked and
+found sound there: the power breakdown and the kit's buffer energies and
+capacitances, a flop's clock energy flat up to 330 ps of slew, 51.7 mW
+within reach of the tree alone (about 49.4 mW at the low ends), trunk
+routes that cross no strip, trunk slew of 40 to 140 ps at typical (the root
+needing ``sg13g2_buf_16``), SRAM taps 0.5 ns ahead of the mean within 500
+um of every macro, port budgets that follow the mean, and shift timing of
+``scan_out`` with ample room. The SRAM inputs' hold (+0.058 ns at
+``u_grid[2]``) needs a lead of at least 0.144 ns at fast to stay above 0.04
+ns, which the lead's band at slow does not bound by itself.

@@ -665,18 +665,78 @@ that the macro's input hold time of up to 1.05 ns needs.
 Clock tree
 ----------
 
-``clk_pic`` reaches 8,147 register clock pins, 75 clock gates and the eight
-SRAM clock pins through up to 17 levels of buffers (``sg13g2_buf_8`` and
-``sg13g2_buf_16``) and gates, with Liberty's fanout limit of 8. The tool
-builds it with clusters of at most 8 sinks. The ``clk_pic`` pin is on the
-south edge in the corridor (x = 854 um), and the port drives two root buffers
-placed beside it.
-One starts the tree of the 4,387 ungated registers, whose trunk runs north
-through the south corridor and the stream channel to its first branch in the
-center corridor. The other feeds the 75 clock
-gates, and each gate drives a small tree of its own (a lane, a metric
-register group, a register file entry, the phasor tables) for the other
-3,760 registers.
+``clk_pic`` reaches 4,387 ungated registers, 75 clock gates with 3,760
+registers behind them, and the eight SRAM clock pins. Release 1.4 builds the
+tree in three parts. Our script builds the trunk from the floorplan, down to
+one tap buffer for each region of a channel. The tool builds the leaf levels
+under each tap and under each clock gate. The SRAM branch hangs from the
+trunk as before. Releases up to 1.3 used the tool's tree throughout (17
+levels, nearly all ``sg13g2_buf_8``), which cost power and setup (Power,
+below).
+
+.. list-table:: Ungated ``clk_pic`` sinks by band (placed database)
+   :header-rows: 1
+
+   * - Band
+     - Registers
+     - Where
+   * - North corridor
+     - 95
+     - between ``u_acc_bank[0]`` and ``u_acc_bank[1]``
+   * - Lane channel
+     - 842
+     - bank read registers at both pin edges, lane control
+   * - Center corridor
+     - 328
+     - between ``u_acc_bank[2]`` and ``u_acc_bank[3]``
+   * - Stream channel
+     - 2,860
+     - evenly spread from the west edge to the east edge
+   * - South corridor
+     - 345
+     - ring, control, grid read registers
+
+The trunk starts at a root buffer beside the ``clk_pic`` pin (x = 854 um) in
+the south corridor. One branch goes north into the stream channel, the other
+north through the stream channel and the center corridor into the lane
+channel. In each channel a balanced split (west and east halves, then
+columns) ends in tap buffers. The columns are cut so that every tap serves
+about the same number of sinks, and each tap is placed at the centroid of
+its sinks, so the trees below the taps have the same depth. The stream
+channel with the south corridor has about 2.7 times the lane channel's
+ungated sinks (3,205 against 1,265), and the tap count of each follows its
+sink count. The lane branch has a level more, the buffer that carries it
+through the center corridor, so the trunk buffers are sized for equal delay
+to every tap rather than for their load alone. After the tree is built the
+script reads the tap arrivals at slow on placement parasitics and trims
+them to within 30 ps of each other. ``sg13g2_buf_16`` is used only at the
+root and where a trunk wire is long.
+
+Under a tap the tool builds clusters of at most 8 clock pins, because the
+cells' fanout limit of 8 binds the tree too, and sizes the leaf drivers for
+a cluster's load (about 8 clock pins and 60 um of wire, 25 to 35 fF) rather
+than taking ``sg13g2_buf_8`` for every one. Leaves are ``sg13g2_buf_4``,
+whose slew at slow stays near 80 ps. A ``sg13g2_buf_2`` leaf at 35 fF gives
+126 ps, which adds about 40 ps to a flop's clock-to-output and costs every
+register path about 27 ps of setup, so it is used only on light clusters. The tool is given only the tap
+nets and the gated nets, so it does not buffer the trunk again.
+
+A clock gate adds its own delay and the tree below it, which depends on
+where the group's registers are placed. The gate (``sg13g2_slgcp_1``) drives
+like a ``sg13g2_buf_1``, so a register file entry, whose 40 registers span
+about 680 by 230 um, needs a buffer level under its gate, and a lane (464
+registers) three. Each gate is placed at the legal site nearest the centroid
+of its group, on the side that holds most of its registers, and hangs from
+the trunk level at which the gate and its subtree arrive with the ungated
+registers. Gates that hang together share a splitter buffer, one for each
+eight. The tool balances none of this across nets, so the script measures
+the arrivals by group after the leaf trees are built and moves a group up
+or down the trunk until its mean lies within half a stage of the ungated
+mean. A group that spans several regions (``u_phasor_gen``'s 208 registers)
+is measured against the mean of all ungated registers.
+
+``clk_ring`` keeps the tool's tree with the same small buffers. It runs at
+20 MHz and has 281 sinks and one gate.
 
 The tool places branch points by geometry, and one that falls on an SRAM is
 moved to the macro's nearest edge. A buffer whose loads all lie across the
@@ -872,6 +932,123 @@ step, if the block needs more setup margin off the SRAM reads, is to clock
 the few late launch registers (``u_metric``'s ``add_stream``, the lanes'
 ``free`` flags, ``u_phasor_gen``'s ``angle``) from earlier taps in the ECO,
 on extracted parasitics, bounded by the setup slack of their own inputs.
+
+Power
+-----
+
+Power is signed off on the sustained four-stream workload at the typical
+corner, with every ``clk_pic`` period at 8.138 ns. Release 1.3 drew 57.47
+mW. Sign-off splits it as follows (``clock_power_mw`` and the rest, release
+1.3 release run), and ``runs/power`` breaks it down further by kind, unit,
+clock level and register group.
+
+.. list-table:: Release 1.3 power by group (typical corner, workload)
+   :header-rows: 1
+
+   * - Group
+     - mW
+     - Share
+   * - Clock network (tree buffers and gates, clock wires)
+     - 18.67
+     - 32%
+   * - Sequential (8,516 scan flops)
+     - 25.92
+     - 45%
+   * - Combinational
+     - 6.57
+     - 11%
+   * - SRAMs
+     - 6.31
+     - 11%
+   * - Total
+     - 57.47
+     -
+
+Most of the clock network is the tree's ``sg13g2_buf_8``. The 696 leaf
+buffers take 9.92 mW, of which 5.85 mW is their own internal power and 4.07
+mW the switching of the clock pins and wires that they drive. The 324
+buffers above them take 6.03 mW and the 41 balancing buffers
+(``sg13g2_buf_16``) 1.04 mW. A flop's clock pin costs about 0.02 pJ a cycle
+whatever its clock slew, so the flops' share falls only where a register
+stops being clocked.
+
+Levers
+~~~~~~
+
+The internal energy of the kit's buffers grows with their size, about
+0.010, 0.019, 0.039 and 0.078 pJ a transition for ``sg13g2_buf_2``, ``_4``,
+``_8`` and ``_16`` at the typical corner, and their input capacitance is 2.6,
+3.7, 8.6 and 17.0 fF. A clock buffer makes two transitions a cycle, so at
+122.88 MHz each 0.01 pJ is 2.5 uW.
+
+.. list-table:: Levers and expected savings
+   :header-rows: 1
+
+   * - Lever
+     - Arithmetic
+     - Saving
+   * - Leaf drivers sized for their cluster (about 30 fF) with
+       ``sg13g2_buf_2`` or ``_4`` instead of ``_8``
+     - 641 ``clk_pic`` leaves, each measured at 9.0 uW, 0.018 to 0.027 pJ
+       less a transition (4.4 to 6.6 uW each), and 4.9 to 6.0 fF less input
+       load on the level above (0.6 to 0.7 mW in all)
+     - 3.4 to 4.9 mW
+   * - A trunk designed from the floorplan in place of the tool's 329
+       upper ``clk_pic`` buffers
+     - about 90 buffers, mostly ``sg13g2_buf_4`` and ``_8``, at about 8 uW
+       each, and 7 to 9 pF of trunk wire, the tool's wire down to the
+       leaves and the leaf inputs (1.2 to 1.6 mW), against 6.96 mW
+     - 4.0 to 5.0 mW
+   * - Small buffers in the gated trees
+     - 199 ``sg13g2_buf_8`` of the lanes' trees at 1.12 mW, about half of
+       it internal
+     - 0.3 to 0.5 mW
+   * - Repair sized for the load, no cell without a measured violation
+     - 6,700 ``sg13g2_buf_1`` on data nets take 1.6 mW and 691 hold cells
+       0.24 mW
+     - 0.2 to 0.5 mW
+   * - Clock gates on the status and configuration registers (RTL, held
+       in reserve)
+     - ``u_ctrl``'s ``status_hold``, ``cfg_cells``, ``pend_cells`` and
+       ``loss_count``, 434 flops at about 5 uW, load on a handful of cycles
+       a subframe
+     - about 2 mW
+
+The first three levers are the tree, 7.7 to 10.4 mW together, and would
+take the block to 47.1 to 49.8 mW. The RTL lever is held back, because the RTL is
+frozen and the tree alone should meet the target, and it is taken only if
+the tree falls short.
+
+Targets
+~~~~~~~
+
+The release's targets were set from these estimates before the first full
+run, and sign-off checks each one as a goal of ``signoff/pic.toml``.
+
+.. list-table:: Release 1.4 power and clock targets
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Target
+     - Reason
+   * - ``power_mw`` (typical, workload)
+     - 57.47
+     - at most 51.7
+     - 10% below release 1.3
+   * - ``clock_power_mw``
+     - 18.67
+     - at most 11.6
+     - the three tree levers at their low estimates, with the tool's
+       wire below the taps
+   * - ``setup_slack_ns`` (slow, 0.1.3)
+     - +0.399
+     - at least +0.399
+     - no margin is traded for power
+   * - ``hold_slack_ns`` (fast, both modes)
+     - +0.058
+     - at least +0.04
+     - as release 1.3's target
 
 Release 1.3 ECO
 ---------------
