@@ -21,7 +21,7 @@ OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults final-faults clean-flow FORCE \
 	cases check-cases model-test unit-test bench-signoff ci xcheck signoff worst-paths \
-	check-liberty sram-read
+	check-liberty sram-read power-breakdown xcheck-fault
 all: flow
 
 flow: place
@@ -113,7 +113,7 @@ flow-faults: $(BUILD)/3_pdn.odb $(BUILD)/4_place.odb
 	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh $(FAULTS)
 
 # The same for the checks of the final layout and netlist
-FINAL_FAULTS = clock_slew sram_lead xcheck top_metal2 register_file
+FINAL_FAULTS = clock_slew sram_lead xcheck xcheck_scan_out top_metal2 register_file
 final-faults: $(BUILD)/final.gds
 	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh $(FINAL_FAULTS)
 
@@ -140,57 +140,57 @@ bench-signoff:
 	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench
 
 # Continuous integration
-ci: model-test check-cases unit-test bench-signoff flow-ci xcheck eco-xcheck-copy
+ci: model-test check-cases unit-test bench-signoff flow-ci xcheck xcheck-fault
 
 # Clock tree, routing and streaming
 -include flow/backend.mk
 -include flow/scan.mk
 -include flow/handoff.mk
--include eco/eco.mk
--include eco/xcheck.mk
 
-# Four-state check of the synthesized netlist (Icarus)
-xcheck: $(BUILD)/1_synth.v
-	sh tests/xcheck/run.sh $(BUILD)/1_synth.v
+# Four-state check (Icarus)
+# The synthesized netlist ties scan_out low, so only the stitched one shows
+# the scan_mode gates at work.
+xcheck: $(BUILD)/1_synth.v $(BUILD)/4_scan.v
+	XCHECK_OUT=$(BUILD)/xcheck/synth sh tests/xcheck/run.sh $(BUILD)/1_synth.v
+	XCHECK_OUT=$(BUILD)/xcheck/scan sh tests/xcheck/run.sh $(BUILD)/4_scan.v
+
+# The same check must fail on a copy of the stitched netlist with one
+# scan_out gate bypassed.
+xcheck-fault: $(BUILD)/4_scan.v
+	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh xcheck_scan_out
 
 # Whole sign-off
-# Rebuilds release 1.2's layout and signs it off, and meanwhile builds the
-# ECO on it with its hand-off set. The ECO is signed off on its own, and the
-# project's checks of the final layout and the hand-off set's checks and
-# planted faults run on it. Each check runs even when an earlier one
-# fails, and the target fails if any did. The two sign-off runs share the
-# machine, so each gets half of the threads.
+# Rebuilds the layout and signs it off, while the project's own checks of
+# the final layout and netlist run beside it on their own threads. The
+# checks that read the sign-off run's parasitics or report follow it. Each
+# check runs even when an earlier one fails, and the target fails if any
+# did. signoff/pic.toml judges build/pic, so BUILD must stay at its default.
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= $(shell echo $$(( ($(THREADS) + 1) / 2 )))
+CHECK_THREADS ?= 3
+SIGNOFF_THREADS ?= $(shell echo $$(( $(THREADS) > $(CHECK_THREADS) ? $(THREADS) - $(CHECK_THREADS) : 1 )))
+CHECK_MAKE = $(MAKE) THREADS=$(CHECK_THREADS) ROUTE_THREADS=$(CHECK_THREADS)
 signoff: $(BUILD)/final.gds
 	@mkdir -p build/signoff
 	@failed=""; \
-	echo "== signoff pic (release 1.2 database), log build/signoff/pic.log"; \
+	echo "== signoff pic, log build/signoff/pic.log"; \
 	$(SIGNOFF) run signoff/pic.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/full \
-		> build/signoff/pic.log 2>&1 & release=$$!; \
-	$(MAKE) eco-gds || failed="$$failed eco"; \
-	if [ -z "$$failed" ]; then \
-		echo "== signoff pic_eco, log build/signoff/pic_eco.log"; \
-		$(SIGNOFF) run signoff/pic_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/eco \
-			> build/signoff/pic_eco.log 2>&1 & eco=$$!; \
-		$(ECO_MAKE) views handoff || failed="$$failed handoff"; \
-		$(ECO_MAKE) check-gds || failed="$$failed check-gds"; \
-		$(ECO_MAKE) check-clock || failed="$$failed check-clock"; \
-		BUILD_DIR=$(ECO_BUILD) CHECK_DB=$(ECO_BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
-		$(ECO_MAKE) check-scan SCAN_NETLIST=$(ECO_BUILD)/final.v || failed="$$failed check-scan"; \
-		sh tests/xcheck/run.sh $(ECO_BUILD)/final.v || failed="$$failed xcheck"; \
-		$(MAKE) eco-xcheck eco-xcheck-before || failed="$$failed eco-xcheck"; \
-		$(ECO_MAKE) sram-read || failed="$$failed sram-read"; \
-		$(ECO_MAKE) final-faults || failed="$$failed final-faults"; \
-		wait $$eco || failed="$$failed signoff-eco"; \
-		tail -3 build/signoff/pic_eco.log; \
-		$(ECO_MAKE) check-liberty PARASITICS_DIR=build/signoff/eco/parasitics || failed="$$failed check-liberty"; \
-		$(ECO_MAKE) handoff-check SIGNOFF_REPORT=build/signoff/eco/report.json || failed="$$failed handoff-check"; \
-		$(ECO_MAKE) handoff-faults SIGNOFF_REPORT=build/signoff/eco/report.json || failed="$$failed handoff-faults"; \
-		$(ECO_MAKE) handoff-derates || failed="$$failed handoff-derates"; \
-	fi; \
-	wait $$release || failed="$$failed signoff-pic"; \
+		> build/signoff/pic.log 2>&1 & full=$$!; \
+	$(CHECK_MAKE) views handoff || failed="$$failed handoff"; \
+	$(CHECK_MAKE) check-gds || failed="$$failed check-gds"; \
+	$(CHECK_MAKE) check-clock || failed="$$failed check-clock"; \
+	THREADS=$(CHECK_THREADS) CHECK_DB=$(BUILD)/final.odb openroad -no_init -threads $(CHECK_THREADS) -exit \
+		scripts/check_floorplan.tcl || failed="$$failed check-floorplan"; \
+	$(CHECK_MAKE) check-scan SCAN_NETLIST=$(BUILD)/final.v || failed="$$failed check-scan"; \
+	XCHECK_OUT=$(BUILD)/xcheck/final sh tests/xcheck/run.sh $(BUILD)/final.v || failed="$$failed xcheck"; \
+	$(CHECK_MAKE) sram-read || failed="$$failed sram-read"; \
+	$(CHECK_MAKE) final-faults || failed="$$failed final-faults"; \
+	wait $$full || failed="$$failed signoff-pic"; \
 	tail -3 build/signoff/pic.log; \
+	$(CHECK_MAKE) check-liberty PARASITICS_DIR=build/signoff/full/parasitics || failed="$$failed check-liberty"; \
+	$(CHECK_MAKE) handoff-check SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-check"; \
+	$(CHECK_MAKE) handoff-faults SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-faults"; \
+	$(CHECK_MAKE) handoff-derates || failed="$$failed handoff-derates"; \
+	$(CHECK_MAKE) power-breakdown || failed="$$failed power-breakdown"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # Timing of the final layout at the kit's cell Liberty revision 0.1.4, on
@@ -203,7 +203,22 @@ check-liberty: $(BUILD)/final.odb
 sram-read: $(BUILD)/final.odb
 	$(OPENROAD) scripts/sram_read_report.tcl
 
-# Worst setup and hold paths of the shipped database's sign-off run
-SIGNOFF_RUN ?= build/signoff/eco
+# Power by kind, unit, clock level and register group from the sign-off
+# run's instance table, and the cells that each stage added
+POWER_DIR = $(BUILD)/power
+POWER_STAGES = 2_floorplan 4_place 4_scan 5_cts 6_grt 7_drt 8_eco 8_last final
+power-breakdown: $(BUILD)/final.odb
+	@mkdir -p $(POWER_DIR)
+	@for stage in $(POWER_STAGES); do \
+		POWER_DB=$(BUILD)/$$stage.odb POWER_CELLS=$(POWER_DIR)/cells_$$stage.tsv $(OPENROAD) scripts/power_cells.tcl \
+			> $(POWER_DIR)/cells_$$stage.log 2>&1 || { tail -5 $(POWER_DIR)/cells_$$stage.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/power_breakdown.py power $(POWER_DIR)/cells_final.tsv $(SIGNOFF_RUN) $(POWER_DIR) \
+		--clock-report $(BUILD)/reports/check_clock.txt
+	$(PYTHON) scripts/power_breakdown.py stages $(POWER_DIR) $(BUILD)/1_synth.v \
+		$(foreach stage,$(POWER_STAGES),$(stage)=$(POWER_DIR)/cells_$(stage).tsv)
+
+# Worst setup and hold paths of the last whole sign-off run
+SIGNOFF_RUN ?= build/signoff/full
 worst-paths:
 	@$(PYTHON) scripts/worst_paths.py $(SIGNOFF_RUN) 3

@@ -186,10 +186,11 @@ yet says so.
      - medium
      - Release 1.3 ECO on release 1.2's routed database: each
        ``scan_out[i]`` is the port buffer's output ANDed with ``scan_mode``
-       and buffered again at the port.
-     - Four-state check with ``scan_out`` judged (``make eco-xcheck``, and
-       ``make eco-xcheck-before`` failing on release 1.2's netlist), scan
-       shift of all eight chains on the ECO's netlist, ``runs/release_1_3``
+       and buffered again at the port. From release 1.4 the gates are
+       made at scan stitching.
+     - Four-state check with ``scan_out`` judged on the stitched and final
+       netlists, its planted fault (one gate bypassed), scan shift of all
+       eight chains; for release 1.3, ``runs/release_1_3
    * - PIC-R19
      - Release 1.4's clock plan gave a register file entry one leaf level
        under its gate and a lane three. The gate (``sg13g2_slgcp_1``) drives

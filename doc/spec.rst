@@ -556,7 +556,11 @@ once, and the tester strobes the first bit of the unload before the first
 shift edge, exactly as with a bare chain. A ``scan_en`` gate would hold that
 bit back until ``scan_en`` rises and has crossed the block, on a path from
 ``scan_en`` to ``scan_out`` that neither mode times, since both modes hold
-``scan_en`` constant. The gates were added by the release 1.3 ECO (below).
+``scan_en`` constant. The gates are made at scan stitching, with one
+``sg13g2_buf_1`` after the ``scan_mode`` port buffer feeding all eight,
+because that net already has two loads and the cells' fanout limit is 8.
+Release 1.3 added the same gates by an ECO on release 1.2's routed database
+(commit 3422a3b).
 
 Clock gates (``pic_clock_gate`` around ``sg13g2_slgcp_1``) cover the
 register file entries, the metric registers, idle lanes, the phasor tables
@@ -1049,69 +1053,3 @@ run, and sign-off checks each one as a goal of ``signoff/pic.toml``.
      - +0.058
      - at least +0.04
      - as release 1.3's target
-
-Release 1.3 ECO
----------------
-
-The scan output gates of the clocks, resets and modes section were added
-to release 1.2's routed database by an ECO (``eco/scan_out.tcl``), so that
-the RTL, constraints and flow of release 1.2 stay frozen and ``make`` still
-builds its database. The script finds each ``scan_out`` port, the buffer
-that drives it and the chain's last flop behind that buffer, and checks the
-flop against the stitched chain list. Each gate (``sg13g2_and2_1``) takes
-the port buffer's output, and a new port buffer of the same cell drives the
-port from the gate, because sign-off wants a buffer between every port and
-the logic. The chain's net and its wire therefore stay as they are, and
-only the short nets at the port are routed again. One ``sg13g2_buf_1``
-after the ``scan_mode`` port buffer feeds the eight gates, because that
-buffer's net already has two loads and the cells' fanout limit is 8.
-
-The database is filled, so a new cell goes on sites that hold only fill
-cells, as close to its port buffer as it fits. It also keeps off sites
-under another net's Metal1 or Metal2 wire, so that the router can reach its
-pins without moving other nets. Every other cell is locked while the new
-cells are legalized, the changed nets lose their wires and are routed
-again, and the gaps left beside the new cells are filled.
-
-In functional mode no path reaches ``scan_out`` any more, so the false
-path to those ports would match nothing. The ECO's functional constraints
-are therefore a copy of the frozen ones with that line taken out
-(``eco/pic.func.sdc.patch``). The four-state check is changed the same way,
-by a patch applied to a copy (``eco/xcheck_scan_out.patch``), so that it
-judges all eight ``scan_out`` ports, each of which must be known and low
-from the fourth ``clk_pic`` edge after reset to the end of the run.
-
-The ECO has its own sign-off configuration (``signoff/pic_eco.toml``) with
-the same limits. Its frozen table starts from release 1.2's final database
-and keeps ports, pin shapes and order, outline, clock tree and the
-placement of every cell that was there. Its targets come from the patch
-itself and were set before it was run:
-
-.. list-table:: ECO targets
-   :header-rows: 1
-
-   * - Figure
-     - Target
-     - Derivation
-   * - ``cells_added``
-     - at most 17
-     - eight gates, eight port buffers and one ``scan_mode`` buffer (fill
-       is not counted)
-   * - ``cells_removed``, ``cells_resized``, ``cells_moved``
-     - 0
-     - no start cell is touched, only fill under the new cells
-   * - ``nets_rerouted``
-     - at most 26
-     - eight port nets, eight new nets from the old port buffer to its gate,
-       eight from the gate to the new port buffer, the ``scan_mode`` net
-       after its port buffer and the new branch to the gates
-   * - ``setup_slack_ns``, ``hold_slack_ns``
-     - release 1.2's +0.399 ns and +0.058 ns, within 0.163 ns
-     - the record's tolerance of 2% of the 8.138 ns period, with hold kept
-       at or above zero
-   * - ``power_mw``, ``ir_drop_pct``
-     - release 1.2's 57.47 mW and 0.0959%, within 2%
-     - the record's tolerance
-
-The project's timing at the kit's cell Liberty revision 0.1.4 must also
-stay at or above zero in both modes on the ECO's layout.

@@ -1,7 +1,7 @@
 #!/bin/sh
 # Plants each named fault in a copy under build/faults and expects the flow to catch it
 BUILD=${BUILD:-build/pic}
-FAULTS_DIR=build/faults
+FAULTS_DIR=${FAULTS_DIR:-build/faults}
 OPENROAD="openroad -no_init -exit"
 failed=0
 
@@ -133,7 +133,55 @@ EOF
             echo "FAIL   $fault: the register was not found in final.v"
             failed=1
         else
-            expect $fault "XCHECK FAIL" sh tests/xcheck/run.sh "$dir/final.v"
+            expect $fault "XCHECK FAIL" env XCHECK_OUT=$dir/xcheck sh tests/xcheck/run.sh "$dir/final.v"
+        fi
+        ;;
+
+    # One scan_mode gate bypassed in the stitched netlist. It is the gate of
+    # the first chain that ends on a register with its reset pin tied off,
+    # which nothing holds low after reset.
+    xcheck_scan_out)
+        cat > "$dir/plant.py" <<'EOF'
+import re
+import sys
+netlist, chains, out = sys.argv[1:]
+text = open(netlist).read()
+cells = {}
+for master, name, body in re.findall(r"^ (\w+) (\\\S+ |\S+) \((.*?)\);", text, re.M | re.S):
+    cells[name.strip().lstrip("\\")] = (master, dict(re.findall(r"\.(\w+)\((.*?)\)", body, re.S)))
+tied_high = {pins["L_HI"].strip() for master, pins in cells.values() if master == "sg13g2_tiehi"}
+chosen = None
+for line in open(chains):
+    if line.startswith("#") or not line.split():
+        continue
+    chain, last = line.split()[0], line.split()[4]
+    if last not in cells:
+        sys.exit(f"no cell {last} in {netlist}")
+    if cells[last][1].get("RESET_B", "").strip() in tied_high | {"1'b1"}:
+        chosen = chain
+        break
+if chosen is None:
+    sys.exit("no chain ends on a register without reset")
+gate = f"scan_out_gate_{chosen}"
+planted, count = re.subn(rf"(^ sg13g2_and2_\d+ {gate} \(.*?)\.B\([^)]*\)", r"\1.B(1'b1)", text, flags=re.M | re.S)
+if count != 1:
+    sys.exit(f"no gate {gate} in {netlist}")
+open(f"{out}/4_scan.v", "w").write(planted)
+open(f"{out}/chain", "w").write(chosen + "\n")
+print(f"{gate} bypassed, chain {chosen} ends on {last}")
+EOF
+        if ${PYTHON_EXE:-python3} "$dir/plant.py" "$BUILD/4_scan.v" "$BUILD/4_scan_chains.txt" "$dir" > "$dir/plant.log" 2>&1; then
+            chain=$(cat "$dir/chain")
+            expect $fault "^XCHECK FAIL scan_out not low in .* bits $chain\$" \
+                env XCHECK_OUT=$dir/xcheck sh tests/xcheck/run.sh "$dir/4_scan.v"
+            if grep "^XCHECK FAIL" "$dir/run.log" | grep -qv "^XCHECK FAIL scan_out"; then
+                echo "FAIL   $fault: the check failed on more than scan_out"
+                failed=1
+            fi
+            sed 's/^/       /' "$dir/plant.log"
+        else
+            echo "FAIL   $fault: $(tail -1 "$dir/plant.log")"
+            failed=1
         fi
         ;;
 

@@ -161,6 +161,31 @@ proc output_net {inst} {
 
 set tie_masters [list [lindex $tie_low 0] [lindex $tie_high 0]]
 set stitch_length 0.0
+
+# scan_mode after its port buffer
+set mode_loads [[[$block findBTerm scan_mode] getNet] getITerms]
+if {[llength $mode_loads] != 1} { fail "scan_mode does not enter through one port buffer" }
+set mode_port_buffer [[lindex $mode_loads 0] getInst]
+if {![string match *buf* [[$mode_port_buffer getMaster] getName]]} {
+    fail "scan_mode does not enter through a port buffer"
+}
+set mode_net [[$mode_port_buffer findITerm X] getNet]
+
+# Output gates
+# Each chain's last flop reaches its port buffer through an AND with
+# scan_mode, so that every scan_out is low in functional mode whatever the
+# chain holds. The gate takes scan_mode rather than scan_en because
+# scan_mode is static for a whole test session, so the captured bit is at
+# the port before the first shift edge. The eight gates share one buffer of
+# scan_mode, since its port buffer's net already has loads and the fanout
+# limit is 8. Each gate starts on its port buffer and is legalized below.
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+set mode_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_out_mode_buffer]
+set gate_mode_net [odb::dbNet_create $block scan_out_mode]
+[$mode_buffer findITerm A] connect $mode_net
+[$mode_buffer findITerm X] connect $gate_mode_net
+set gate_sum_x 0
+set gate_sum_y 0
 foreach order $chains index {0 1 2 3 4 5 6 7} {
     set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
     set previous_place ""
@@ -185,10 +210,21 @@ foreach order $chains index {0 1 2 3 4 5 6 7} {
     if {$buffer eq "" || ![string match *buf* [[$buffer getMaster] getName]]} {
         fail "scan_out\[$index\] is not driven by a port buffer"
     }
+    set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$index"]
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $gate_mode_net
+    [$gate findITerm X] connect $gated
+    lassign [$buffer getLocation] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr gate_sum_x $x
+    incr gate_sum_y $y
+
     set buffer_input [$buffer findITerm A]
     set tie_net [$buffer_input getNet]
     $buffer_input disconnect
-    $buffer_input connect $previous
+    $buffer_input connect $gated
     set loads 0
     set ties {}
     foreach iterm [$tie_net getITerms] {
@@ -203,6 +239,8 @@ foreach order $chains index {0 1 2 3 4 5 6 7} {
         odb::dbNet_destroy $tie_net
     }
 }
+$mode_buffer setLocation [expr {$gate_sum_x / 8}] [expr {$gate_sum_y / 8}]
+$mode_buffer setPlacementStatus PLACED
 puts [format "stitching wire, center to center: %.0f um" $stitch_length]
 
 # repair and legalization
@@ -217,8 +255,9 @@ check_supplies
 check_constraints 4_scan
 
 # chain trace
-# Each chain is read back from its scan_out port through the scan inputs to
-# its scan_in port, across any buffer that repair put on the way.
+# Each chain is read back from its scan_out port through its scan_mode gate
+# and the scan inputs to its scan_in port, across any buffer that repair
+# put on the way.
 proc scan_driver {net} {
     while 1 {
         foreach bterm [$net getBTerms] {
@@ -230,8 +269,10 @@ proc scan_driver {net} {
         }
         if {$driver eq ""} { return "" }
         set inst [$driver getInst]
-        if {[[$inst getMaster] getName] in $::scan_masters} { return [list flop $inst] }
-        if {![string match *buf* [[$inst getMaster] getName]]} { return "" }
+        set master [[$inst getMaster] getName]
+        if {$master in $::scan_masters} { return [list flop $inst] }
+        if {[string match sg13g2_and2_* $master]} { return [list gate $inst] }
+        if {![string match *buf* $master]} { return "" }
         set net [[$inst findITerm A] getNet]
     }
 }
@@ -242,11 +283,13 @@ set order_file [open $build_dir/reports/4_scan_order.txt w]
 set traced 0
 foreach order $chains index {0 1 2 3 4 5 6 7} {
     set port_net [[$block findBTerm "scan_out\[$index\]"] getNet]
-    set buffer ""
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+    set source [scan_driver $port_net]
+    if {[lindex $source 0] ne "gate"} { fail "scan_out\[$index\] has no scan_mode gate" }
+    set gate [lindex $source 1]
+    if {[scan_driver [[$gate findITerm B] getNet]] ne [list port scan_mode]} {
+        fail "the gate [$gate getName] of scan_out\[$index\] does not take scan_mode"
     }
-    set source [scan_driver [[$buffer findITerm A] getNet]]
+    set source [scan_driver [[$gate findITerm A] getNet]]
     set trace {}
     while {[lindex $source 0] eq "flop"} {
         lappend trace [lindex $source 1]
@@ -270,7 +313,7 @@ foreach order $chains index {0 1 2 3 4 5 6 7} {
         puts $order_file "$index [incr position] [string map {\\ {}} [$inst getName]]"
     }
     incr traced [llength $trace]
-    puts [format "chain %d on %-8s %5d flops, ends on %s" $index $clocks [llength $trace] $last_name]
+    puts [format "chain %d on %-8s %5d flops, ends on %s, gated by %s" $index $clocks [llength $trace] $last_name [$gate getName]]
 }
 close $file
 close $order_file

@@ -28,7 +28,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+reason = "scan chains are stitched after placement, where each scan_out is gated by scan_mode; the RTL ties scan_out low"
 
 [[crossing]]
 scheme = "synchroniser"
