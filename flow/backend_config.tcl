@@ -3,20 +3,42 @@
 # clock tree
 # The kit has no clock buffers, so the tree uses the plain ones. Liberty's
 # fanout limit of 8 also binds the tree, so no leaf cluster may exceed it.
-# With sg13g2_buf_16 in the list the builder took it for nearly every
-# buffer, about 0.1 mm2, so only the root gets one.
+# The trunk ends in taps of about this many registers, each of which the
+# builder clusters into leaf buffers, and the builder's buffers for its
+# own levels stay small.
+set clock_tap_sinks 48
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set cts_root_buffer sg13g2_buf_16
+set cts_root_buffer sg13g2_buf_8
+set cts_leaf_buffer sg13g2_buf_4
 set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_cluster_diameter 80
+set cts_buffer_distance 400
 set cts_max_fanout 8
+# Clock buffers take the smallest size whose load limit (pF, estimated
+# wires and pins) covers their net. Leaves have limits of their own, since
+# their slew adds to every register's clock-to-output: a leaf sg13g2_buf_4
+# stays near 80 ps at slow up to 45 fF.
+set clock_buffer_loads {sg13g2_buf_2 0.04 sg13g2_buf_4 0.08 sg13g2_buf_8 0.16 sg13g2_buf_16 10.0}
+set clock_leaf_loads {sg13g2_buf_2 0.020 sg13g2_buf_4 0.045 sg13g2_buf_8 0.095 sg13g2_buf_16 10.0}
+
+# clock gates
+# Gates of one kind within the reach (um) share a splitter buffer, and the
+# splitters within the region reach share a region buffer on the gate
+# trunk, which has a repeater every repeater distance. A gate with more than
+# twice clock_tap_sinks registers gets taps of its own below it.
+set clock_gate_reach 200
+set clock_gate_region_reach 400
+set clock_repeater_distance 400
+# Groups and channels that arrive early are trimmed with delay buffers in
+# front of their driver, each worth about the pad delay (ns, slow).
+set clock_pad_buffer sg13g2_buf_2
+set clock_pad_delay 0.09
 
 # SRAM clock branch
 # The macros' clock pins are fed this far ahead of the register mean at the
 # slow corner, within the tolerance, from a tap on the register tree.
-set sram_clock_lead 0.50
-set sram_clock_tolerance 0.08
+set sram_clock_lead 0.55
+set sram_clock_tolerance 0.05
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_pin A_CLK
 # The clock check fails where the measured lead leaves this band.
