@@ -496,7 +496,6 @@ module pic
     pic_re_out u_re_out (
         .clk(clk_pic),
         .rst_n(rst_n),
-        .scan_en(scan_en),
         .send_start(send_start),
         .send_finished(send_finished),
         .out_grid_read(out_grid_read),
@@ -531,7 +530,6 @@ module pic
     pic_ctrl u_ctrl (
         .clk(clk_pic),
         .rst_n(rst_n),
-        .scan_en(scan_en),
         .strobe_in(strobe_in),
         .strobe_accept(strobe_accept),
         .apply_pending(apply_pending),
