@@ -563,8 +563,9 @@ Release 1.3 added the same gates by an ECO on release 1.2's routed database
 (commit 3422a3b).
 
 Clock gates (``pic_clock_gate`` around ``sg13g2_slgcp_1``) cover the
-register file entries, the metric registers, idle lanes, the phasor tables
-and the ring shadow.
+register file entries, the metric registers, idle lanes, the phasor tables,
+the ring shadow, the configuration, status and loss counter registers of
+``u_ctrl`` and the output FIFO entries.
 
 Memories
 --------
@@ -669,12 +670,14 @@ that the macro's input hold time of up to 1.05 ns needs.
 Clock tree
 ----------
 
-``clk_pic`` reaches 4,387 ungated registers, 75 clock gates with 3,760
-registers behind them, and the eight SRAM clock pins. Release 1.4 builds the
-tree in three parts. Our script builds the trunk from the floorplan, down to
-one tap buffer for each region of a channel. The tool builds the leaf levels
-under each tap and under each clock gate. The SRAM branch hangs from the
-trunk as before. Releases up to 1.3 used the tool's tree throughout (17
+``clk_pic`` reaches about 3,680 ungated registers, 92 clock gates with about
+4,470 registers behind them, and the eight SRAM clock pins (release 1.3 had
+4,387 ungated registers and 75 gates; the sink counts below are release
+1.3's). Release 1.4 builds the tree in three parts. Our script builds the
+trunk from the floorplan, down to one tap buffer for each group of about 48
+registers, and a separate trunk for the clock gates. The tool builds the
+leaf levels under each tap and under each clock gate. The SRAM branch hangs
+from the trunk as before. Releases up to 1.3 used the tool's tree throughout (17
 levels, nearly all ``sg13g2_buf_8``), which cost power and setup (Power,
 below).
 
@@ -700,10 +703,11 @@ below).
      - 345
      - ring, control, grid read registers
 
-The trunk starts at a root buffer beside the ``clk_pic`` pin (x = 854 um) in
-the south corridor. One branch goes north into the stream channel, the other
-north through the stream channel and the center corridor into the lane
-channel. In each channel a balanced split (west and east halves, then
+The trunk starts at three root buffers beside the ``clk_pic`` pin (x = 854
+um) in the south corridor. One drives the stream channel and the south
+corridor, one goes north through the stream channel and the center corridor
+into the lane channel, and the third feeds only the clock gates, so that
+hanging or trimming a gate never loads the register trunk. In each channel a balanced split (west and east halves, then
 columns) ends in tap buffers. The columns are cut so that every tap serves
 about the same number of sinks, and each tap is placed at the centroid of
 its sinks, so the trees below the taps have the same depth. The stream
@@ -732,12 +736,25 @@ about 680 by 230 um, needs a buffer level under its gate, and a lane (464
 registers) three. Each gate is placed at the legal site nearest the centroid
 of its group, on the side that holds most of its registers, and hangs from
 the trunk level at which the gate and its subtree arrive with the ungated
-registers. Gates that hang together share a splitter buffer, one for each
-eight. The tool balances none of this across nets, so the script measures
-the arrivals by group after the leaf trees are built and moves a group up
-or down the trunk until its mean lies within half a stage of the ungated
-mean. A group that spans several regions (``u_phasor_gen``'s 208 registers)
-is measured against the mean of all ungated registers.
+registers. Gates of one kind within 200 um share a splitter buffer (at most
+eight gates), the splitters within 400 um share a region buffer, and each
+region is reached from the gate root over ``sg13g2_buf_8`` repeaters at
+most 400 um apart. A gate with more than 96 registers (the two lanes and
+``u_phasor_gen``'s current table) drives a buffer beside it that feeds taps
+of its own, which took a lane from five buffer levels below its gate to
+three.
+
+The tool balances none of this across nets, so the script measures the
+arrivals by group after the leaf trees are built, at slow on placement
+parasitics. The lanes' gated registers arrive last, so every earlier
+channel, tap and gate group gets delay buffers (``sg13g2_buf_2``, about
+0.1 ns each at slow) in front of its driver until its mean lies within
+half a step of the ungated mean, in up to three rounds. A trim only ever
+adds delay, so it cannot aim earlier than a tap can deliver, which is what
+made the first tree's tapping loop diverge. A group that spans several
+regions (``u_phasor_gen``'s 208 registers) is measured against the mean of
+all ungated registers. A clock net left with more than eight loads is split
+among copies of its driver.
 
 ``clk_ring`` keeps the tool's tree with the same small buffers. It runs at
 20 MHz and has 281 sinks and one gate.
@@ -1011,17 +1028,60 @@ The internal energy of the kit's buffers grows with their size, about
      - 6,700 ``sg13g2_buf_1`` on data nets take 1.6 mW and 691 hold cells
        0.24 mW
      - 0.2 to 0.5 mW
-   * - Clock gates on the status and configuration registers (RTL, held
-       in reserve)
-     - ``u_ctrl``'s ``status_hold``, ``cfg_cells``, ``pend_cells`` and
-       ``loss_count``, 434 flops at about 5 uW, load on a handful of cycles
-       a subframe
-     - about 2 mW
+   * - Clock gates on registers that load in few cycles (RTL)
+     - ``u_ctrl``'s status, loss counters and both configuration copies
+       (447 flops) and ``u_re_out``'s FIFO entries (264), at about 5 uW a
+       flop clocked and 0.9 uW gated, less 2 uW for each of 17 gates
+     - 2.8 mW, and up to 1.5 mW more in leaf buffers
 
 The first three levers are the tree, 7.7 to 10.4 mW together, and would
-take the block to 47.1 to 49.8 mW. The RTL lever is held back, because the RTL is
-frozen and the tree alone should meet the target, and it is taken only if
-the tree falls short.
+take the block to 47.1 to 49.8 mW. The tree-stage estimates of the first
+designed trees (``runs/release_1_4``) came out at 47.5 to 50.6 mW, and the
+routed block has drawn about 1.6 mW more than its tree-stage estimate, so
+the tree alone left too little margin and the RTL lever was taken too.
+
+Release 1.4 puts the registers that release 1.3 clocked in every cycle,
+although they load in a few, behind clock gates of their own. Each gate
+opens when its register loads, so the block does the same in every cycle.
+The gates in ``u_ctrl`` also open while ``clk_pic`` is in reset, as the
+phasor tables' gate does, so that the reset clears these registers in a
+simulation where the reset net saw no edge. A loss counter's gate opens on
+its own event and the counter holds at 65,535 by itself, so that no gate
+enable comes from a register behind a gate.
+
+.. list-table:: Registers behind the new clock gates
+   :header-rows: 1
+
+   * - Registers
+     - Flops
+     - Gates
+     - Enable
+     - Release 1.3 mW
+   * - ``u_ctrl`` pending configuration
+     - 93
+     - 1
+     - configuration request taken
+     - 0.483
+   * - ``u_ctrl`` configuration in force
+     - 88
+     - 1
+     - pending configuration applied
+     - 0.454
+   * - ``u_ctrl`` ``status_hold``
+     - 170
+     - 1
+     - capture request taken
+     - 0.898
+   * - ``u_ctrl`` loss counters
+     - 96
+     - 6
+     - the counter's own loss event
+     - 0.509
+   * - ``u_re_out`` FIFO entries
+     - 264
+     - 8
+     - a return written into the entry
+     - 1.152
 
 Targets
 ~~~~~~~
@@ -1053,3 +1113,30 @@ run, and sign-off checks each one as a goal of ``signoff/pic.toml``.
      - +0.058
      - at least +0.04
      - as release 1.3's target
+   * - ``clock_skew_ns`` (register spread at slow)
+     - 0.736
+     - at most 0.55
+     - the designed tree's 0.278 ns at the tree stage, and up to 0.27
+       ns more from the routed clock wires (release 1.3 went from 0.408
+       to 0.736 ns)
+   * - ``clock_latency_ns`` (mean insertion at slow)
+     - 2.285
+     - at most 2.55
+     - the designed tree's 2.476 ns at the tree stage, plus the 0.02 ns
+       that routing added in release 1.3
+   * - Clock buffers of ``clk_pic``
+     - 2,077 (``_8`` and ``_16``)
+     - at most 2,100, no ``_8`` or ``_16`` at a leaf
+     - the designed tree's 1,998 at the tree stage
+   * - Cells from the ``clk_pic`` pin to a register
+     - 13 to 17
+     - at most 18, delay buffers included
+     - the designed tree's 12 to 18 at the tree stage
+
+The clock figures come from the designed tree at the tree stage on release
+1.3's placement (``runs/release_1_4``), before the first full run. They
+show that the tree does not reach the plan's lower insertion: the gated
+groups, the lanes above all, need about 2.4 ns from the pin through the gate
+trunk, the gate and their own taps, and every ungated tap is trimmed to
+meet them. The tree keeps the plan's aims of a smaller spread and less
+clock power.

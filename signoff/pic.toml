@@ -50,3 +50,31 @@ reason = "the shadow is held from ring_update until the acknowledge, and clk_pic
 scheme = "qualified"
 from = ["u_ctrl.status_hold"]
 reason = "the holding register is loaded on the synchronized capture request and the ring reads it after the synchronized acknowledge"
+
+# Release 1.4 targets, set in the specification (Power) before the first
+# full run. The locked limits stay as they are.
+[[goal]]
+figure = "power_mw"
+max = 51.7
+
+[[goal]]
+figure = "clock_power_mw"
+max = 11.6
+
+# no timing margin is traded for power
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.399
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.04
+
+# clock tree figures from the designed tree at the tree stage
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.55
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.55
