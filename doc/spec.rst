@@ -564,8 +564,7 @@ Release 1.3 added the same gates by an ECO on release 1.2's routed database
 
 Clock gates (``pic_clock_gate`` around ``sg13g2_slgcp_1``) cover the
 register file entries, the metric registers, idle lanes, the phasor tables,
-the ring shadow, the configuration, status and loss counter registers of
-``u_ctrl`` and the output FIFO entries.
+and the ring shadow.
 
 Memories
 --------
@@ -670,10 +669,8 @@ that the macro's input hold time of up to 1.05 ns needs.
 Clock tree
 ----------
 
-``clk_pic`` reaches about 3,680 ungated registers, 92 clock gates with about
-4,470 registers behind them, and the eight SRAM clock pins (release 1.3 had
-4,387 ungated registers and 75 gates; the sink counts below are release
-1.3's). Release 1.4 builds the tree in three parts. Our script builds the
+``clk_pic`` reaches 4,387 ungated registers, 75 clock gates with 3,760
+registers behind them, and the eight SRAM clock pins. Release 1.4 builds the tree in three parts. Our script builds the
 trunk from the floorplan, down to one tap buffer for each group of about 48
 registers, and a separate trunk for the clock gates. The tool builds the
 leaf levels under each tap and under each clock gate. The SRAM branch hangs
@@ -1038,9 +1035,12 @@ The first three levers are the tree, 7.7 to 10.4 mW together, and would
 take the block to 47.1 to 49.8 mW. The tree-stage estimates of the first
 designed trees (``runs/release_1_4``) came out at 47.5 to 50.6 mW, and the
 routed block has drawn about 1.6 mW more than its tree-stage estimate, so
-the tree alone left too little margin and the RTL lever was taken too.
+the tree alone leaves little margin. The RTL lever below was therefore
+written and passed the bench, coverage and mutant bars, but its netlist
+stops timing-driven global placement in the tool (``runs/release_1_4``), so
+the RTL stays frozen until that is resolved.
 
-Release 1.4 puts the registers that release 1.3 clocked in every cycle,
+The lever puts the registers that release 1.3 clocked in every cycle,
 although they load in a few, behind clock gates of their own. Each gate
 opens when its register loads, so the block does the same in every cycle.
 The gates in ``u_ctrl`` also open while ``clk_pic`` is in reset, as the
@@ -1049,7 +1049,7 @@ simulation where the reset net saw no edge. A loss counter's gate opens on
 its own event and the counter holds at 65,535 by itself, so that no gate
 enable comes from a register behind a gate.
 
-.. list-table:: Registers behind the new clock gates
+.. list-table:: Registers that the RTL lever puts behind clock gates
    :header-rows: 1
 
    * - Registers
