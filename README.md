@@ -17,59 +17,49 @@ The specification is `doc/spec.rst`, what the ports and the ring show is in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
 the modem top needs is in `doc/integration.rst`.
 
+## Release 1.4, in progress
+
+Release 1.4 lowers the block's power at the same outline, pins, function and
+timing margins, so that it swaps in for release 1.3 at the modem top. Its
+targets were set in the specification (Power) before the first full run and
+stand as goals in `signoff/pic.toml`: at most 51.7 mW on the sustained
+workload (10% below release 1.3's 57.47 mW), at most 11.6 mW in the clock
+network, and setup and hold no worse than release 1.3's. The main lever is a
+`clk_pic` tree designed from the floorplan in place of the tool's
+(specification, Clock tree), and `runs/power` breaks release 1.3's power
+down by kind, unit, clock level and register group.
+
+The head of the repository also builds the `scan_out` gates of release 1.3
+at scan stitching, so the release 1.3 ECO (`eco/`, `signoff/pic_eco.toml`)
+is no longer in it. Release 1.4 has not been signed off yet, and the state of
+its work is in the closed and open lists below.
+
 ## Release 1.3
 
-Release 1.3 is commit 3422a3b. What ships is the database of its ECO
-(`eco/scan_out.tcl`), which gates every `scan_out` with `scan_mode` on
-release 1.2's routed database, so that the ports are low in functional
-mode. From a fresh clone with an empty `build/` and an empty HOME, `make
-signoff THREADS=12 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` rebuilt release
-1.2's database from the frozen RTL and flow, built the ECO on it, and ended
-both sign-off runs with SIGNOFF PASS in 122 minutes on a 15-core
-machine:
+Release 1.3 is commit 3422a3b, the latest release, and stays buildable from
+that commit. What ships is the database of its ECO (`eco/scan_out.tcl` at
+that commit), which gates every `scan_out` with `scan_mode` on release 1.2's
+routed database, so that the ports are low in functional mode. From a fresh
+clone with an empty `build/` and an empty HOME, `make signoff THREADS=12
+ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` rebuilt release 1.2's database from
+the frozen RTL and flow, built the ECO on it, and ended both sign-off runs
+with SIGNOFF PASS in 122 minutes on a 15-core machine
+(`runs/release_1_3`):
 
 - `signoff/pic.toml` on release 1.2's database: `SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`
 - `signoff/pic_eco.toml` on the ECO's database: `SIGNOFF PASS pic_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record`
 
-The project's own checks of the final layout, the hand-off set built from
-the ECO's database, its checks and their planted faults, and the planted
-faults of the final-layout checks passed in the same run, so `make signoff`
-exited without error (`runs/release_1_3`). The lock check had nothing to
-compare in the clone; run in the project's working tree it passes for both
-configurations.
+Releases 1.1 (1fe33d3) and 1.2 (bffa405) stay buildable from their own
+commits. The figures below are release 1.3's, from that run, unless a row
+names another.
 
-Release 1.3 differs from release 1.2 (bffa405, `runs/release_1_2`) only in
-the ECO:
-
-- Each `scan_out[i]` is its old port buffer's output ANDed with
-  `scan_mode` and buffered again at the port. Eight gates, eight port
-  buffers and one `scan_mode` buffer were added, no start cell moved, and
-  26 nets were routed, all within 40 um of the scan ports. The ECO's own
-  targets, set from the patch before it was run, are in the specification
-  (Release 1.3 ECO).
-- The ECO's functional constraints are the frozen ones with the false path
-  to `scan_out` taken out (`eco/pic.func.sdc.patch`), since no path reaches
-  those ports in functional mode any more.
-- The four-state check judges all eight `scan_out` ports on the ECO's
-  netlist (`eco/xcheck_scan_out.patch`, applied to a copy by `make
-  eco-xcheck`). It fails on release 1.2's netlist (`make
-  eco-xcheck-before`) and passes on the ECO's.
-
-The flow's scripts changed only in comments (and the check at revision
-0.1.4 now takes each mode's constraints from the flow's settings, so that
-it times the ECO with its own copy), and the release run rebuilt
-release 1.2's final database byte for byte (its DEF has the same SHA-256 as
-release 1.2's). Releases 1.1 (1fe33d3) and 1.2 (bffa405) stay buildable
-from their own commits.
-
-The repository contains the RTL (frozen at c25c345), the flow that builds
-release 1.2's layout, the ECO that turns it into release 1.3's, the
-hand-off set built from the ECO's database (`make handoff` on its folder:
+The repository contains the RTL (frozen at c25c345), the flow, the hand-off
+set that `make signoff` builds from the final database (`make handoff`:
 GDS, LEF with antenna figures, netlists with and without supplies, SPEF at
 slow, typical and fast, SDC of both modes, slow and fast Liberty), the
 specification, interface and integration notes, the testbench and model,
-and the run records. All figures below are the ECO's from the release run
-unless a row names another.
+and the run records. The table gives release 1.3's figures, from the ECO's
+database in its release run unless a row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -156,7 +146,7 @@ Open:
 
 The project needs the installed `signoff` command (the sign-off; only
 SIGNOFF PASS counts), Yosys with read_slang, OpenROAD, Verilator, Icarus
-Verilog, KLayout and Python 3 with pytest, GNU patch, and the IHP SG13G2 kit in
+Verilog, KLayout and Python 3 with pytest, and the IHP SG13G2 kit in
 `$PDK_ROOT`. `.ci/run` installs the Debian and Python parts.
 
 ## Test command
@@ -170,29 +160,28 @@ lock,design,bench,coverage,mutants`, and takes the flow through placement
 and scan stitching, failing on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply. It then runs the
 floorplan check, the scan shift simulation, `signoff run --early` on the
-placed database and the four-state check of the synthesized netlist, and
-checks that the ECO's patch to the four-state check still applies.
+placed database and the four-state check of the synthesized and the
+stitched netlists, with all eight `scan_out` ports judged, and a copy of
+the stitched netlist with one `scan_out` gate bypassed must fail that check
+on `scan_out` alone.
 
-`make signoff` rebuilds release 1.2's layout (clock tree, routing, ECO,
-last fixes, fill, stream) and signs it off with `signoff/pic.toml`. In the
-meantime it builds the release 1.3 ECO on that database (`make eco-gds`,
-in `build/eco`), its views and hand-off set, runs the project's own checks
-on the ECO's layout and netlist (TopMetal2, clock tree figures and SRAM
-clock lead, floorplan, scan shift, four-state with and without `scan_out`
-judged, SRAM read registers, and the planted faults of these checks), and
-signs the ECO off with `signoff/pic_eco.toml`. After that it times the
-ECO's layout at the kit's cell Liberty revision 0.1.4 (`make
-check-liberty`, which fails on any negative slack), checks the hand-off
-set (`make handoff-check`: LEF against GDS, pin table, read-back in plain
-OpenSTA, Liberty against flat timing) with its planted faults (`make
-handoff-faults`), and compares flat timing with derates and at revision
-0.1.4 against the models (`make handoff-derates`). The two sign-off runs
-share the machine, each with half of `THREADS`. Every check runs even
-after one fails. The release 1.3 run took 122 minutes at 12 threads on
-a 15-core machine, and `make signoff` runs outside CI. `make worst-paths`
-prints the three worst setup and hold paths of the ECO's last sign-off run,
-and `make eco-pictures` draws the ECO's layout and
-its region.
+`make signoff` rebuilds the layout (synthesis, floorplan, power grid,
+placement, scan stitching, clock tree, routing, ECO, last fixes, fill,
+stream) and signs it off with `signoff/pic.toml` in the background. Beside
+it, on three threads of its own, it builds the views and the hand-off set
+and runs the project's own checks of the final layout and netlist
+(TopMetal2, clock tree figures and SRAM clock lead, floorplan, scan shift,
+four-state, SRAM read registers, and the planted faults of these checks).
+After the sign-off run it times the layout at the kit's cell Liberty
+revision 0.1.4 (`make check-liberty`, which fails on any negative slack),
+checks the hand-off set (`make handoff-check`: LEF against GDS, pin table,
+read-back in plain OpenSTA, Liberty against flat timing) with its planted
+faults (`make handoff-faults`), compares flat timing with derates and at
+revision 0.1.4 against the models (`make handoff-derates`), and breaks the
+sign-off power down (`make power-breakdown`). Every check runs even after
+one fails. `make signoff` runs outside CI; release 1.3's run took 122
+minutes at 12 threads on a 15-core machine. `make worst-paths` prints the
+three worst setup and hold paths of the last sign-off run.
 
 ## Layout of the repository
 
@@ -204,9 +193,8 @@ its region.
 | `tests/unit/`, `tests/xcheck/` | register file unit bench, four-state gate-level check (Icarus) |
 | `constraints/` | SDC for `func` and `shift` |
 | `flow/` | the flow's Tcl library and stage scripts, driven by the Makefile |
-| `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, timing at Liberty revision 0.1.4, SRAM read registers, hand-off set, pin table, worst paths, pictures |
-| `eco/` | the release 1.3 ECO: its script, the patches to the constraints and the four-state check, their make rules and the region picture |
-| `signoff/` | sign-off configurations of release 1.2 (`pic.toml`) and of the ECO (`pic_eco.toml`); `pic.limits.toml` is the locked specification |
+| `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, timing at Liberty revision 0.1.4, SRAM read registers, hand-off set, pin table, worst paths, pictures, power breakdown and the flow's power estimate |
+| `signoff/` | sign-off configuration (`pic.toml`, with the release 1.4 goals); `pic.limits.toml` is the locked specification |
 | `runs/` | run table, records, pictures and report excerpts |
 | `doc/` | specification, interface, design review, integration notes and the generated pin table |
 
