@@ -162,3 +162,50 @@ stage completed, but at +0.218 ns (0.1.3) and +0.048 ns (0.1.4) against
 +0.606 and +0.604 ns for the frozen RTL, which the release's setup targets
 cannot spare. The two RTL changes were therefore taken out again (a76a52f)
 and the first full run was made with the frozen RTL.
+
+The stop comes from the canceller's fence. ``u_phasor_gen`` was left free
+and settled in the corridor at the fence's north-east corner, and global
+placement clamped the canceller's phasor readers to that corner, so that
+14 loads of one select net (``u_cancel.g739``, 82 loads) sat on a single
+point. The resizer's buffering finds no wire step between loads at one
+point, and its options are cut at the fanout limit of 8, so it stops.
+Moving the stacked cells apart by one site let the same call finish with
+14 buffers. The frozen RTL's netlist has the same stacking, smaller (9 and
+8 loads on a point). Fencing ``u_phasor_gen`` together with the canceller
+avoids the stop, and on the gated netlist placement then read +0.611 and
++0.608 ns, against +0.606 and +0.604 for the frozen RTL. The canceller's
+fence grows from 721.6 to 901.6 um, and the input fence shrinks from
+730.5 to 640.5 um, its density rising from 0.69 to 0.79.
+
+That combination (RTL gates and the wider fence, on the designed tree) was
+taken through the tree stage and global route at 3 threads beside the
+first full run:
+
+.. list-table:: Gated RTL with the wider fence, against the first full run
+   :header-rows: 1
+
+   * - Figure
+     - Frozen RTL (first full run)
+     - Gated RTL, wider fence
+   * - Tree stage setup WNS, 0.1.3 / 0.1.4
+     - +0.201 / +0.112
+     - +0.739 / +0.605
+   * - Register insertion at slow, mean (spread)
+     - 2.476 (0.278)
+     - 2.613 (0.239)
+   * - ``clk_pic`` buffers (``_16``, ``_8``, ``_4``, ``_2``)
+     - 43, 358, 1,309, 288
+     - 53, 370, 1,274, 444
+   * - Global route setup WNS, 0.1.3 / 0.1.4
+     - +0.143 / -0.011
+     - +0.190 / -0.010
+   * - Global route hold WNS, 0.1.3 / 0.1.4
+     - +0.059 / +0.034
+     - +0.042 / +0.021
+   * - Power estimate at the tree stage, total / sequential / clock (mW)
+     - 50.0 / 25.6 / 12.3
+     - 48.6 / 23.7 / 12.3
+
+The gated netlist matches only 174,450 of the 221,283 pins of release
+1.3's activity, so its estimate is the rougher of the two. Its mean
+insertion is over the 2.55 ns target set for the frozen RTL's tree.
