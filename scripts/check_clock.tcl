@@ -212,6 +212,10 @@ foreach clock [all_clocks] {
 # SRAM clock lead
 # The lead is held to the plan at the slow corner and reported at the others.
 set mean [mean_clock_arrival clk_pic]
+# The band is the specification's, 0.35 to 0.65 ns at slow. It does not
+# follow the tree's tap target, which may sit anywhere inside it.
+set sram_lead_least 0.35
+set sram_lead_most 0.65
 set earliest ""
 foreach inst [lsort [lmap inst [macro_instances] {$inst getName}]] {
     set pin [get_pins $inst/$sram_clock_pin]
@@ -224,7 +228,7 @@ foreach inst [lsort [lmap inst [macro_instances] {$inst getName}]] {
     set earliest [expr {$earliest eq "" ? $arrival : min($earliest, $arrival)}]
     set lead [expr {$mean - $arrival}]
     set verdict ""
-    if {$corner eq "slow" && $mode eq "func" && abs($lead - $sram_clock_lead) > $sram_lead_band} {
+    if {$corner eq "slow" && $mode eq "func" && ($lead < $sram_lead_least || $lead > $sram_lead_most)} {
         set verdict "FAIL "
     }
     puts $output [format "%sSRAM %s arrival %.3f ns, lead %.3f ns" $verdict $inst $arrival $lead]
