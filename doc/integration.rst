@@ -16,14 +16,30 @@ What the ports and the ring show is specified in the Boxtel-PIC interface,
 and the behaviour behind it in the Boxtel-PIC specification. Figures below
 come from the release run of release 1.3: ``make signoff`` on a fresh clone
 of commit 3422a3b, whose two sign-off runs ended in SIGNOFF PASS. What is
-handed off is built from the database of the release 1.3 ECO.
+handed off is built from the database of the release 1.3 ECO, which that
+commit builds.
+
+Release 1.4, which lowers the block's power, is not released yet. The head
+of the repository builds its layout, whose pins, outline and power grid are
+release 1.3's. Its first full run (commit bc69a0a, not signed off) shows
+what the top will have to redo when it is released:
+
+- The models and netlists, since every cell below the pins is placed again.
+- The insertion delay: the designed tree gives a ``clk_pic`` mean of 2.604
+  ns at slow (release 1.3: 2.285 ns), with a register spread of 0.336 ns
+  (0.736 ns). The top's tree must take the new mean from the new models'
+  notes.
+- The power: 51.30 mW on the sustained workload at typical (57.47 mW), so
+  about 42.8 mA, 1.48 mA per TopMetal1 strap, and a static drop of 0.109%
+  on the worse rail.
 
 Hand-off set
 ============
 
-``make signoff`` writes the set from the ECO's final database into
-``build/eco/handoff``. ``make handoff`` writes it from any final database
-into ``$(BUILD)/handoff`` (``build/pic/handoff`` for release 1.2's).
+``make handoff`` writes the set from a final database into
+``$(BUILD)/handoff``. At release 1.3's commit ``make signoff`` writes it from
+the ECO's database into ``build/eco/handoff``, and at the head from the
+layout into ``build/pic/handoff``.
 
 .. list-table:: Hand-off files
    :header-rows: 1

@@ -1109,6 +1109,10 @@ run, and sign-off checks each one as a goal of ``signoff/pic.toml``.
      - +0.399
      - at least +0.399
      - no margin is traded for power
+   * - Setup at cell Liberty revision 0.1.4 (``make check-liberty``)
+     - +0.167
+     - at least +0.167
+     - no margin is traded for power
    * - ``hold_slack_ns`` (fast, both modes)
      - +0.058
      - at least +0.04

@@ -427,6 +427,66 @@ the core left beside the macros and their halos).
      - 1,100,602
      - 56.2%
      - 3422a3b
+   * - ``release_1_4``, tree 1 on release 1.3's placement
+     - tree stage; register spread 0.935 ns, the gates' tapping diverged
+     - +0.356 (0.1.4 +0.246)
+     - 0
+     - +0.062
+     - not routed
+     - n/a
+     - 1,062,928
+     - 54.3%
+     - working tree before 92f9d65
+   * - ``release_1_4``, round 2e on release 1.3's placement
+     - global route; spread 0.244 ns at the tree stage, clock 12.2 mW estimated
+     - +0.211 (0.1.4 -0.015)
+     - 0
+     - +0.031
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - working tree before 92f9d65
+   * - ``release_1_4``, load sizing pass at global route on release 1.3's tree
+     - global route, pass dropped
+     - +0.149 (0.1.4 -0.120)
+     - 0
+     - -0.012
+     - 0
+     - n/a
+     - 1,106,853
+     - 56.5%
+     - working tree at 4fa26af
+   * - ``release_1_4``, RTL clock gates
+     - placement stopped (RSZ-2008)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - ab2af5a
+   * - ``release_1_4``, RTL clock gates with ``u_phasor_gen`` in the canceller's fence
+     - global route, 3 threads
+     - +0.190 (0.1.4 -0.010)
+     - 0
+     - +0.042
+     - 0
+     - n/a
+     - n/a
+     - 54.3%
+     - ab2af5a with the fence change
+   * - ``release_1_4``, first full run (``make signoff`` in the working tree)
+     - SIGNOFF FAIL pic on two goals (clock power 12.64 mW, insertion 2.604 ns); 51.30 mW; project checks, LIBERTY-0.1.4 and hand-off pass; clock check fails at the specification's band
+     - +0.435 (sign-off), +0.183 (0.1.4)
+     - 0
+     - +0.056 (sign-off), +0.045 (0.1.4)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,072,187
+     - 54.7%
+     - bc69a0a
 
 Each folder holds the record of its runs:
 
@@ -464,6 +524,15 @@ Each folder holds the record of its runs:
 - ``release_1_2/release.rst``: repairs at both revisions, SRAM read
   registers at the pin edge, hold in shift mode, the trial, and the release
   runs.
+- ``power/release_1_3.rst``: release 1.3's power by kind, unit, clock level
+  and register group, and the cells that each flow stage added; the same
+  tables for release 1.4's first full run are in
+  ``power/release_1_4_first_run``.
+- ``release_1_4/trial.rst``: the designed clock tree's rounds, the repair
+  study at placement, the load sizing pass, and the RTL clock gates with the
+  placement stop that they caused and its cause.
+- ``release_1_4/first_run.rst``: the first full run of release 1.4, its
+  figures against release 1.3 and the targets, and its misses.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.

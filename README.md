@@ -22,17 +22,35 @@ the modem top needs is in `doc/integration.rst`.
 Release 1.4 lowers the block's power at the same outline, pins, function and
 timing margins, so that it swaps in for release 1.3 at the modem top. Its
 targets were set in the specification (Power) before the first full run and
-stand as goals in `signoff/pic.toml`: at most 51.7 mW on the sustained
-workload (10% below release 1.3's 57.47 mW), at most 11.6 mW in the clock
-network, and setup and hold no worse than release 1.3's. The main lever is a
-`clk_pic` tree designed from the floorplan in place of the tool's
-(specification, Clock tree), and `runs/power` breaks release 1.3's power
-down by kind, unit, clock level and register group.
+stand as goals in `signoff/pic.toml`. The main lever is a `clk_pic` tree
+designed from the floorplan in place of the tool's (specification, Clock
+tree, and `runs/release_1_4/clock_tree.png`), and `runs/power` breaks
+release 1.3's power down by kind, unit, clock level and register group.
+The head also builds the `scan_out` gates of release 1.3 at scan stitching,
+so the release 1.3 ECO (`eco/`, `signoff/pic_eco.toml`) is no longer in it.
 
-The head of the repository also builds the `scan_out` gates of release 1.3
-at scan stitching, so the release 1.3 ECO (`eco/`, `signoff/pic_eco.toml`)
-is no longer in it. Release 1.4 has not been signed off yet, and the state of
-its work is in the closed and open lists below.
+Release 1.4 is not signed off. Its first full run, `make signoff THREADS=12
+ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` in the working tree at commit
+bc69a0a (a rehearsal, not a release run from a fresh clone), ended with
+`SIGNOFF FAIL pic (not signed off): 28 passed; failed: goals` on two clock
+goals, and the clock check fails on one SRAM lead once its band is the
+specification's again (`runs/release_1_4/first_run.rst`). All three stand in
+`signoff/pending`. The commits after bc69a0a change only documents, records
+and the clock check's band.
+
+| Target | Release 1.3 | Release 1.4 target | First full run (bc69a0a) |
+|---|---|---|---|
+| Power, typical corner, workload | 57.47 mW | at most 51.7 mW | 51.30 mW |
+| Clock network power | 18.67 mW | at most 11.6 mW | 12.64 mW, open |
+| Setup, func, slow (0.1.3 / 0.1.4) | +0.399 / +0.167 ns | at least the same | +0.435 / +0.183 ns |
+| Hold, fast (func, 0.1.3 / 0.1.4) | +0.058 / +0.042 ns | at least 0.04 ns | +0.056 / +0.045 ns |
+| `clk_pic` register spread at slow | 0.736 ns | at most 0.55 ns | 0.336 ns |
+| `clk_pic` mean insertion at slow | 2.285 ns | at most 2.55 ns | 2.604 ns, open |
+| `clk_pic` buffers | 2,077, all `_8` and `_16` | at most 2,100, no `_8` or `_16` leaves | 1,998, leaves `_4` and `_2` |
+| SRAM clock leads at slow | 0.487 to 0.606 ns | 0.35 to 0.65 ns | 0.492 to 0.665 ns, open |
+| Port skew, clock-pin slew (typical) | 0.354 ns, 96.2 ps | 0.5 ns, 150 ps | 0.226 ns, 88.8 ps |
+| Cells, utilization | 66,287, 56.2% | 56% | 66,003, 54.7% |
+| Static IR drop | 0.096% | 2% | 0.109% |
 
 ## Release 1.3
 
@@ -100,27 +118,47 @@ Closed: the specification, interface and review table; the RTL of every
 unit and its freeze; the reference model and the ten bench runs; coverage
 and mutant bars; the constraints of both modes; the floorplan on the final
 outline, the power grid, placement with the SRAM read registers fixed at
-their pin edges, scan chains, the clock tree with the SRAM branch and its
-taps chosen again on the routed tree, routing, the ECO and the last stage's
-repairs at both cell Liberty revisions and, for hold, in both modes; the
-SRAM clock leads, all inside the clock check's band; the flow's figures,
-which equal sign-off's because the flow reads the same cell Liberty for its
-reports (`runs/correlation`); timing at revision 0.1.4 as the project's own
-target; the hand-off set with its checks and the integration notes; the
-project's own checks of the final layout, each seen to fail once on a
-planted fault or, for the revision 0.1.4 check, on release 1.1's layout
-(`make flow-faults final-faults check-scan-fault handoff-faults`,
-`runs/liberty_revision`); the release 1.3 ECO, which holds every
-`scan_out` low in functional mode, with its own sign-off configuration and
-targets, and the four-state check of all eight `scan_out` ports on its
-netlist (`runs/release_1_3`).
+their pin edges, scan chains with the `scan_out` gates made at stitching,
+routing, the ECO stage and the last stage's repairs at both cell Liberty
+revisions and, for hold, in both modes; the flow's figures, which equal
+sign-off's (`runs/correlation`); timing at revision 0.1.4 as the project's
+own target; the hand-off set with its checks and the integration notes;
+the project's own checks of the final layout, each seen to fail once on a
+planted fault (`make flow-faults final-faults check-scan-fault
+handoff-faults xcheck-fault`, `runs/liberty_revision`); releases 1.0 to
+1.3; for release 1.4, the power breakdown of release 1.3 (`runs/power`),
+the power section and targets of the specification, the review of the new
+plan (PIC-R19 to PIC-R24), the designed clock tree, and its first full run,
+in which power (51.30 mW), setup and hold at both revisions, spread, port
+skew and slew meet their targets.
 
 Open:
 
-- The clock tree costs setup on all of the 100 worst setup paths
-  (launch later than capture by 0.12 to 0.75 ns), and every one keeps 0.399
-  ns at revision 0.1.3 and 0.167 ns at 0.1.4, so the register tree was
-  left as built (specification, clock tree section).
+- Release 1.4 misses two of its clock targets in its first full run:
+  clock network power 12.64 mW against 11.6, and mean insertion 2.604 ns
+  against 2.55. The lanes' gated registers need about 2.4 ns from the pin
+  through the gate trunk, so every other group is trimmed with delay
+  buffers to meet them, and the leaves are `sg13g2_buf_4` to keep setup
+  (review PIC-R23). Two designed trees have been tried; a third, with the
+  gated groups hung from the channel trunks and faster gated subtrees, has
+  not.
+- `u_acc_bank[3]`'s clock leads the register mean by 0.665 ns at slow in
+  that run, over the specification's band of 0.35 to 0.65 ns, because the
+  ECO stage found no tap nearer its target within 600 um on the designed
+  tree. The clock check's band had followed the tree's tap target and
+  passed it; the band is fixed now and the check fails.
+- The RTL clock gates of `u_ctrl` and `u_re_out` (17 gates, about 2.8 mW
+  estimated) passed the bench, coverage and mutant bars but their netlist
+  stops timing-driven global placement (RSZ-2008), so the RTL is still
+  frozen. The cause is the canceller's fence, and fencing `u_phasor_gen`
+  with it lets placement finish (+0.611 ns); that combination has been run
+  only to global route (`runs/release_1_4/trial.rst`).
+- The worst setup path still drives the register file's select through
+  four `sg13g2_buf_1` at fanout 8 and an `o21ai_1` into 99 fF. A load sizing
+  pass at global route fixed those paths but lost setup and hold overall
+  and was dropped. Hold padding on the SRAM inputs and on scan hops between
+  clock branches was traced (`runs/release_1_4/trial.rst`) but not changed.
+- Release 1.4 has had no release run from a fresh clone.
 - The block has no density fill, and alone it is below the kit's window
   density on Metal2 to Metal5. The integration notes ask the top to fill
   over it and to time the block again with that fill.
@@ -135,10 +173,6 @@ Open:
   spacing and deadline rules the file peaks at 30 of 32 entries. The drop
   path is run by the file's unit bench (`tests/unit`), and the top-level
   miss is listed in the review table (PIC-R5).
-- The clock tree is the tool's tree, with its root beside the south clock
-  pin, its first branch in the center corridor, buffers moved to their
-  loads across the center strip, and the SRAM branch. It is not a
-  hand-built trunk.
 - The RTL is 1.64 times the planned cell count (50,988 cells at synthesis
   against 31,000), within the size limit.
 
