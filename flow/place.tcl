@@ -49,7 +49,11 @@ set fences {}
 set region [odb::dbRegion_create $block cancel_fence]
 $region setRegionType EXCLUSIVE
 set group [odb::dbGroup_create $region cancel_group]
-set area [fence_cells $group {u_cancel}]
+# u_phasor_gen is fenced with the canceller. Left free it settles in the
+# corridor by the fence's north-east corner, and global placement stacks the
+# canceller's phasor readers on that corner, where timing-driven rebuffering
+# stops on a select net with more than 8 loads at one point (RSZ-2008).
+set area [fence_cells $group {u_cancel u_phasor_gen}]
 set width [expr {round($area / $cancel_fence_density / $fence_height * $units)}]
 set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set cancel_left [expr {$center_x - $width / 2}]
