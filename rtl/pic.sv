@@ -530,6 +530,7 @@ module pic
     pic_ctrl u_ctrl (
         .clk(clk_pic),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .strobe_in(strobe_in),
         .strobe_accept(strobe_accept),
         .apply_pending(apply_pending),

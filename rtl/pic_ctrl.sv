@@ -4,12 +4,15 @@
 // we apply a pending configuration that has waited 400 cycles, advance the
 // subframe number, restart windows and, one cycle later, count the active
 // streams. The ring's configuration and status cross through four-phase
-// handshakes whose requests are synchronized here.
+// handshakes whose requests are synchronized here. The configuration, loss
+// counter and status registers load rarely, so each group sits behind a
+// clock gate that opens on its load condition.
 module pic_ctrl
     import pic_pkg::*;
 (
     input  logic                          clk,
     input  logic                          rst_n,
+    input  logic                          scan_en,
 
     input  logic                          strobe_in,
     output logic                          strobe_accept,
@@ -130,9 +133,21 @@ module pic_ctrl
         end
     end
 
+    // The gates of the pending and applied configuration, the loss counters
+    // and the status snapshot also open in reset, so that a reset with the
+    // clock running clears them even where the reset net saw no edge.
+    logic pend_clk;
+
+    pic_clock_gate u_pend_gate (
+        .clk(clk),
+        .enable(cfg_take | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(pend_clk)
+    );
+
     // The shadow is held stable by the ring from its request until this
     // acknowledge returns, so it is loaded here without its own synchronizer.
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pend_clk or negedge rst_n) begin
         if (!rst_n) begin
             pend_cells <= '0;
             pend_reps_log2 <= '0;
@@ -140,7 +155,7 @@ module pic_ctrl
             pend_sf <= '0;
             pend_parity <= 1'b0;
             pend_tag <= '0;
-        end else if (cfg_take) begin
+        end else begin
             pend_cells <= shadow_cells;
             pend_reps_log2 <= shadow_reps_log2;
             pend_spacing <= cfg_shadow[SPACING_LSB+:10];
@@ -183,14 +198,22 @@ module pic_ctrl
     logic [7:0] cfg_tag;
     logic       frame_parity;
     logic       sf_valid;
+    logic       cfg_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    pic_clock_gate u_cfg_gate (
+        .clk(clk),
+        .enable(apply_now | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk or negedge rst_n) begin
         if (!rst_n) begin
             cfg_cells <= '0;
             cfg_reps_log2 <= '0;
             cfg_spacing <= '0;
             cfg_tag <= '0;
-        end else if (apply_now) begin
+        end else begin
             cfg_cells <= pend_cells;
             cfg_reps_log2 <= pend_reps_log2;
             cfg_spacing <= pend_spacing;
@@ -300,7 +323,7 @@ module pic_ctrl
     // strobe takes effect.
     assert property (@(posedge clk) disable iff (!rst_n) !(strobe_accept && cancel_busy));
 
-    // loss counters, saturating
+    // loss counters, saturating, each behind its own clock gate
     localparam int LOSS_COUNTERS = 6;
 
     logic [LOSS_COUNTERS-1:0] loss_event;
@@ -308,18 +331,28 @@ module pic_ctrl
 
     assign loss_event = {subframe_unstored, close_late, close_short, re_dropped, strobe_ignored, push_drop};
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int i = 0; i < LOSS_COUNTERS; i++) begin
-                loss_count[i] <= '0;
-            end
-        end else begin
-            for (int i = 0; i < LOSS_COUNTERS; i++) begin
-                if (loss_event[i] && loss_count[i] != 16'hffff) begin
-                    loss_count[i] <= loss_count[i] + 16'd1;
-                end
+    // A gate opens on its event alone and the counter holds at 65,535
+    // itself, so that no enable comes from a register behind the gate.
+    for (genvar index = 0; index < LOSS_COUNTERS; index++) begin : g_loss_count
+        logic        loss_clk;
+        logic [15:0] value;
+
+        pic_clock_gate u_gate (
+            .clk(clk),
+            .enable(loss_event[index] | ~rst_n),
+            .test_enable(scan_en),
+            .gated_clk(loss_clk)
+        );
+
+        always_ff @(posedge loss_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                value <= '0;
+            end else if (value != 16'hffff) begin
+                value <= value + 16'd1;
             end
         end
+
+        assign loss_count[index] = value;
     end
 
     // status snapshot
@@ -354,10 +387,19 @@ module pic_ctrl
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic status_clk;
+
+    pic_clock_gate u_status_gate (
+        .clk(clk),
+        .enable(capture_take | ~rst_n),
+        .test_enable(scan_en),
+        .gated_clk(status_clk)
+    );
+
+    always_ff @(posedge status_clk or negedge rst_n) begin
         if (!rst_n) begin
             status_hold <= '0;
-        end else if (capture_take) begin
+        end else begin
             status_hold <= status_now;
         end
     end
