@@ -496,6 +496,7 @@ module pic
     pic_re_out u_re_out (
         .clk(clk_pic),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .send_start(send_start),
         .send_finished(send_finished),
         .out_grid_read(out_grid_read),

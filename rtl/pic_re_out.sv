@@ -1,10 +1,12 @@
 // Output streamer: reads a grid half in RE order into the east-edge FIFO.
 // A read is issued only while a FIFO entry is free for it, counting reads
 // in flight, so the FIFO never overflows and m_axis_re_tready reaches only
-// the FIFO and the output register beside it.
+// the FIFO and the output register beside it. Each FIFO entry has its own
+// clock gate, open only when a return is written into it.
 module pic_re_out (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_en,
 
     // grid reads
     input  logic        send_start,
@@ -109,10 +111,23 @@ module pic_re_out (
 
     assign pop = (fill != 4'd0) & (~m_axis_re_tvalid | m_axis_re_tready);
 
-    always_ff @(posedge clk) begin
-        if (return_valid) begin
-            entry[write_pointer] <= {return_last, return_data};
+    // entries, each behind its own clock gate
+    for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+        logic        entry_clk;
+        logic [32:0] value;
+
+        pic_clock_gate u_gate (
+            .clk(clk),
+            .enable(return_valid & (write_pointer == 3'(index))),
+            .test_enable(scan_en),
+            .gated_clk(entry_clk)
+        );
+
+        always_ff @(posedge entry_clk) begin
+            value <= {return_last, return_data};
         end
+
+        assign entry[index] = value;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
