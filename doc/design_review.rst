@@ -261,6 +261,53 @@ yet says so.
      - A planted fault bypasses one ``scan_out`` gate in a copy of the
        netlist and must fail the check on ``scan_out`` alone.
      - Planted fault of the four-state check (``flow/faults.sh``)
+   * - PIC-R25
+     - The new clock trim at global route edits pads in the database
+       directly. Right after it, ``repair_design`` stopped on an
+       inconsistent parasitics state (EST-0104) in the trial, and it
+       still did with pad removal switched off.
+     - high
+     - Estimates are taken from placement once after the edits and before
+       the block is routed again, which clears the resizer's state.
+     - Trial global route of the third tree (repair ran through); release
+       1.4 full run
+   * - PIC-R26
+     - The ECO searched every buffer of the tree for a new SRAM tap. On a
+       replay of the trial it moved ``u_grid[3]`` (lead 0.306 ns) onto a pad
+       of ``u_ctrl``'s loss counter group 404 um away, which made that group
+       0.279 ns later and the spread 0.451 ns, and the lead 0.258 ns. With
+       every register group behind pads, no tap arrives early enough for
+       some macros at all (``u_grid[3]`` 0.148 ns at the tree stage).
+     - high
+     - The macros get a root buffer and repeater chains of their own, each
+       branch is set by pads at the tree stage and again at global route,
+       and the ECO only reads the leads.
+     - ``6_grt_clock_trim.txt`` and the clock check of the release 1.4
+       full run
+   * - PIC-R27
+     - The ECO's SRAM pads were counted with the 0.09 ns setting while a
+       pad measures about 0.105 to 0.112 ns, so a lead of 0.61 ns got a pad
+       and landed at 0.505 ns. Each pad also costs about 0.045 ns of hold
+       at that macro's inputs at fast, the thinnest hold class
+       (``u_acc_bank[2]`` at -0.013 ns on the trial's global route).
+     - medium
+     - Pads are counted with the pad delay measured on global-route
+       parasitics, in the trim only, and the ECO's hold repair follows on
+       extracted parasitics.
+     - ``6_grt_clock_trim.txt``; hold at sign-off of the full run
+   * - PIC-R28
+     - A retapped SRAM branch left its old repeaters clocked with no load.
+       The first full run retapped four branches so, and a replay left five
+       ``sg13g2_buf_8`` driving nothing.
+     - low
+     - No retap any more (PIC-R26), so no branch is left behind.
+     - ``flow/eco.tcl`` has no retap; release 1.4 full run
+   * - PIC-R29
+     - The trim report's insertion line counted the SRAM clock pins and
+       gave a spread of 0.836 ns where the registers alone spread 0.315 ns.
+     - low
+     - The line counts register clock pins only, as the tree stage does.
+     - ``6_grt_clock_trim.txt``
 
 Checked and found sound: the bank slots never clash, 28-bit sums hold
 2,048 repetitions of 17-bit values, the 36-bit metric holds 48 positions,
@@ -278,3 +325,21 @@ um of every macro, port budgets that follow the mean, and shift timing of
 ``scan_out`` with ample room. The SRAM inputs' hold (+0.058 ns at
 ``u_grid[2]``) needs a lead of at least 0.144 ns at fast to stay above 0.04
 ns, which the lead's band at slow does not bound by itself.
+
+The RTL clock gates of ``u_ctrl`` and ``u_re_out`` and the third tree
+(faster gate trunk, clock trim at global route, SRAM pads) were reviewed
+the same way, rows PIC-R25 to PIC-R29. The gated RTL was simulated against
+the frozen RTL cycle by cycle with the kit's clock gate model, about 3.6
+million cycles over six seeds with random resets, same-cycle
+configuration request and apply, loss events at 65,534 and 65,535, a
+capture request across reset release and long full-FIFO spells, with no
+mismatch, and three planted gate faults were each caught. A push into the
+entry being popped cannot happen, since a push needs fewer than eight
+entries filled and equal pointers mean none or eight. Every enable of the
+17 new gates comes from an ungated register (+2.10 ns setup at slow and
++0.447 ns hold at fast on global-route parasitics), and ``scan_en`` opens
+every gate in shift. On a replay of the trim every group came within
+0.048 ns of the ungated mean in one round, the gate trunk's slews stayed
+under 0.16 ns at slow on global-route parasitics, and no clock net had
+more than eight loads. Detailed routing, the ECO, shift timing and power
+were left to the full run.

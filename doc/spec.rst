@@ -649,6 +649,10 @@ Global placement sees no cost in a net that crosses an SRAM, although no
 signal track does. The canceller is therefore fenced to the middle of the
 stream channel, and the input stage, the sequence generator and the
 extraction to the stream channel west of it, during global placement only.
+``u_phasor_gen`` shares the canceller's fence. Left free, it settled in
+the corridor by the fence's north-east corner, and the placer stacked the
+canceller's phasor readers on that corner, 14 loads of one select net on
+one point, where the resizer's timing-driven buffering stopped (RSZ-2008).
 The canceller's accumulator word is registered once after the bank select
 in ``pic_bank_sched``, so the way from the north banks to the stream
 channel has a cycle of its own.
@@ -735,8 +739,14 @@ of its group, on the side that holds most of its registers, and hangs from
 the trunk level at which the gate and its subtree arrive with the ungated
 registers. Gates of one kind within 200 um share a splitter buffer (at most
 eight gates), the splitters within 400 um share a region buffer, and each
-region is reached from the gate root over ``sg13g2_buf_8`` repeaters at
-most 400 um apart. A gate with more than 96 registers (the two lanes and
+region is reached from the gate root over ``sg13g2_buf_16`` repeaters at
+most 1,000 um apart. The gate trunk's root, repeaters and region buffers
+are ``sg13g2_buf_8`` or ``_16``, whatever their load, because every gated
+group hangs from this trunk and every other group is trimmed to its
+latest arrival. On the first full run the trunk was sized for its load,
+and four ``sg13g2_buf_4`` stages 400 um apart took 1.07 ns from the pin to
+a region buffer. With the faster trunk the mean insertion at the tree
+stage fell from 2.61 to 1.97 ns on the gated netlist. A gate with more than 96 registers (the two lanes and
 ``u_phasor_gen``'s current table) drives a buffer beside it that feeds taps
 of its own, which took a lane from five buffer levels below its gate to
 three.
@@ -746,7 +756,16 @@ arrivals by group after the leaf trees are built, at slow on placement
 parasitics. The lanes' gated registers arrive last, so every earlier
 channel, tap and gate group gets delay buffers (``sg13g2_buf_2``, about
 0.1 ns each at slow) in front of its driver until its mean lies within
-half a step of the ungated mean, in up to three rounds. A trim only ever
+half a step of the ungated mean, in up to three rounds. Placement
+estimates take every wire at the mean of the signal layers, while the
+router puts the gate trunk's long wires on Metal4 and Metal5, and pads
+stacked on one spot move apart when they are legalized. On the first
+global route of the faster trunk the groups behind it arrived up to 0.13
+ns earlier than estimated and a group behind eleven pads 0.1 ns later, so
+the spread at slow grew from 0.23 to 0.52 ns. Global route therefore
+measures each group that hangs from a region buffer again on its own
+parasitics and moves it by whole pads toward the ungated mean, then routes
+the block again before any repair. A trim only ever
 adds delay, so it cannot aim earlier than a tap can deliver, which is what
 made the first tree's tapping loop diverge. A group that spans several
 regions (``u_phasor_gen``'s 208 registers) is measured against the mean of
@@ -768,26 +787,30 @@ release run one such net fed a ``u_re_in`` leaf round ``u_acc_bank[2]``,
 which failed sign-off's clock-pin slew at the typical corner (165.66 ps)
 and its port skew (0.535 ns).
 
-The SRAM clock pins are taken off the register tree. Each macro gets its own
-``sg13g2_buf_8`` just outside its halo at the pin edge, fed from a buffer of
-either tree above the clock gates. The lead moves that much of the macros'
-6.7 ns clock-to-output into the previous cycle, and the clock check fails
-where a lead at the slow corner falls outside 0.35 to 0.65 ns. The tap is
-chosen twice:
+The SRAM clock pins are taken off the register tree. A fourth root buffer
+beside the pin feeds them alone, and each macro gets a chain of
+``sg13g2_buf_16`` repeaters at most 1,000 um apart from that root to its own
+``sg13g2_buf_8`` just outside its halo at the pin edge. The lead moves that
+much of the macros' 6.7 ns clock-to-output into the previous cycle, and the
+clock check fails where a lead at the slow corner falls outside 0.35 to
+0.65 ns. Each branch is set to a lead of 0.55 ns by pads in front of its
+macro buffer, twice:
 
-- At the tree stage, on placement estimates, for a lead of 0.5 ns at the
-  slow corner. A routed branch can arrive later than estimated: on release
-  1.0, ``u_acc_bank[2]`` was tapped for 0.499 ns and routed to 0.343 ns.
-- In the ECO, on the routed clock wires, which the ECO keeps, so the leads
-  read there are the final ones within about 10 ps. Each branch more than
-  0.04 ns from a lead of 0.56 ns is moved. The branch delay from the tap's
-  output is fitted on the eight branches as routed (each branch's own delay
-  plus a slope on tap-to-buffer distance common to all, 16 ps per 100 um),
-  and the branch takes the tap whose predicted lead is nearest 0.56 ns, each
-  100 um of distance costing 10 ps, within 600 um. The old and new tap nets
-  are routed again with the signals.
+- At the tree stage, on placement estimates, once the register groups are
+  trimmed.
+- At global route, on the first route's parasitics, together with the gate
+  groups, so that the leads read at sign-off are within a few tens of
+  picoseconds of the aim.
 
-The ECO's target lies above the plan's 0.5 ns because the paths gain from a
+Until the first full run of release 1.4 each branch was tapped from a
+buffer of the register tree, and the ECO moved a branch to another tap on
+the routed wires. Once every register group sat behind pads, no tap
+arrived early enough for the north banks. ``u_acc_bank[3]`` kept a lead of
+0.665 ns, and ``u_grid[3]`` reached only 0.15 ns at the tree stage of the
+next trial. A fresh review (PIC-R26) also found that the ECO's search could
+tap a pad inside a trimmed gate group. The ECO now only reads the leads.
+
+The aim lies above the plan's first 0.5 ns because the paths gain from a
 longer lead and lose nothing that binds. On release 1.0 the block's worst
 setup paths were SRAM reads (``u_grid[0]`` into ``read_data``, +0.060 ns),
 the SRAM inputs held the thinnest hold margins at the fast corner (+0.044 ns
@@ -1036,9 +1059,13 @@ take the block to 47.1 to 49.8 mW. The tree-stage estimates of the first
 designed trees (``runs/release_1_4``) came out at 47.5 to 50.6 mW, and the
 routed block has drawn about 1.6 mW more than its tree-stage estimate, so
 the tree alone leaves little margin. The RTL lever below was therefore
-written and passed the bench, coverage and mutant bars, but its netlist
-stops timing-driven global placement in the tool (``runs/release_1_4``), so
-the RTL stays frozen until that is resolved.
+written, and it passed the bench, coverage and mutant bars. Its netlist
+first stopped timing-driven global placement in the tool, because
+``u_phasor_gen``, left free beside the canceller's fence, drew the
+canceller's phasor readers onto one corner (``runs/release_1_4``). With
+``u_phasor_gen`` fenced together with the canceller, the gated netlist
+places at +0.611 ns, and the lever is in the RTL from the third tree
+attempt on.
 
 The lever puts the registers that release 1.3 clocked in every cycle,
 although they load in a few, behind clock gates of their own. Each gate

@@ -16,7 +16,7 @@ backend: gds views check-clock check-gds
 cts: $(BUILD)/5_cts.odb
 
 $(BUILD)/stamps/cts.sum: $(PLACED) FORCE
-	$(call stamp,$(PLACED) flow/cts.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+	$(call stamp,$(PLACED) flow/cts.tcl flow/clock.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
 
 $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sum
 	$(call run_stage,5_cts,$(OPENROAD_ROUTE) flow/cts.tcl)
@@ -25,7 +25,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/stamps/cts.sum
 grt: $(BUILD)/6_grt.odb
 
 $(BUILD)/stamps/grt.sum: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+	$(call stamp,$(BUILD)/5_cts.odb flow/route.tcl flow/clock.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
 
 $(BUILD)/6_grt.odb: $(BUILD)/stamps/grt.sum
 	$(call run_stage,6_grt,ROUTE_STAGE=global $(OPENROAD_ROUTE) flow/route.tcl)
@@ -34,7 +34,7 @@ $(BUILD)/6_grt.odb: $(BUILD)/stamps/grt.sum
 route: $(BUILD)/7_drt.odb
 
 $(BUILD)/stamps/drt.sum: $(BUILD)/6_grt.odb FORCE
-	$(call stamp,$(BUILD)/6_grt.odb flow/route.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+	$(call stamp,$(BUILD)/6_grt.odb flow/route.tcl flow/clock.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
 
 $(BUILD)/7_drt.odb: $(BUILD)/stamps/drt.sum
 	$(call run_stage,7_drt,ROUTE_STAGE=detailed $(OPENROAD_ROUTE) flow/route.tcl)

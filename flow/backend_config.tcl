@@ -29,6 +29,13 @@ set clock_leaf_loads {sg13g2_buf_2 0.020 sg13g2_buf_4 0.045 sg13g2_buf_8 0.095 s
 set clock_gate_reach 200
 set clock_gate_region_reach 400
 set clock_repeater_distance 400
+# The gate trunk sets the latest arrival that every other group is trimmed
+# to. Its root, repeaters and region buffers are sized from this table,
+# and its repeaters stand this far apart (um): on the first full run four
+# sg13g2_buf_4 stages of 400 um took 1.07 ns from the pin to a region
+# buffer, where a wire of 1,000 um adds about 0.1 ns to a buf_16 stage.
+set clock_gate_repeater_distance 1000
+set clock_fast_loads {sg13g2_buf_8 0.10 sg13g2_buf_16 10.0}
 # Groups and channels that arrive early are trimmed with delay buffers in
 # front of their driver, each worth about the pad delay (ns, slow).
 set clock_pad_buffer sg13g2_buf_2
@@ -36,13 +43,11 @@ set clock_pad_delay 0.09
 
 # SRAM clock branch
 # The macros' clock pins are fed this far ahead of the register mean at the
-# slow corner, within the tolerance, from a tap on the register tree.
+# slow corner, from a root of their own, by pads in front of each macro's
+# buffer.
 set sram_clock_lead 0.55
-set sram_clock_tolerance 0.05
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_pin A_CLK
-# The clock check fails where the measured lead leaves this band.
-set sram_lead_band 0.15
 
 # repair after the tree
 set setup_margin 0.0

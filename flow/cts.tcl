@@ -2,72 +2,12 @@
 # at their arrival, SRAM clock branch, repair after the tree
 source flow/lib.tcl
 source flow/backend_config.tcl
+source flow/clock.tcl
 
 # clock tree helpers
 proc pin_center {iterm} {
     set box [$iterm getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# midway between early and late arrival of a rising clock, in ns
-proc pin_arrival {name clock corner} {
-    sta::worst_slack_cmd max
-    set pin [get_pins $name]
-    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $times $clock $corner]} { fail "no $clock arrival at $name ($corner)" }
-    return [sta::time_sta_ui [dict get $times $clock $corner]]
-}
-
-# Buffers of the ungated tree below the root net whose output has room for
-# one more load: {name arrival x y}
-proc clock_taps {root_net max_fanout} {
-    set block [ord::get_db_block]
-    set taps {}
-    set nets [list [$block findNet $root_net]]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {![$master isCore] || ![string match sg13g2_buf_* [$master getName]]} continue
-            set output [[$inst findITerm X] getNet]
-            if {$output eq "NULL"} continue
-            lappend nets $output
-            if {[net_loads $output] >= $max_fanout} continue
-            lassign [$inst getLocation] x y
-            set arrival [pin_arrival [$inst getName]/X clk_pic slow]
-            lappend taps [list [$inst getName] $arrival $x $y]
-        }
-    }
-    return $taps
-}
-
-proc net_loads {net} {
-    set loads 0
-    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
-    return $loads
-}
-
-# The tap nearest the wanted arrival, where 100 um of distance counts as 20 ps.
-# A tap that earlier branches have filled up is passed over.
-proc nearest_tap {taps wanted x y tried max_fanout} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set best ""
-    foreach tap $taps {
-        if {$tap in $tried} continue
-        lassign $tap name arrival tap_x tap_y
-        if {[net_loads [[[$block findInst $name] findITerm X] getNet]] >= $max_fanout} continue
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($units)}]
-        set cost [expr {abs($arrival - $wanted) + 0.0002 * $distance}]
-        if {$best eq "" || $cost < $best_cost} {
-            set best $tap
-            set best_cost $cost
-        }
-    }
-    return $best
 }
 
 proc report_sram_lead {names pin clock corner file} {
@@ -138,18 +78,6 @@ proc split_sinks {sinks parts} {
     return [concat [split_sinks [lrange $sorted 0 $cut-1] $first] [split_sinks [lrange $sorted $cut end] [expr {$parts - $first}]]]
 }
 
-proc clock_buffer {name master x y input} {
-    set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block ${name}_out]
-    $net setSigType CLOCK
-    if {$input ne ""} { [$inst findITerm A] connect $input }
-    [$inst findITerm X] connect $net
-    return $inst
-}
-
 # A trunk buffer at the centroid of its sinks, with one child for each part
 # of them, down to the taps, whose nets take the sinks themselves.
 proc build_branch {name sinks fanouts input} {
@@ -190,10 +118,10 @@ proc pin_load {iterm} {
 
 # The smallest buffer whose load limit covers the net's wire and the input
 # pins it drives now, with the leaf limits where it drives a clock pin
-proc size_buffer {inst wire} {
+proc size_buffer {inst wire {limits ""}} {
     global clock_buffer_loads clock_leaf_loads
     set load $wire
-    set limits $clock_buffer_loads
+    if {$limits eq ""} { set limits $clock_buffer_loads }
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [expr {$load + [pin_load $iterm]}]
@@ -208,86 +136,15 @@ proc size_buffer {inst wire} {
     return $load
 }
 
-# Register clock pins below a net, through buffers only
-proc registers_below {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [$inst getMaster]
-            if {[string match sg13g2_buf_* [$master getName]]} {
-                lappend nets [[$inst findITerm X] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![string match *lgcp* [$master getName]]} {
-                lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
-            }
-        }
-    }
-    return $found
-}
-
-# Slow-corner arrival at every register clock pin, by instance/pin name
-proc register_arrivals {} {
-    set found {}
-    dict for {pin corners} [dict get [::clock_arrival::latencies] clk_pic] {
-        set iterm [sta::sta_to_db_pin $pin]
-        dict set found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [sta::time_sta_ui [dict get $corners slow]]
-    }
-    return $found
-}
-
-proc mean_arrival {pins arrivals} {
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [dict get $arrivals $pin]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
-proc cell_driver {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-    return ""
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
-    fail "net [$net getName] has no driver"
-}
-
-# Register clock pins below a net, through buffers and clock gates
-proc registers_behind {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
-                lappend nets [[$inst findITerm X] getNet]
-            } elseif {[string match *lgcp* $master]} {
-                lappend nets [[$inst findITerm GCLK] getNet]
-            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
-                lappend found "[$inst getName]/CLK"
-            }
-        }
-    }
-    return $found
-}
-
 # Buffers evenly spaced along the path from (x0, y0) to (x1, y1), upright
 # first, at most the repeater distance apart. Returns the last net.
-proc repeater_chain {name net x0 y0 x1 y1} {
+proc repeater_chain {name net x0 y0 x1 y1 {distance ""} {master sg13g2_buf_8}} {
     global clock_repeater_distance
+    if {$distance eq ""} { set distance $clock_repeater_distance }
     set units [[ord::get_db_block] getDbUnitsPerMicron]
     set rise [expr {abs($y1 - $y0)}]
     set length [expr {$rise + abs($x1 - $x0)}]
-    set count [expr {int($length / ($clock_repeater_distance * $units))}]
+    set count [expr {int($length / ($distance * $units))}]
     for {set i 1} {$i <= $count} {incr i} {
         set along [expr {$length * $i / ($count + 1)}]
         if {$along <= $rise} {
@@ -297,59 +154,11 @@ proc repeater_chain {name net x0 y0 x1 y1} {
             set x [expr {$x0 + ($x1 > $x0 ? $along - $rise : $rise - $along)}]
             set y $y1
         }
-        set buffer [clock_buffer ${name}_$i sg13g2_buf_8 {*}[clear_of_macros $x $y] $net]
+        set buffer [clock_buffer ${name}_$i $master {*}[clear_of_macros $x $y] $net]
         lappend ::chain_buffers $buffer
         set net [[$buffer findITerm X] getNet]
     }
     return $net
-}
-
-proc clock_input {inst} {
-    return [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
-
-proc clock_output {inst} {
-    return [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
-}
-
-# Delay buffers beside a buffer or gate, in front of its clock input
-proc add_pads {inst count} {
-    global clock_pad_buffer clock_pads
-    set input [clock_input $inst]
-    for {set i 0} {$i < $count} {incr i} {
-        set net [$input getNet]
-        $input disconnect
-        set pad [clock_buffer clock_pad_[llength $clock_pads] $clock_pad_buffer {*}[$inst getLocation] $net]
-        $input connect [[$pad findITerm X] getNet]
-        lappend clock_pads $pad
-    }
-}
-
-proc remove_pads {inst count} {
-    global clock_pads
-    set input [clock_input $inst]
-    for {set i 0} {$i < $count} {incr i} {
-        set pad [cell_driver [$input getNet]]
-        if {$pad eq "" || $pad ni $clock_pads} return
-        set net [[$pad findITerm A] getNet]
-        set below [$input getNet]
-        $input disconnect
-        odb::dbInst_destroy $pad
-        odb::dbNet_destroy $below
-        $input connect $net
-        set clock_pads [lsearch -all -inline -not $clock_pads $pad]
-    }
-}
-
-proc pads_before {inst} {
-    global clock_pads
-    set count 0
-    set net [[clock_input $inst] getNet]
-    while {[set pad [cell_driver $net]] in $clock_pads} {
-        incr count
-        set net [[$pad findITerm A] getNet]
-    }
-    return $count
 }
 
 # Cells from the clk_pic pin to an instance's clock input
@@ -365,15 +174,6 @@ proc clock_level {inst} {
         incr level
         set iterm [$driver findITerm A]
     }
-}
-
-proc summary {values} {
-    if {![llength $values]} { return "none" }
-    set sum 0.0
-    foreach value $values { set sum [expr {$sum + $value}] }
-    return [format "%.3f to %.3f (mean %.3f, spread %.3f)" [tcl::mathfunc::min {*}$values] \
-        [tcl::mathfunc::max {*}$values] [expr {$sum / [llength $values]}] \
-        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
 
 # Scan stitching writes its own database after placement. The tree starts
@@ -490,7 +290,6 @@ foreach gate $gates {
 # region buffer, and each region is reached from the root over repeaters.
 set gate_root [clock_buffer clock_root_gate sg13g2_buf_16 $root_x $root_y [$root_bterm getNet]]
 lappend roots $gate_root
-proc gate_kind {gate} { return [regsub -all {\\?\[[0-9]+\\?\]} [$gate getName] {}] }
 
 set reach [expr {$clock_gate_reach * $units}]
 set left [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $gates]
@@ -545,8 +344,9 @@ set gate_trunk {}
 foreach region $regions {
     set index [llength $gate_trunk]
     lassign [clear_of_macros {*}[centroid [lmap splitter $region {list $splitter {*}[$splitter getLocation]}]]] x y
-    set net [repeater_chain clock_gate_repeater_$index [[$gate_root findITerm X] getNet] $root_x $root_y $x $y]
-    set buffer [clock_buffer clock_gate_region_$index sg13g2_buf_8 $x $y $net]
+    set net [repeater_chain clock_gate_repeater_$index [[$gate_root findITerm X] getNet] $root_x $root_y $x $y \
+        $clock_gate_repeater_distance sg13g2_buf_16]
+    set buffer [clock_buffer clock_gate_region_$index sg13g2_buf_16 $x $y $net]
     foreach splitter $region {
         [clock_input $splitter] connect [[$buffer findITerm X] getNet]
     }
@@ -649,9 +449,12 @@ set wires {}
 foreach buffer $order {
     dict set wires $buffer [wire_load [[$buffer findITerm X] getNet]]
 }
+# The gate trunk's few buffers take the fast sizes: every gated group hangs
+# from it, and the channels are trimmed to its latest group.
+set fast [concat $gate_trunk [list $gate_root]]
 set sizes {}
 foreach buffer $order {
-    size_buffer $buffer [dict get $wires $buffer]
+    size_buffer $buffer [dict get $wires $buffer] [expr {$buffer in $fast ? $clock_fast_loads : ""}]
     dict incr sizes [[$buffer getMaster] getName]
 }
 
@@ -837,7 +640,7 @@ foreach root $roots {
 # splitter groups are measured again and moved by whole pads, at most
 # three rounds. A group that is late with no pad to take out is left late:
 # the gate trunk has no faster way to reach it.
-set clock_pads {}
+find_pads
 set channels [lrange $roots 0 1]
 set channel_registers {}
 foreach root $channels {
@@ -852,7 +655,7 @@ foreach net $clock_tap_nets {
 }
 set splitter_registers {}
 foreach splitter $splitters {
-    dict set splitter_registers $splitter [registers_behind [[clock_output $splitter] getNet]]
+    dict set splitter_registers $splitter [registers_below [[clock_output $splitter] getNet] 1]
 }
 
 set arrivals [register_arrivals]
@@ -883,80 +686,6 @@ if {$padded ne ""} {
 }
 lappend tree_lines [format "pad delay %.3f ns at slow (%s)" $pad_delay [expr {$padded eq "" ? "setting" : "measured"}]]
 
-# SRAM clock branch
-# The branches are tapped once the channels are padded and before the taps
-# and gate groups are trimmed, so that the trimming sees their load. The
-# register mean they lead is the ungated one, which the gate groups are
-# trimmed to. A branch reaches its macro over repeaters where its tap lies
-# far away.
-set mean [mean_arrival $ungated $arrivals]
-set target [expr {$mean - $sram_clock_lead}]
-# The gate trunk and the pads are left out, so that no SRAM branch moves a
-# trimmed group.
-set taps {}
-foreach tap [clock_taps $root_net $cts_max_fanout] {
-    if {![regexp {^clock_(gate|pad|root)_} [lindex $tap 0]]} { lappend taps $tap }
-}
-if {![llength $taps]} { fail "no tap with spare fanout on the $root_net tree" }
-
-set index 0
-set sram_lines {}
-foreach name [lsort [dict keys $sram_pins]] {
-    set inst [$block findInst $name]
-    set iterm [$inst findITerm $sram_clock_pin]
-    lassign [pin_center $iterm] x y
-    set box [$inst getBBox]
-    set side [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? 1 : -1}]
-    set units [$block getDbUnitsPerMicron]
-    set y [expr {$y + $side * int(($halo + 3.0) * $units)}]
-
-    set net [odb::dbNet_create $block sram_clock_$index]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$index]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    [$buffer findITerm X] connect $net
-    $iterm connect $net
-    set input_term [$buffer findITerm A]
-
-    # Start from the tap whose arrival is nearest the target less a guess of
-    # the branch delay, then move by the measured error. The best tap tried
-    # is kept.
-    set wanted [expr {$target - 0.15}]
-    set tried {}
-    set best ""
-    for {set round 0} {$round < 5} {incr round} {
-        $input_term disconnect
-        set tap [nearest_tap $taps $wanted $x $y $tried $cts_max_fanout]
-        if {$tap eq ""} break
-        lappend tried $tap
-        set ::chain_buffers {}
-        $input_term connect [repeater_chain sram_clock_repeater_$index [[[$block findInst [lindex $tap 0]] findITerm X] getNet] \
-            {*}[lrange $tap 2 3] $x $y]
-        estimate_parasitics -placement
-        set arrival [pin_arrival [get_full_name [get_pins $name/$sram_clock_pin]] clk_pic slow]
-        set error [expr {$arrival - $target}]
-        if {$best eq "" || abs($error) < abs([lindex $best 1])} { set best [list $tap $error] }
-        $input_term disconnect
-        foreach repeater $::chain_buffers {
-            set net [[$repeater findITerm X] getNet]
-            odb::dbInst_destroy $repeater
-            odb::dbNet_destroy $net
-        }
-        if {abs($error) <= $sram_clock_tolerance} break
-        set wanted [expr {$wanted - $error}]
-    }
-    if {$best eq ""} { fail "no tap left for the clock of $name" }
-    lassign $best tap error
-    $input_term connect [repeater_chain sram_clock_repeater_$index [[[$block findInst [lindex $tap 0]] findITerm X] getNet] \
-        {*}[lrange $tap 2 3] $x $y]
-    lappend sram_lines [format "%-36s tap %-28s lead %.3f ns at slow" $name [lindex $tap 0] [expr {$sram_clock_lead - $error}]]
-    incr index
-}
-global_connect
-set tree_lines [concat $tree_lines $sram_lines]
-
-estimate_parasitics -placement
-set arrivals [register_arrivals]
 set tap_pads 0
 foreach root $channels {
     set target [mean_arrival [dict get $channel_registers $root] $arrivals]
@@ -978,17 +707,50 @@ for {set round 0} {$round < 4} {incr round} {
     set moved 0
     foreach splitter $splitters {
         set error [expr {[mean_arrival [dict get $splitter_registers $splitter] $arrivals] - $ungated_mean}]
-        set count [expr {round(-$error / $pad_delay)}]
-        if {$count > 0} {
-            add_pads $splitter $count
-            incr moved
-        } elseif {$count < 0 && [pads_before $splitter]} {
-            remove_pads $splitter [expr {-$count}]
-            incr moved
-        }
+        if {[move_by_pads $splitter $error $pad_delay]} { incr moved }
     }
     if {!$moved} break
 }
+
+# SRAM clock branch
+# Every register group sits behind pads once it is trimmed, so no buffer of
+# the register tree arrives early enough for the macros' lead. The macros
+# get a root buffer of their own beside the pin, and each macro a chain of
+# repeaters from it to its own buffer outside the halo at its pin edge.
+# Each branch is then delayed by whole pads to its lead on the ungated mean.
+set sram_root [clock_buffer clock_root_sram sg13g2_buf_16 $root_x $root_y [$root_bterm getNet]]
+set sram_buffers {}
+foreach name [lsort [dict keys $sram_pins]] {
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $sram_clock_pin]
+    lassign [pin_center $iterm] x y
+    set box [$inst getBBox]
+    set side [expr {abs($y - [$box yMax]) < abs($y - [$box yMin]) ? 1 : -1}]
+    set y [expr {$y + $side * int(($halo + 3.0) * $units)}]
+    set index [dict size $sram_buffers]
+    set net [repeater_chain sram_clock_repeater_$index [[$sram_root findITerm X] getNet] $root_x $root_y $x $y \
+        $clock_gate_repeater_distance sg13g2_buf_16]
+    set buffer [clock_buffer sram_clock_buffer_$index $sram_clock_buffer $x $y $net]
+    $iterm connect [[$buffer findITerm X] getNet]
+    dict set sram_buffers $name $buffer
+}
+global_connect
+
+set sram_lines {}
+for {set round 0} {$round < 3} {incr round} {
+    estimate_parasitics -placement
+    set target [expr {[mean_arrival $ungated [register_arrivals]] - $sram_clock_lead}]
+    set moved 0
+    set sram_lines {}
+    dict for {name buffer} $sram_buffers {
+        set error [expr {[pin_arrival [get_full_name [get_pins $name/$sram_clock_pin]] clk_pic slow] - $target}]
+        if {[move_by_pads $buffer $error $pad_delay]} { incr moved }
+        lappend sram_lines [format "%-36s %2d pads, lead %.3f ns at slow before round %d" $name [pads_before $buffer] \
+            [expr {$sram_clock_lead - $error}] $round]
+    }
+    if {!$moved} break
+}
+set tree_lines [concat $tree_lines $sram_lines]
 
 foreach root $channels {
     set taps {}
@@ -1073,11 +835,7 @@ while {[llength $nets]} {
 lappend tree_lines "clk_pic registers by cells from the pin: [lsort -integer -stride 2 -index 0 $levels]"
 lappend tree_lines "clk_pic buffers by size: [lsort -stride 2 -index 0 $sizes]"
 lappend tree_lines [format "clk_pic worst slew in the tree %.3f ns at %s" {*}$worst_slew]
-set insertion {}
-dict for {pin arrival} [register_arrivals] {
-    if {[string match */CLK $pin]} { lappend insertion $arrival }
-}
-lappend tree_lines "clk_pic register insertion at slow: [summary $insertion]"
+lappend tree_lines "clk_pic register insertion at slow: [summary [register_insertion [register_arrivals]]]"
 set handle [open $build_dir/reports/5_cts_tree.txt w]
 puts $handle [join $tree_lines \n]
 close $handle

@@ -1,6 +1,7 @@
 # Routing: global route with antenna repair, or detailed route
 source flow/lib.tcl
 source flow/backend_config.tcl
+source flow/clock.tcl
 
 set stage [expr {[info exists ::env(ROUTE_STAGE)] ? $::env(ROUTE_STAGE) : "global"}]
 if {$stage ni {global detailed}} { fail "ROUTE_STAGE is $stage, not global or detailed" }
@@ -72,6 +73,103 @@ if {$stage eq "global"} {
         write_db $build_dir/6_grt_congested.odb
         fail "global route left $overflow congested tiles (see 6_grt_congestion.rpt)"
     }
+
+    # clock trim on global-route parasitics
+    # The tree stage trims its gate groups on placement estimates, which take
+    # every wire at the mean of the signal layers. Routed, the gate trunk's
+    # long wires ran on Metal4 and Metal5, and the groups behind it arrived
+    # up to 0.13 ns earlier than estimated, while a group behind eleven pads
+    # arrived 0.1 ns later once its pads were legalized apart. Each group
+    # that hangs from a region buffer of the gate trunk is therefore moved
+    # again here by whole pads toward the ungated mean, and the block is
+    # routed again before any repair.
+    estimate_parasitics -global_routing
+    set block [ord::get_db_block]
+    find_pads
+    set arrivals [register_arrivals]
+    set pad_delays {}
+    foreach pad $clock_pads {
+        lappend pad_delays [expr {[pin_arrival [$pad getName]/X clk_pic slow] - [pin_arrival [$pad getName]/A clk_pic slow]}]
+    }
+    if {[llength $pad_delays] < 10} { fail "found only [llength $pad_delays] clock pads to measure" }
+    set pad_delay [expr {[tcl::mathop::+ {*}$pad_delays] / [llength $pad_delays]}]
+    set ungated {}
+    foreach root {clock_root_stream clock_root_lane} {
+        set inst [$block findInst $root]
+        if {$inst eq "NULL"} { fail "no $root in the tree" }
+        set ungated [concat $ungated [registers_below [[$inst findITerm X] getNet]]]
+    }
+    set ungated_mean [mean_arrival $ungated $arrivals]
+    set trim_lines [list [format "ungated register mean %.3f ns, pad delay %.3f ns, at slow on global-route parasitics" \
+        $ungated_mean $pad_delay]]
+    lappend trim_lines [format "%-44s %9s %5s %8s %5s" "gate group" registers pads "error ns" moved]
+    set groups 0
+    foreach region [$block getInsts] {
+        if {![string match clock_gate_region_* [$region getName]]} continue
+        foreach iterm [[[$region findITerm X] getNet] getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set unit [$iterm getInst]
+            while {$unit in $clock_pads} {
+                set unit [lindex [lmap load [[[$unit findITerm X] getNet] getITerms] {
+                    expr {[$load isInputSignal] ? [$load getInst] : [continue]}}] 0]
+            }
+            set registers [registers_below [[clock_output $unit] getNet] 1]
+            if {![llength $registers]} { fail "no registers below [$unit getName]" }
+            set error [expr {[mean_arrival $registers $arrivals] - $ungated_mean}]
+            set before [pads_before $unit]
+            set count [move_by_pads $unit $error $pad_delay]
+            set first $unit
+            if {![string match *lgcp* [[$unit getMaster] getName]]} {
+                set first [lindex [lmap load [[[$unit findITerm X] getNet] getITerms] {
+                    expr {[$load isInputSignal] ? [$load getInst] : [continue]}}] 0]
+            }
+            lappend trim_lines [format "%-44s %9d %5d %8.3f %+5d" [gate_kind $first] [llength $registers] $before $error $count]
+            incr groups
+        }
+    }
+    if {!$groups} { fail "no gate group hangs from a region buffer" }
+
+    # Each SRAM branch moves by whole pads toward its lead on the mean of
+    # all registers, as the clock check reads it.
+    set insertion [register_insertion $arrivals]
+    set register_mean [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]
+    lappend trim_lines [format "%-44s %9s %5s %8s %5s" "SRAM clock branch" "lead ns" pads "error ns" moved]
+    set branches 0
+    foreach inst [macro_instances] {
+        set buffer [driver_of [[$inst findITerm $sram_clock_pin] getNet]]
+        if {![string match sram_clock_buffer_* [$buffer getName]]} {
+            fail "[$inst getName]/$sram_clock_pin is driven by [$buffer getName], not an SRAM clock buffer"
+        }
+        set lead [expr {$register_mean - [pin_arrival [$inst getName]/$sram_clock_pin clk_pic slow]}]
+        set before [pads_before $buffer]
+        set count [move_by_pads $buffer [expr {$sram_clock_lead - $lead}] $pad_delay]
+        lappend trim_lines [format "%-44s %9.3f %5d %8.3f %+5d" [$inst getName] $lead $before [expr {$lead - $sram_clock_lead}] $count]
+        incr branches
+    }
+    if {$branches != 8} { fail "found $branches SRAM clock branches, not 8" }
+    legalize
+    global_connect
+
+    # The pads are edited in the database directly, which the resizer does
+    # not follow. Its next repair stopped on an inconsistent parasitics
+    # state (EST-0104) unless the estimates were taken from placement once
+    # before routing again.
+    estimate_parasitics -placement
+    file delete $congestion
+    global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $congestion
+    estimate_parasitics -global_routing
+    set insertion [register_insertion [register_arrivals]]
+    lappend trim_lines "register insertion at slow after the trim: [summary $insertion]"
+    set mean [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]
+    foreach inst [macro_instances] {
+        lappend trim_lines [format "%-44s lead %.3f ns after the trim" [$inst getName] \
+            [expr {$mean - [pin_arrival [$inst getName]/$sram_clock_pin clk_pic slow]}]]
+    }
+    set handle [open $build_dir/reports/6_grt_clock_trim.txt w]
+    puts $handle [join $trim_lines \n]
+    close $handle
+    puts [join $trim_lines \n]
 
     # repair on global-route parasitics
     # The incremental global route stopped on an edge count below zero
