@@ -673,16 +673,17 @@ that the macro's input hold time of up to 1.05 ns needs.
 Clock tree
 ----------
 
-``clk_pic`` reaches 4,387 ungated registers, 75 clock gates with 3,760
-registers behind them, and the eight SRAM clock pins. Release 1.4 builds the tree in three parts. Our script builds the
-trunk from the floorplan, down to one tap buffer for each group of about 48
-registers, and a separate trunk for the clock gates. The tool builds the
-leaf levels under each tap and under each clock gate. The SRAM branch hangs
-from the trunk as before. Releases up to 1.3 used the tool's tree throughout (17
-levels, nearly all ``sg13g2_buf_8``), which cost power and setup (Power,
-below).
+``clk_pic`` reaches 3,674 ungated registers, 92 clock gates with 4,471
+registers behind them, and the eight SRAM clock pins (the frozen RTL had
+4,387 ungated registers and 75 gates with 3,760). Release 1.4 builds the
+tree in four parts. Our script builds the trunk from the floorplan, down to
+one tap buffer for each group of about 48 registers, a separate trunk for
+the clock gates, and a third for the SRAM clock pins. The tool builds the
+leaf levels under each tap and under each clock gate. Releases up to 1.3
+used the tool's tree throughout (17 levels, nearly all ``sg13g2_buf_8``),
+which cost power and setup (Power, below).
 
-.. list-table:: Ungated ``clk_pic`` sinks by band (placed database)
+.. list-table:: Ungated ``clk_pic`` sinks by band (placed database of the frozen RTL)
    :header-rows: 1
 
    * - Band
@@ -704,11 +705,12 @@ below).
      - 345
      - ring, control, grid read registers
 
-The trunk starts at three root buffers beside the ``clk_pic`` pin (x = 854
+The trunk starts at four root buffers beside the ``clk_pic`` pin (x = 854
 um) in the south corridor. One drives the stream channel and the south
 corridor, one goes north through the stream channel and the center corridor
-into the lane channel, and the third feeds only the clock gates, so that
-hanging or trimming a gate never loads the register trunk. In each channel a balanced split (west and east halves, then
+into the lane channel, the third feeds only the clock gates, so that
+hanging or trimming a gate never loads the register trunk, and the fourth
+feeds only the SRAM clock pins. In each channel a balanced split (west and east halves, then
 columns) ends in tap buffers. The columns are cut so that every tap serves
 about the same number of sinks, and each tap is placed at the centroid of
 its sinks, so the trees below the taps have the same depth. The stream
@@ -963,8 +965,8 @@ built. These figures come from the clock check on the final layout of the
 release run of release 1.2.
 
 The tree follows the paths where they bind: the worst class is the SRAM
-reads, and the ECO's SRAM taps lengthen the leads that they gain from. The
-register tree was left as built. At the tree stage, on placement
+reads, and the SRAM clock lead gains them setup. The register tree was
+left as built. At the tree stage, on placement
 parasitics, the register pairs above differ by only 0.13 to 0.19 ns, and
 the launching registers lie within 0.1 ns of the mean, so a repair there
 has almost nothing to move; the rest of the skew appears with the routed

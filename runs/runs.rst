@@ -487,6 +487,36 @@ the core left beside the macros and their halos).
      - 1,072,187
      - 54.7%
      - bc69a0a
+   * - ``release_1_4``, faster gate trunk on the gated netlist (``build/t3``)
+     - global route; insertion 1.965 ns at the tree stage, register spread 0.516 ns at global route
+     - +0.143 (0.1.4 -0.109)
+     - 0
+     - -0.010
+     - 0
+     - n/a
+     - 1,056,596
+     - 53.9%
+     - working tree before 4c22987
+   * - ``release_1_4``, third tree: SRAM root and trim at global route (``build/t3``)
+     - global route; spread 0.314 ns and SRAM leads 0.515 to 0.570 ns after the trim
+     - +0.294 (0.1.4 +0.031)
+     - 0
+     - +0.031
+     - 0
+     - n/a
+     - 1,058,007
+     - 54.0%
+     - 4c22987
+   * - ``release_1_4``, cluster diameter 120 um (``build/t4``)
+     - tree stage; the same tree as 80 um, not kept
+     - +0.770 (0.1.4 +0.633)
+     - 0
+     - +0.071
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - 4c22987 with the diameter changed
 
 Each folder holds the record of its runs:
 
@@ -533,6 +563,9 @@ Each folder holds the record of its runs:
   placement stop that they caused and its cause.
 - ``release_1_4/first_run.rst``: the first full run of release 1.4, its
   figures against release 1.3 and the targets, and its misses.
+- ``release_1_4/third_tree.rst``: the cause of the first full run's
+  insertion, the faster gate trunk, the SRAM root and the trim at global
+  route, with the trials that decided them.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.
