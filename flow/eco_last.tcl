@@ -35,6 +35,17 @@ set last_setup_margin 0.02
 # the database in memory.
 set last_rounds 2
 set last_hold_floor $last_hold_margin
+
+# The ECO repairs hold before it routes every signal again, and left delay
+# cells that hold no longer needs in full. On the third tree's first full
+# run a sg13g2_dlygate4sd3_1 behind m_axis_re_tready took 0.617 ns of the
+# worst setup path at slow (+0.325 ns), while the hold it guards kept 0.274
+# ns at the fast corners. In the first round each hold cell on a path with
+# less setup slack than the window takes the fastest smaller cell that
+# keeps its hold above the margin and the guard.
+set last_recovery_window 0.5
+set last_recovery_guard 0.02
+set last_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set round [expr {[info exists ::env(LAST_ROUND)] ? $::env(LAST_ROUND) : 1}]
 set input [expr {$round == 1 ? "8_eco" : "8_last"}]
 
@@ -128,6 +139,39 @@ puts "round $round ($mode), nets buffered: $buffered"
 
 # setup, then hold
 set pins_before [net_pins]
+if {$round == 1 && $mode eq "func"} {
+    set handle [open $build_dir/reports/8_last_hold_cells.txt w]
+    set swapped 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
+        set original [[$inst getMaster] getName]
+        set rank [lsearch -exact $last_hold_cells $original]
+        if {$rank <= 0} continue
+        set name [$inst getName]
+        set output [get_pins $name/X]
+        set setup [get_property $output slack_max]
+        if {$setup eq "INF" || $setup >= $last_recovery_window} continue
+        set hold [get_property $output slack_min]
+        set kept $original
+        foreach master [lrange $last_hold_cells 0 [expr {$rank - 1}]] {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+            if {[get_property $output slack_min] >= $last_hold_margin + $last_recovery_guard} {
+                set kept $master
+                break
+            }
+        }
+        if {$kept eq $original} {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$original] 0]
+            continue
+        }
+        puts $handle [format "%-12s %-22s to %-22s setup %.3f to %.3f, hold %.3f to %.3f" $name $original $kept \
+            $setup [get_property $output slack_max] $hold [get_property $output slack_min]]
+        incr swapped
+    }
+    puts $handle "hold cells made faster: $swapped"
+    close $handle
+    puts [exec cat $build_dir/reports/8_last_hold_cells.txt]
+}
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_before_$round.txt
 repair_timing -setup -setup_margin $last_setup_margin
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_before_$round.txt
