@@ -21,17 +21,45 @@ commit builds.
 
 Release 1.4, which lowers the block's power, is not released yet. The head
 of the repository builds its layout, whose pins, outline and power grid are
-release 1.3's. Its first full run (commit bc69a0a, not signed off) shows
-what the top will have to redo when it is released:
+release 1.3's. Its run B (commit ea03776, SIGNOFF PASS, not yet a release
+run from an empty build) shows what the top will have to redo when it is
+released:
 
-- The models and netlists, since every cell below the pins is placed again.
-- The insertion delay: the designed tree gives a ``clk_pic`` mean of 2.604
-  ns at slow (release 1.3: 2.285 ns), with a register spread of 0.336 ns
-  (0.736 ns). The top's tree must take the new mean from the new models'
-  notes.
-- The power: 51.30 mW on the sustained workload at typical (57.47 mW), so
-  about 42.8 mA, 1.48 mA per TopMetal1 strap, and a static drop of 0.109%
-  on the worse rail.
+- The models and netlists, since every cell below the pins is placed again
+  and the RTL has 17 more clock gates.
+- The insertion delay, from the clock check of run B:
+
+  .. list-table:: Release 1.4 insertion delay at the register clock pins, run B (ns)
+     :header-rows: 1
+
+     * - Corner
+       - ``clk_pic`` mean
+       - ``clk_pic`` range
+       - ``clk_ring`` mean
+       - ``clk_ring`` range
+     * - slow
+       - 1.932
+       - 1.763 to 2.115
+       - 1.257
+       - 0.948 to 1.489
+     * - typical
+       - 1.219
+       - 1.100 to 1.353
+       - 0.775
+       - 0.594 to 0.918
+     * - fast
+       - 0.811
+       - 0.733 to 0.914
+       - 0.497
+       - 0.391 to 0.582
+
+  The ``clk_pic`` mean at slow falls from 2.285 to 1.932 ns, and the top's
+  tree must take the new mean from the new models' notes.
+- The clock pins' load: ``clk_pic`` drives two ``sg13g2_buf_16`` and two
+  ``sg13g2_buf_2`` beside its pin (54.2 fF with the wire, at slow).
+- The power: 46.86 mW on the sustained workload at typical (57.47 mW), so
+  about 39.1 mA, 1.35 mA per TopMetal1 strap, and a static drop of 0.233%
+  on the worse rail, at the clock's root buffers beside the ``clk_pic`` pin.
 
 Hand-off set
 ============

@@ -517,6 +517,26 @@ the core left beside the macros and their halos).
      - n/a
      - n/a
      - 4c22987 with the diameter changed
+   * - ``release_1_4``, run A, fresh clone (``make signoff``)
+     - SIGNOFF FAIL pic on the setup goal (+0.229 ns, a hold cell on a port path); 46.86 mW, clock 11.42 mW, insertion 1.932 ns; clock check broken by a scratch session in the run's folder
+     - +0.229 (sign-off), +0.100 (0.1.4)
+     - 0
+     - +0.069 (sign-off), +0.046 (0.1.4)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,063,550
+     - 54.3%
+     - ad8db94
+   * - ``release_1_4``, run B, fresh clone seeded with run A's stages up to the ECO (``make signoff``)
+     - SIGNOFF PASS pic, every project check passes, LIBERTY-0.1.4 PASS; 46.86 mW, clock 11.42 mW, insertion 1.932 ns
+     - +0.450 (sign-off), +0.199 (0.1.4)
+     - 0
+     - +0.069 (sign-off), +0.046 (0.1.4)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,063,541
+     - 54.3%
+     - ea03776
 
 Each folder holds the record of its runs:
 
@@ -566,6 +586,9 @@ Each folder holds the record of its runs:
 - ``release_1_4/third_tree.rst``: the cause of the first full run's
   insertion, the faster gate trunk, the SRAM root and the trim at global
   route, with the trials that decided them.
+- ``release_1_4/release_run.rst``: runs A and B of the third tree, their
+  figures against release 1.3 and the targets, and what they left open;
+  ``power/release_1_4`` holds run B's power tables.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.

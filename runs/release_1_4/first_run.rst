@@ -75,7 +75,8 @@ ns, each kept).
    * - Clock buffers of ``clk_pic`` (``_16``, ``_8``, ``_4``, ``_2``)
      - 2,077 (327, 1,750, 0, 0)
      - at most 2,100, none of ``_8`` or ``_16`` at a leaf
-     - 1,998 (43, 358, 1,309, 288); leaves ``_4`` and ``_2``
+     - 1,998 (43, 358, 1,309, 288); 290 of the 1,632 leaves are ``_8`` or
+       ``_16`` (a later reading of ``runs/power/release_1_4_first_run``)
    * - Cells from the pin to a register
      - 13 to 17
      - at most 18
@@ -111,7 +112,8 @@ The worst setup path still runs from ``u_lane[0].u_unit.free`` through
 ``u_pilot_rf.g1490`` and four ``sg13g2_buf_1`` at fanout 8 (0.29 to 0.51 ns
 a stage), then ``u_pilot_rf.g1714`` (``o21ai_1``) into 99 fF (1.26 ns),
 because the load sizing pass was dropped (``trial.rst``). The worst paths
-are in ``worst_paths.txt``, the tree as routed in ``clock_tree.png``.
+are in ``first_run_worst_paths.txt``, the tree as routed in
+``first_run_clock_tree.png`` and the layout in ``first_run_routed.png``.
 
 Not run: the gated RTL with the wider fence beyond global route, a release
 run from a fresh clone, ``make flow-faults`` (placement is unchanged).

@@ -22,35 +22,42 @@ the modem top needs is in `doc/integration.rst`.
 Release 1.4 lowers the block's power at the same outline, pins, function and
 timing margins, so that it swaps in for release 1.3 at the modem top. Its
 targets were set in the specification (Power) before the first full run and
-stand as goals in `signoff/pic.toml`. The main lever is a `clk_pic` tree
-designed from the floorplan in place of the tool's (specification, Clock
-tree, and `runs/release_1_4/clock_tree.png`), and `runs/power` breaks
-release 1.3's power down by kind, unit, clock level and register group.
-The head also builds the `scan_out` gates of release 1.3 at scan stitching,
-so the release 1.3 ECO (`eco/`, `signoff/pic_eco.toml`) is no longer in it.
+stand as goals in `signoff/pic.toml`. Three levers carry it: a `clk_pic`
+tree designed from the floorplan (specification, Clock tree), clock gates
+on `u_ctrl`'s configuration, status and loss counter registers and on
+`u_re_out`'s FIFO entries (6ee621a, 8dc6b2d), and hold cells that setup
+needs made faster in the last fixes (ea03776). `runs/power` breaks the
+power down by kind, unit, clock level and register group, for release 1.3
+and for this release. The head also builds the `scan_out` gates of release
+1.3 at scan stitching, so the release 1.3 ECO (`eco/`, `signoff/pic_eco.toml`)
+is no longer in it.
 
-Release 1.4 is not signed off. Its first full run, `make signoff THREADS=12
-ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` in the working tree at commit
-bc69a0a (a rehearsal, not a release run from a fresh clone), ended with
-`SIGNOFF FAIL pic (not signed off): 28 passed; failed: goals` on two clock
-goals, and the clock check fails on one SRAM lead once its band is the
-specification's again (`runs/release_1_4/first_run.rst`). All three stand in
-`signoff/pending`. The commits after bc69a0a change only documents, records
-and the clock check's band.
+The layout of commit ea03776 is signed off, but not yet by a release run
+from an empty `build/`. Its run (run B) was a fresh clone of ea03776 with
+an empty HOME, `make signoff THREADS=8 ROUTE_THREADS=8
+SIGNOFF_FLAGS=--record`, whose `build/` was seeded with the stages up to
+the ECO of run A, a fresh clone of ad8db94 that differs only in the last
+fixes. Run B ended with `SIGNOFF PASS pic: 28 passed; not applicable: lock,
+frozen, rebuilt, levels, faults, record`, and every project check after it
+passed (`runs/release_1_4/release_run.rst`, with its layout in
+`runs/release_1_4/routed.png` and its tree in `clock_tree.png` there). Run
+A failed the setup goal
+(+0.229 ns) on a hold cell that the last fixes now make faster. The
+commits after ea03776 change only records and documents.
 
-| Target | Release 1.3 | Release 1.4 target | First full run (bc69a0a) |
-|---|---|---|---|
-| Power, typical corner, workload | 57.47 mW | at most 51.7 mW | 51.30 mW |
-| Clock network power | 18.67 mW | at most 11.6 mW | 12.64 mW, open |
-| Setup, func, slow (0.1.3 / 0.1.4) | +0.399 / +0.167 ns | at least the same | +0.435 / +0.183 ns |
-| Hold, fast (func, 0.1.3 / 0.1.4) | +0.058 / +0.042 ns | at least 0.04 ns | +0.056 / +0.045 ns |
-| `clk_pic` register spread at slow | 0.736 ns | at most 0.55 ns | 0.336 ns |
-| `clk_pic` mean insertion at slow | 2.285 ns | at most 2.55 ns | 2.604 ns, open |
-| `clk_pic` buffers | 2,077, all `_8` and `_16` | at most 2,100, no `_8` or `_16` leaves | 1,998, leaves `_4` and `_2` |
-| SRAM clock leads at slow | 0.487 to 0.606 ns | 0.35 to 0.65 ns | 0.492 to 0.665 ns, open |
-| Port skew, clock-pin slew (typical) | 0.354 ns, 96.2 ps | 0.5 ns, 150 ps | 0.226 ns, 88.8 ps |
-| Cells, utilization | 66,287, 56.2% | 56% | 66,003, 54.7% |
-| Static IR drop | 0.096% | 2% | 0.109% |
+| Target | Release 1.3 | Release 1.4 target | First full run (bc69a0a) | Run B (ea03776) |
+|---|---|---|---|---|
+| Power, typical corner, workload | 57.47 mW | at most 51.7 mW | 51.30 mW | 46.86 mW |
+| Clock network power | 18.67 mW | at most 11.6 mW | 12.64 mW | 11.42 mW |
+| Setup, func, slow (0.1.3 / 0.1.4) | +0.399 / +0.167 ns | at least the same | +0.435 / +0.183 ns | +0.450 / +0.199 ns |
+| Hold, fast (func, 0.1.3 / 0.1.4) | +0.058 / +0.042 ns | at least 0.04 ns | +0.056 / +0.045 ns | +0.069 / +0.046 ns |
+| Register spread at slow (sign-off, all clocks) | 0.736 ns | at most 0.55 ns | 0.336 ns | 0.541 ns (`clk_ring`; `clk_pic` 0.352) |
+| `clk_pic` mean insertion at slow | 2.285 ns | at most 2.55 ns | 2.604 ns | 1.932 ns |
+| `clk_pic` buffers | 2,077, all `_8` and `_16` | at most 2,100, no `_8` or `_16` leaves | 1,998, 290 leaves `_8` or `_16` | 2,073, 295 leaves `_8` or `_16`, open |
+| SRAM clock leads at slow | 0.487 to 0.606 ns | 0.35 to 0.65 ns | 0.492 to 0.665 ns | 0.426 to 0.558 ns |
+| Port skew, clock-pin slew (typical) | 0.354 ns, 96.2 ps | 0.5 ns, 150 ps | 0.226 ns, 88.8 ps | 0.183 ns (`clk_pic`), 87.4 ps |
+| Cells, utilization | 66,287, 56.2% | 56% | 66,003, 54.7% | 64,592, 54.3% |
+| Static IR drop | 0.096% | 2% | 0.109% | 0.233% |
 
 ## Release 1.3
 
@@ -71,7 +78,8 @@ Releases 1.1 (1fe33d3) and 1.2 (bffa405) stay buildable from their own
 commits. The figures below are release 1.3's, from that run, unless a row
 names another.
 
-The repository contains the RTL (frozen at c25c345), the flow, the hand-off
+The repository contains the RTL (frozen at c25c345, with release 1.4's
+clock gates since 6ee621a and 8dc6b2d), the flow, the hand-off
 set that `make signoff` builds from the final database (`make handoff`:
 GDS, LEF with antenna figures, netlists with and without supplies, SPEF at
 slow, typical and fast, SDC of both modes, slow and fast Liberty), the
@@ -115,7 +123,7 @@ The block is flat, so flat timing across a hierarchy does not arise.
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL of every
-unit and its freeze; the reference model and the ten bench runs; coverage
+unit, its freeze and release 1.4's clock gates; the reference model and the ten bench runs; coverage
 and mutant bars; the constraints of both modes; the floorplan on the final
 outline, the power grid, placement with the SRAM read registers fixed at
 their pin edges, scan chains with the `scan_out` gates made at stitching,
@@ -127,38 +135,36 @@ the project's own checks of the final layout, each seen to fail once on a
 planted fault (`make flow-faults final-faults check-scan-fault
 handoff-faults xcheck-fault`, `runs/liberty_revision`); releases 1.0 to
 1.3; for release 1.4, the power breakdown of release 1.3 (`runs/power`),
-the power section and targets of the specification, the review of the new
-plan (PIC-R19 to PIC-R24), the designed clock tree, and its first full run,
-in which power (51.30 mW), setup and hold at both revisions, spread, port
-skew and slew meet their targets.
+the power section and targets of the specification, the reviews of the
+new plan and of the RTL gates and third tree (PIC-R19 to PIC-R29), the
+RTL clock gates, the designed clock tree in its third version, and run B
+on commit ea03776, which signs off with SIGNOFF PASS and meets the power,
+clock power, setup, hold, spread, insertion and SRAM lead targets.
 
 Open:
 
-- Release 1.4 misses two of its clock targets in its first full run:
-  clock network power 12.64 mW against 11.6, and mean insertion 2.604 ns
-  against 2.55. The lanes' gated registers need about 2.4 ns from the pin
-  through the gate trunk, so every other group is trimmed with delay
-  buffers to meet them, and the leaves are `sg13g2_buf_4` to keep setup
-  (review PIC-R23). Two designed trees have been tried; a third, with the
-  gated groups hung from the channel trunks and faster gated subtrees, has
-  not.
-- `u_acc_bank[3]`'s clock leads the register mean by 0.665 ns at slow in
-  that run, over the specification's band of 0.35 to 0.65 ns, because the
-  ECO stage found no tap nearer its target within 600 um on the designed
-  tree. The clock check's band had followed the tree's tap target and
-  passed it; the band is fixed now and the check fails.
-- The RTL clock gates of `u_ctrl` and `u_re_out` (17 gates, about 2.8 mW
-  estimated) passed the bench, coverage and mutant bars but their netlist
-  stops timing-driven global placement (RSZ-2008), so the RTL is still
-  frozen. The cause is the canceller's fence, and fencing `u_phasor_gen`
-  with it lets placement finish (+0.611 ns); that combination has been run
-  only to global route (`runs/release_1_4/trial.rst`).
-- The worst setup path still drives the register file's select through
-  four `sg13g2_buf_1` at fanout 8 and an `o21ai_1` into 99 fF. A load sizing
-  pass at global route fixed those paths but lost setup and hold overall
-  and was dropped. Hold padding on the SRAM inputs and on scan hops between
-  clock branches was traced (`runs/release_1_4/trial.rst`) but not changed.
-- Release 1.4 has had no release run from a fresh clone.
+- Release 1.4 has had no release run from an empty `build/`. Run B
+  reused run A's stages up to the ECO (`runs/release_1_4/release_run.rst`).
+- 295 of the 1,640 `clk_pic` leaf buffers are `sg13g2_buf_8` or `_16`
+  (262 of them behind clock gates), against the target of none. The
+  sizing table gives a leaf over 45 fF of wire and pins a larger cell.
+  The first full run had 290.
+- The register spread that sign-off reports is `clk_ring`'s, 0.541 ns at
+  slow, 9 ps inside the 0.55 ns goal. The ring keeps the tool's tree, and
+  its spread rose from 0.328 ns with the new placement.
+- The ECO added 228 hold cells in run A (42 in the first full run), on a
+  routed tree that started it at -0.063 ns of hold, and the last fixes make
+  faster only those on paths under 0.5 ns of setup.
+- The flow's sessions write their scaled parasitic copies (`final_fast.spef`
+  and the like) in place, so a session started by hand in a run's folder
+  can break a check that reads them at that moment, as in run A's clock
+  check.
+- `duplicates` still pairs the tree stage's walk of the builder's buffers
+  with the shared register walk in `flow/clock.tcl`.
+- The worst setup paths still drive fanout through chains of `sg13g2_buf_1`
+  (run B's worst: five of them from `u_re_in.re_kdiv6[0]`). A load sizing
+  pass at global route fixed such paths but lost setup and hold overall
+  and was dropped.
 - The block has no density fill, and alone it is below the kit's window
   density on Metal2 to Metal5. The integration notes ask the top to fill
   over it and to time the block again with that fill.
@@ -173,8 +179,9 @@ Open:
   spacing and deadline rules the file peaks at 30 of 32 entries. The drop
   path is run by the file's unit bench (`tests/unit`), and the top-level
   miss is listed in the review table (PIC-R5).
-- The RTL is 1.64 times the planned cell count (50,988 cells at synthesis
-  against 31,000), within the size limit.
+- The RTL is 1.60 times the planned cell count (49,571 cells at synthesis
+  against 31,000; 50,988 before release 1.4's clock gates), within the
+  size limit.
 
 ## Tools
 
