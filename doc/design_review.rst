@@ -269,8 +269,8 @@ yet says so.
      - high
      - Estimates are taken from placement once after the edits and before
        the block is routed again, which clears the resizer's state.
-     - Trial global route of the third tree (repair ran through); release
-       1.4 full run
+     - Trial global route of the third tree (repair ran through); global
+       route of release 1.4's runs A and B
    * - PIC-R26
      - The ECO searched every buffer of the tree for a new SRAM tap. On a
        replay of the trial it moved ``u_grid[3]`` (lead 0.306 ns) onto a pad
@@ -282,8 +282,8 @@ yet says so.
      - The macros get a root buffer and repeater chains of their own, each
        branch is set by pads at the tree stage and again at global route,
        and the ECO only reads the leads.
-     - ``6_grt_clock_trim.txt`` and the clock check of the release 1.4
-       full run
+     - ``6_grt_clock_trim.txt``; clock check of release 1.4's run B (CLOCK
+       PASS, leads 0.426 to 0.558 ns at slow)
    * - PIC-R27
      - The ECO's SRAM pads were counted with the 0.09 ns setting while a
        pad measures about 0.105 to 0.112 ns, so a lead of 0.61 ns got a pad
@@ -294,14 +294,15 @@ yet says so.
      - Pads are counted with the pad delay measured on global-route
        parasitics, in the trim only, and the ECO's hold repair follows on
        extracted parasitics.
-     - ``6_grt_clock_trim.txt``; hold at sign-off of the full run
+     - ``6_grt_clock_trim.txt``; hold at sign-off of release 1.4's run B
+       (+0.069 ns, +0.046 ns at 0.1.4)
    * - PIC-R28
      - A retapped SRAM branch left its old repeaters clocked with no load.
        The first full run retapped four branches so, and a replay left five
        ``sg13g2_buf_8`` driving nothing.
      - low
      - No retap any more (PIC-R26), so no branch is left behind.
-     - ``flow/eco.tcl`` has no retap; release 1.4 full run
+     - ``flow/eco.tcl`` has no retap; release 1.4's runs A and B
    * - PIC-R29
      - The trim report's insertion line counted the SRAM clock pins and
        gave a spread of 0.836 ns where the registers alone spread 0.315 ns.
