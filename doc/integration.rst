@@ -3,7 +3,7 @@ Boxtel-PIC integration notes
 ============================
 
 Boxtel-PIC (``pic``) is the pilot interference canceller of the modem. It
-is one flat block on IHP SG13G2, 2,202.72 by 1,383.48 um, with about 66,000
+is one flat block on IHP SG13G2, 2,202.72 by 1,383.48 um, with about 65,000
 standard cells and eight single-port SRAMs in three strips across its
 width. It runs on ``clk_pic`` at 122.88 MHz and takes its configuration
 over a register ring on ``clk_ring`` (20 MHz), which is asynchronous to it.
@@ -14,52 +14,35 @@ the block is drawn on TopMetal2, which is left to the chip.
 
 What the ports and the ring show is specified in the Boxtel-PIC interface,
 and the behaviour behind it in the Boxtel-PIC specification. Figures below
-come from the release run of release 1.3: ``make signoff`` on a fresh clone
-of commit 3422a3b, whose two sign-off runs ended in SIGNOFF PASS. What is
-handed off is built from the database of the release 1.3 ECO, which that
-commit builds.
+come from the release run of release 1.4: ``make signoff`` on a fresh clone
+of commit 29f247e, whose sign-off run ended in SIGNOFF PASS. What is handed
+off is built from that run's final layout. Release 1.3 stays buildable
+from commit 3422a3b, and its figures are in its own notes at that commit.
 
-Release 1.4, which lowers the block's power, is not released yet. The head
-of the repository builds its layout, whose pins, outline and power grid are
-release 1.3's. Its run B (commit ea03776, SIGNOFF PASS, not yet a release
-run from an empty build) shows what the top will have to redo when it is
-released:
+Changes from release 1.3
+========================
 
-- The models and netlists, since every cell below the pins is placed again
-  and the RTL has 17 more clock gates.
-- The insertion delay, from the clock check of run B:
+Release 1.4 lowers the block's power from 57.47 to 46.86 mW. Its outline,
+pins (position, layer and order), power grid and TopMetal1 straps, SRAM
+places and port budgets are release 1.3's, so the block swaps in at the
+same place. What the top must redo:
 
-  .. list-table:: Release 1.4 insertion delay at the register clock pins, run B (ns)
-     :header-rows: 1
+- The models, netlists, parasitics and GDS, since every cell below the pins
+  is placed again, the ``clk_pic`` tree is a new one and the RTL has 17 more
+  clock gates. The function at the ports is unchanged.
+- The insertion delay that its tree allows for (Clocks): the ``clk_pic``
+  mean at slow falls from 2.285 to 1.932 ns, and ``clk_ring``'s from 1.304
+  to 1.257 ns.
+- The clock pins' load: ``clk_pic`` now drives two ``sg13g2_buf_16`` and
+  two ``sg13g2_buf_2`` beside its pin (54.2 fF with the wire, at slow), and
+  ``clk_ring`` an ``sg13g2_buf_2`` and an ``sg13g2_buf_4``.
+- The power and supply current: 46.86 mW on the sustained workload at
+  typical, about 39.1 mA, 1.35 mA per TopMetal1 strap, and a static drop of
+  0.233% on the worse rail (Power).
+- The antenna figures of some inputs (Antennas).
 
-     * - Corner
-       - ``clk_pic`` mean
-       - ``clk_pic`` range
-       - ``clk_ring`` mean
-       - ``clk_ring`` range
-     * - slow
-       - 1.932
-       - 1.763 to 2.115
-       - 1.257
-       - 0.948 to 1.489
-     * - typical
-       - 1.219
-       - 1.100 to 1.353
-       - 0.775
-       - 0.594 to 0.918
-     * - fast
-       - 0.811
-       - 0.733 to 0.914
-       - 0.497
-       - 0.391 to 0.582
-
-  The ``clk_pic`` mean at slow falls from 2.285 to 1.932 ns, and the top's
-  tree must take the new mean from the new models' notes.
-- The clock pins' load: ``clk_pic`` drives two ``sg13g2_buf_16`` and two
-  ``sg13g2_buf_2`` beside its pin (54.2 fF with the wire, at slow).
-- The power: 46.86 mW on the sustained workload at typical (57.47 mW), so
-  about 39.1 mA, 1.35 mA per TopMetal1 strap, and a static drop of 0.233%
-  on the worse rail, at the clock's root buffers beside the ``clk_pic`` pin.
+The ``scan_out`` ports are held low in functional mode as in release 1.3;
+the gates are now made when the chains are stitched rather than by an ECO.
 
 Hand-off set
 ============
@@ -136,35 +119,35 @@ SDC, derates and uncertainty:
      - 0.1.4
    * - func, setup
      - slow
-     - +0.399
-     - +0.167
+     - +0.450
+     - +0.199
    * - func, hold
      - fast
-     - +0.058
-     - +0.042
+     - +0.069
+     - +0.046
    * - shift, setup
      - slow
-     - +6.085
-     - +6.053
+     - +6.610
+     - +6.606
    * - shift, hold
      - fast
-     - +0.058
-     - +0.042
+     - +0.069
+     - +0.046
 
 The Liberty models ``pic.slow.lib`` and ``pic.fast.lib`` are written with
 revision 0.1.3. Timed flat at 0.1.4, the block's port figures move from
-those in the models by at most 0.153 ns for setup, 0.035 ns for hold and
-0.026 ns for clock-to-output at the slow corner, and by at most 0.083, 0.019
-and 0.016 ns at the fast corner (``make handoff-derates``). A top that
+those in the models by at most 0.131 ns for setup, 0.035 ns for hold and
+0.022 ns for clock-to-output at the slow corner, and by at most 0.077, 0.017
+and 0.013 ns at the fast corner (``make handoff-derates``). A top that
 closes on the models with the newer revision loaded for its own cells
 should keep that much at the block's ports, or time the block flat.
 
 The models carry no on-chip variation. ``write_timing_model`` writes the
 same tables with and without the 5% derates of the SDC, so a derate that the
 top sets reaches the models' delay arcs but not their setup and hold values.
-On the release layout the derated flat figures are up to 0.30 ns larger
-for setup and 0.23 ns for hold, with clock-to-output moved by up to 0.16 ns,
-at the slow corner, and up to 0.11 and 0.10 ns, with clock-to-output moved
+On the release layout the derated flat figures are up to 0.28 ns larger
+for setup and 0.15 ns for hold, with clock-to-output moved by up to 0.15 ns,
+at the slow corner, and up to 0.10 and 0.06 ns, with clock-to-output moved
 by up to 0.06 ns, at the fast corner (``make
 handoff-derates``). A top that closes on the models must keep that margin at
 the block's ports, or time the block flat.
@@ -192,26 +175,26 @@ project's clock check on the final layout of the release run.
      - ``clk_ring`` mean
      - ``clk_ring`` range
    * - slow
-     - 2.285
-     - 2.011 to 2.747
-     - 1.304
-     - 1.148 to 1.412
+     - 1.932
+     - 1.763 to 2.115
+     - 1.257
+     - 0.948 to 1.489
    * - typical
-     - 1.442
-     - 1.268 to 1.730
-     - 0.824
-     - 0.726 to 0.894
+     - 1.219
+     - 1.100 to 1.353
+     - 0.775
+     - 0.594 to 0.918
    * - fast
-     - 0.973
-     - 0.861 to 1.166
-     - 0.558
-     - 0.493 to 0.601
+     - 0.811
+     - 0.733 to 0.914
+     - 0.497
+     - 0.391 to 0.582
 
 Balance to the mean. The registers behind the ports sit close to it (at
-slow within 0.354 ns for ``clk_pic`` and 0.156 ns for ``clk_ring`` in the
+slow within 0.183 ns for ``clk_pic`` and 0.309 ns for ``clk_ring`` in the
 release run's sign-off), and the port budgets count from it. The
 models also state a least and a largest clock tree path (for ``clk_pic`` at
-slow, 1.569 and 2.637 ns in the release run's models). These span every
+slow, 1.247 and 1.987 ns for a rising edge in the release run's models). These span every
 clock sink, SRAMs and clock gates included, so their midpoint is not the
 register mean. A tree builder that takes the insertion delay from the model
 should be given the mean in the table instead.
@@ -311,18 +294,21 @@ that only connects, for example::
     add_pdn_connect -grid pic_connect -layers {TopMetal1 TopMetal2}
 
 The specification gives the block 2% static drop on each rail, and the
-top's drop adds to it. The release run's sign-off measured 0.082%
-on ``VDD`` (0.99 mV) and 0.096% on ``VSS`` (1.15 mV), at 1.2 V with 57.47
+top's drop adds to it. The release run's sign-off measured 0.233%
+on ``VDD`` (2.80 mV) and 0.145% on ``VSS`` (1.74 mV), at 1.2 V with 46.86
 mW, the typical-corner power of the sustained workload. That analysis holds
 every TopMetal1 strap at the supply over its whole length. The drop along
 the straps between the top's TopMetal2 lines therefore belongs to the top's
 share.
 
-As an example, the block draws 47.9 mA at that power, 1.65 mA per strap
+Both worst points lie at the clock's root buffers beside the ``clk_pic``
+pin, which switch the whole trunk from the first rows.
+
+As an example, the block draws 39.1 mA at that power, 1.35 mA per strap
 spread over 1,361 um. A 2.2 um strap has 9.5 mOhm/um (0.021 Ohm per
 square). With TopMetal2 lines every 200 um, the drop along a strap between
-two of them is at most 1.2 uA/um x 9.5 mOhm/um x (200 um)^2 / 8 = 0.06 mV.
-A strap fed from one end only would drop about 10.8 mV (0.9%), so every strap
+two of them is at most 1.0 uA/um x 9.5 mOhm/um x (200 um)^2 / 8 = 0.05 mV.
+A strap fed from one end only would drop about 8.7 mV (0.7%), so every strap
 should be crossed at several places over its length.
 
 Inside the block, Metal5 straps 2.0 um wide run east to west over each SRAM
@@ -371,20 +357,17 @@ passed sign-off's antenna check.
    * - Pins
      - ``ANTENNAGATEAREA``
      - ``ANTENNADIFFAREA``
-   * - ``clk_pic``, ``clk_ring``
-     - 2.9016
+   * - ``clk_pic``
+     - 3.328
      -
-   * - ``s_axis_re_tvalid``
-     - 0.2184
-     - 4.0308
-   * - ``scan_in[1]``
+   * - ``clk_ring``
+     - 0.5278
+     -
+   * - ``scan_in[1]``, ``scan_in[6]``
      - 0.1092
-     - 4.0308
+     - 2.0154
    * - ``scan_in[0]``
      - 0.7254
-     -
-   * - ``scan_en``
-     - 0.5746
      -
    * - every other input
      - 0.1092 or 0.1807
@@ -393,11 +376,14 @@ passed sign-off's antenna check.
      -
      - 0.7086
 
-Each clock pin drives two ``sg13g2_buf_16``, and every output is driven by
-an ``sg13g2_buf_1``. The flow's antenna repair placed 100 diodes
-(``sg13g2_antennanp``) where the block's own wires needed them. Four of them
-sit on input nets, two each on ``s_axis_re_tvalid`` and ``scan_in[1]``, so
-those two pins also carry the diodes' diffusion. Every other input has gate area only,
+``clk_pic`` drives two ``sg13g2_buf_16`` and two ``sg13g2_buf_2``,
+``clk_ring`` an ``sg13g2_buf_2`` and an ``sg13g2_buf_4``, and every output
+is driven by an ``sg13g2_buf_1``. The flow's antenna repair placed 97
+diodes (``sg13g2_antennanp``) where the block's own wires needed them. Two
+of them sit on input nets, one each on ``scan_in[1]`` and ``scan_in[6]``,
+so those two pins also carry a diode's diffusion. Compared with release
+1.3, ``s_axis_re_tvalid`` and ``scan_en`` now read 0.1807 um2 of gate area
+and no diffusion. Every other input has gate area only,
 and where the top's wire to it is too long for the kit's ratio, the top
 must add its own diode or a buffer near the pin.
 
@@ -405,18 +391,18 @@ Fill and density
 ================
 
 The block holds standard-cell fill only (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 93,375 cells). It has no decap cells, because the kit's
+``sg13g2_fill_8``, 94,475 cells). It has no decap cells, because the kit's
 decap cells break Metal1 spacing (M1.b) beside routed cells. There is no
 metal, Activ or GatPoly density fill.
 
 Sign-off's DRC ran the kit's KLayout deck on the block, with its main, well
 and extra rules (862 rules, no marker). The density rules were not part of
 that run, and the run's report says that density was not checked. For these
-notes the kit's density deck (``rule_decks/density.drc``) was run on
-``pic.gds`` of release 1.3 alone, in about 7 minutes at two threads, and
-it read the same figures as on release 1.2's at the precision below. On its own
-the block is below the kit's die-wide minimum on every layer but GatPoly,
-and below the window minimum on Metal2 to Metal5.
+notes the kit's density deck (``rule_decks/density.drc``, through the
+kit's ``run_drc.py --density_only``) was run on ``pic.gds`` of the release
+run alone, in about 7 minutes at two threads. On its own the block is below
+the kit's die-wide minimum on every layer but GatPoly, and below the window
+minimum on Metal2 to Metal5.
 
 .. list-table:: Density of the block alone, final layout of the release run
    :header-rows: 1
@@ -426,32 +412,32 @@ and below the window minimum on Metal2 to Metal5.
      - 800 um windows (15)
      - Kit's minimum, die and window
    * - Activ
-     - 34.0%
+     - 33.7%
      - none below
      - 35% and 25%
    * - GatPoly
-     - 21.4%
+     - 21.5%
      -
      - 15%
    * - Metal1
-     - 29.7%
+     - 29.4%
      - none below
      - 35% and 25%
    * - Metal2
      - 19.4%
-     - 15 below, 15.5% to 24.2%
+     - 15 below, 15.1% to 24.7%
      - 35% and 25%
    * - Metal3
-     - 24.0%
-     - 11 below, 19.7% to 25.0%
+     - 23.4%
+     - 11 below, 18.7% to 24.9%
      - 35% and 25%
    * - Metal4
-     - 16.8%
-     - 15 below, 7.8% to 24.6%
+     - 16.7%
+     - 15 below, 7.5% to 24.8%
      - 35% and 25%
    * - Metal5
-     - 11.9%
-     - 15 below, 8.1% to 15.9%
+     - 11.4%
+     - 15 below, 7.3% to 16.0%
      - 35% and 25%
    * - TopMetal1
      - 5.7%
@@ -545,7 +531,7 @@ is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
      - no
    * - 1
      - ``clk_pic``
-     - 1,164
+     - 1,163
      - no
    * - 2
      - ``clk_pic``
@@ -561,8 +547,8 @@ is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
      - yes
    * - 5
      - ``clk_pic``
-     - 1,164
-     - yes
+     - 1,163
+     - no
    * - 6
      - ``clk_pic``
      - 1,164
@@ -578,23 +564,27 @@ the SPEF and ``pic.shift.sdc``, or holds its scan wiring to the budgets of
 shift mode above.
 
 In functional mode ``scan_mode`` and ``scan_en`` must be low. Each
-``scan_out[i]`` is then low from power-up, because release 1.3 drives it
-through an AND gate of the chain's last flop and ``scan_mode``
-(``eco/scan_out.tcl``). In release 1.2 and earlier the ports followed the
-chains' last flops in functional mode, and ``scan_out[0]``, ``scan_out[1]``
-and ``scan_out[6]`` stayed unknown after reset. For the top this changes
-three things:
+``scan_out[i]`` is then low from power-up, because an AND gate of the
+chain's last flop and ``scan_mode`` drives it. Release 1.3 added the gates
+by an ECO; release 1.4 makes them when the chains are stitched. In release
+1.2 and earlier the ports followed the chains' last flops in functional
+mode, and some stayed unknown after reset. For the top:
 
 - ``scan_out`` needs no mask in four-state simulation, and it can be left
-  unobserved or observed in functional mode alike.
-- The ports no longer toggle with data in functional mode.
-- In shift mode each ``scan_out`` path has a gate and a buffer more ahead
-  of the port, 0.23 to 0.29 ns at the slow corner, and the shift-mode
-  budgets above still hold with 28.0 ns to spare.
+  unobserved or observed in functional mode alike. The release run's
+  four-state check on ``final.v`` found every ``scan_out`` known and low in
+  400 of 400 cycles.
+- The ports do not toggle with data in functional mode.
+- In shift mode each ``scan_out`` path has the gate and a buffer ahead of
+  the port, and the shift-mode budgets above hold with at least 27.6 ns to
+  spare at the slow corner (``scan_out[0]``, read from the hand-off
+  netlist, slow SPEF and ``pic.shift.sdc`` in OpenSTA).
 
-The chains, their lengths and order, and the tester's sequence are as
-before. The gate is open through capture too, so the first bit of an unload
-is at the port right after the capture edge.
+Release 1.4's chains are stitched on its own placement, and the block has
+8,145 ``clk_pic`` registers where release 1.3 had 8,147, so chains 1 and 5
+now hold 1,163 flops each. The tester's sequence is as before. The gate is
+open through capture too, so the first bit of an unload is at the port
+right after the capture edge.
 
 Not in the hand-off
 ===================
@@ -606,7 +596,7 @@ Not in the hand-off
 - No SPICE netlist of the block. The top's LVS netlist comes from
   ``pic.pg.v`` and the kit's cell netlists.
 - No typical Liberty model, no shift-mode model and no power data in the
-  models. The block's power is the 57.47 mW above.
+  models. The block's power is the 46.86 mW above.
 - No SDF.
 - No metal, Activ or GatPoly fill.
 - No DEF of the block and no scan chain order file.

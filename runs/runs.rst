@@ -537,6 +537,26 @@ the core left beside the macros and their halos).
      - 1,063,541
      - 54.3%
      - ea03776
+   * - ``release_1_4``, planted faults of the flow's early checks on run A's placement (``make flow-faults``, 2 threads)
+     - 6 of 6 faults caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ea03776
+   * - ``release_1_4``, release run, fresh clone with an empty ``build/`` and HOME (``make signoff``, 12 threads, 132 min)
+     - SIGNOFF PASS pic, every project check passes, LIBERTY-0.1.4 PASS; 46.86 mW, clock 11.42 mW, insertion 1.932 ns; final database equal to run B's byte for byte
+     - +0.450 (sign-off), +0.199 (0.1.4)
+     - 0
+     - +0.069 (sign-off), +0.046 (0.1.4)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,063,541
+     - 54.3%
+     - 29f247e
 
 Each folder holds the record of its runs:
 
@@ -586,9 +606,10 @@ Each folder holds the record of its runs:
 - ``release_1_4/third_tree.rst``: the cause of the first full run's
   insertion, the faster gate trunk, the SRAM root and the trim at global
   route, with the trials that decided them.
-- ``release_1_4/release_run.rst``: runs A and B of the third tree, their
-  figures against release 1.3 and the targets, and what they left open;
-  ``power/release_1_4`` holds run B's power tables.
+- ``release_1_4/release_run.rst``: runs A and B of the third tree and the
+  release run of 29f247e, their figures against release 1.3 and the
+  targets, and what they left open; ``power/release_1_4`` holds the power
+  tables, which the release run wrote again byte for byte.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.

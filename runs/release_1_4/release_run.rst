@@ -1,10 +1,10 @@
-Release 1.4, full runs of the third tree
-========================================
+Release 1.4, full runs of the third tree and the release run
+============================================================
 
-Two full runs followed the third tree's trials (``third_tree.rst``). Both
+Three full runs followed the third tree's trials (``third_tree.rst``). Each
 ran ``make signoff SIGNOFF_FLAGS=--record`` with an empty HOME on the
-15-core machine, run A with ``THREADS=12 ROUTE_THREADS=12`` and run B with
-8 and 8.
+15-core machine: run A with ``THREADS=12 ROUTE_THREADS=12``, run B with 8
+and 8, and the release run with 12 and 12.
 
 Run A, a fresh clone of ad8db94
 -------------------------------
@@ -169,5 +169,54 @@ from ``u_re_in.re_kdiv6[0]`` through five ``sg13g2_buf_1`` into
 ``u_pilot_extract.skid[0][3]`` (+0.450 ns), and its launch is 0.20 ns later
 than its capture.
 
-Not run: a release run of ea03776 from an empty ``build/``, and ``make
-flow-faults`` on the new placement.
+The release run of 29f247e
+--------------------------
+
+Commit 29f247e changes only records and documents after ea03776. The
+release run was a fresh clone of it with an empty ``build/`` and an empty
+HOME::
+
+   make signoff THREADS=12 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record
+
+It took 132 minutes (``real 131m52.899s``) and ended with exit 0::
+
+   PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every project check after it passed: ``CLOCK PASS``, the floorplan check,
+``scan shift PASS: 8 chains, 8518 flops in build/pic/final.v``, ``XCHECK
+PASS 400 cycles, no control output unknown, every scan_out bit low``, the
+SRAM read registers (at most 44.4 um from their ``A_DOUT`` pins),
+``LIBERTY-0.1.4 PASS``, ``HANDOFF-LEF PASS``, ``PIN-TABLE PASS``,
+``HANDOFF-READBACK PASS`` (within 0.4 ps of sign-off), ``HANDOFF-LIBERTY
+PASS`` (models within 0.4 ps of flat timing), and each of the 6 planted
+faults of the final checks and the 5 of the hand-off set was caught.
+
+The run built run A's databases again: ``5_cts.odb``, ``6_grt.odb``,
+``7_drt.odb`` and ``8_eco.odb`` have the same SHA-256 as run A's, and
+``8_last.odb`` and ``final.odb`` the same as run B's. The GDS has the same
+8,090,185 records as run B's and differs only in the time stamps of its
+library and structure headers. Every figure of run B above is therefore
+also the release run's: its ``runs/signoff.csv`` equals run B's, ``make
+power-breakdown`` wrote the tables in ``runs/power/release_1_4`` again byte
+for byte, and ``make worst-paths`` printed ``worst_paths.txt`` again line
+for line. The pictures ``routed.png`` and ``clock_tree.png`` were made from
+run B's ``final.odb``, which is the release run's.
+
+Planted faults of the flow's early checks
+------------------------------------------
+
+``make flow-faults THREADS=2``, run in run B's folder on the placement of
+run A (the same as the release run's), caught all six faults::
+
+   CAUGHT unconstrained: Warning: There is 1 unconstrained endpoint.
+   CAUGHT unmatched: FLOW FAIL: build/faults/unmatched/pic.func.sdc: get_ports sf_strobe_n matches nothing
+   CAUGHT macro: FLOW FAIL: u_grid\[0\].u_wrapper.u_sram overlaps u_grid\[1\].u_wrapper.u_sram
+   CAUGHT supply: FLOW FAIL: 8 supply pins unconnected, first ...
+   CAUGHT floorplan: FAIL   orientation    u_grid0 R0, planned MX
+   CAUGHT utilization: FAIL   utilization    77.6% (1013720 of 1305802 um2), target 52.1% +- 3.0 (placed, ...)
+
+Not run: density fill, which the block does not have (the integration notes
+ask the top to fill over it and time the block again), and sign-off's
+density check, which its DRC run notes as not checked.

@@ -11,160 +11,161 @@ demodulator. It is one flat block on IHP SG13G2, clocked at 122.88 MHz
 20 MHz `clk_ring`.
 
 
-![Routed layout of release 1.3, signal wiring on Metal2 to Metal5](runs/release_1_3/routed.png)
+![Routed layout of release 1.4, signal wiring on Metal2 to Metal5](runs/release_1_4/routed.png)
 
 The specification is `doc/spec.rst`, what the ports and the ring show is in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
 the modem top needs is in `doc/integration.rst`.
 
-## Release 1.4, in progress
+## Release 1.4
 
-Release 1.4 lowers the block's power at the same outline, pins, function and
-timing margins, so that it swaps in for release 1.3 at the modem top. Its
-targets were set in the specification (Power) before the first full run and
-stand as goals in `signoff/pic.toml`. Three levers carry it: a `clk_pic`
-tree designed from the floorplan (specification, Clock tree), clock gates
-on `u_ctrl`'s configuration, status and loss counter registers and on
+Release 1.4 is the layout that commit 29f247e builds, and the latest
+release; the commits after it change only records and documents. It lowers
+the block's power at the same outline, pins, power grid, function and timing
+margins, so that it swaps in for release 1.3 at the modem top. Its targets
+were set in the specification (Power) before the first full run and stand
+as goals in `signoff/pic.toml`. Three levers carry it: a `clk_pic` tree
+designed from the floorplan (specification, Clock tree), clock gates on
+`u_ctrl`'s configuration, status and loss counter registers and on
 `u_re_out`'s FIFO entries (6ee621a, 8dc6b2d), and hold cells that setup
 needs made faster in the last fixes (ea03776). `runs/power` breaks the
 power down by kind, unit, clock level and register group, for release 1.3
-and for this release. The head also builds the `scan_out` gates of release
-1.3 at scan stitching, so the release 1.3 ECO (`eco/`, `signoff/pic_eco.toml`)
-is no longer in it.
+and for this release. The `scan_out` gates of release 1.3 are built at scan
+stitching, so the release 1.3 ECO (`eco/`, `signoff/pic_eco.toml`) is no
+longer in the head.
 
-The layout of commit ea03776 is signed off, but not yet by a release run
-from an empty `build/`. Its run (run B) was a fresh clone of ea03776 with
-an empty HOME, `make signoff THREADS=8 ROUTE_THREADS=8
-SIGNOFF_FLAGS=--record`, whose `build/` was seeded with the stages up to
-the ECO of run A, a fresh clone of ad8db94 that differs only in the last
-fixes. Run B ended with `SIGNOFF PASS pic: 28 passed; not applicable: lock,
-frozen, rebuilt, levels, faults, record`, and every project check after it
-passed (`runs/release_1_4/release_run.rst`, with its layout in
-`runs/release_1_4/routed.png` and its tree in `clock_tree.png` there). Run
-A failed the setup goal
-(+0.229 ns) on a hold cell that the last fixes now make faster. The
-commits after ea03776 change only records and documents.
+The release run was a fresh clone of 29f247e with an empty `build/` and an
+empty HOME: `make signoff THREADS=12 ROUTE_THREADS=12
+SIGNOFF_FLAGS=--record`, 132 minutes on a 15-core machine, exit 0. It
+ended with `SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen,
+rebuilt, levels, faults, record`, and every project check after it passed
+(`runs/release_1_4/release_run.rst`, with its layout in
+`runs/release_1_4/routed.png` and its `clk_pic` tree as routed in
+`clock_tree.png` there).
 
-| Target | Release 1.3 | Release 1.4 target | First full run (bc69a0a) | Run B (ea03776) |
-|---|---|---|---|---|
-| Power, typical corner, workload | 57.47 mW | at most 51.7 mW | 51.30 mW | 46.86 mW |
-| Clock network power | 18.67 mW | at most 11.6 mW | 12.64 mW | 11.42 mW |
-| Setup, func, slow (0.1.3 / 0.1.4) | +0.399 / +0.167 ns | at least the same | +0.435 / +0.183 ns | +0.450 / +0.199 ns |
-| Hold, fast (func, 0.1.3 / 0.1.4) | +0.058 / +0.042 ns | at least 0.04 ns | +0.056 / +0.045 ns | +0.069 / +0.046 ns |
-| Register spread at slow (sign-off, all clocks) | 0.736 ns | at most 0.55 ns | 0.336 ns | 0.541 ns (`clk_ring`; `clk_pic` 0.352) |
-| `clk_pic` mean insertion at slow | 2.285 ns | at most 2.55 ns | 2.604 ns | 1.932 ns |
-| `clk_pic` buffers | 2,077, all `_8` and `_16` | at most 2,100, no `_8` or `_16` leaves | 1,998, 290 leaves `_8` or `_16` | 2,073, 295 leaves `_8` or `_16`, open |
-| SRAM clock leads at slow | 0.487 to 0.606 ns | 0.35 to 0.65 ns | 0.492 to 0.665 ns | 0.426 to 0.558 ns |
-| Port skew, clock-pin slew (typical) | 0.354 ns, 96.2 ps | 0.5 ns, 150 ps | 0.226 ns, 88.8 ps | 0.183 ns (`clk_pic`), 87.4 ps |
-| Cells, utilization | 66,287, 56.2% | 56% | 66,003, 54.7% | 64,592, 54.3% |
-| Static IR drop | 0.096% | 2% | 0.109% | 0.233% |
+| Target | Release 1.3 | Release 1.4 target | Release 1.4 (release run, 29f247e) |
+|---|---|---|---|
+| Power, typical corner, workload | 57.47 mW | at most 51.7 mW | 46.86 mW |
+| Clock network power | 18.67 mW | at most 11.6 mW | 11.42 mW |
+| Setup, func, slow (0.1.3 / 0.1.4) | +0.399 / +0.167 ns | at least the same | +0.450 / +0.199 ns |
+| Hold, fast (func, 0.1.3 / 0.1.4) | +0.058 / +0.042 ns | at least 0.04 ns | +0.069 / +0.046 ns |
+| Register spread at slow (sign-off, all clocks) | 0.736 ns | at most 0.55 ns | 0.541 ns (`clk_ring`; `clk_pic` 0.352) |
+| `clk_pic` mean insertion at slow | 2.285 ns | at most 2.55 ns | 1.932 ns |
+| `clk_pic` buffers | 2,077, all `_8` and `_16` | at most 2,100, no `_8` or `_16` leaves | 2,073, 295 leaves `_8` or `_16`: missed |
+| SRAM clock leads at slow | 0.487 to 0.606 ns | 0.35 to 0.65 ns | 0.426 to 0.558 ns |
+| Port skew at slow, clock-pin slew at typical | 0.354 ns, 96.2 ps | 0.5 ns, 150 ps | 0.183 ns (`clk_pic`), 87.4 ps |
+| Cells, utilization | 66,287, 56.2% | 56% | 64,592, 54.3% |
+| Static IR drop | 0.096% | 2% | 0.233% |
+
+The figures of the first full run and of runs A and B, which decided the
+third tree and the last fixes, are in `runs/release_1_4/first_run.rst` and
+`release_run.rst`.
+
+The table gives release 1.4's figures from its release run unless a row
+names another.
+
+| Target | Specification | Measured |
+|---|---|---|
+| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.450 ns (func), +6.610 ns (shift at 25 MHz) |
+| Hold | 50 ps uncertainty | +0.069 ns (func) and +0.069 ns (shift) at the fast corner |
+| Timing at the kit's cell Liberty revision 0.1.4 | setup and hold at or above zero in both modes at slow and fast (project target) | `LIBERTY-0.1.4 PASS`: setup +0.199 ns (func, slow), hold +0.0460 ns (func) and +0.0459 ns (shift) at fast (`make check-liberty`) |
+| Flow against sign-off | within 25 ps on the worst endpoints | the flow's final report +0.450 and +0.069 ns against sign-off's +0.4495 and +0.0687 ns; hand-off read-back within 0.4 ps |
+| SRAM read registers | at the macro's pin edge | at most 44.4 um from their `A_DOUT` pins (`make sram-read`) |
+| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 |
+| Cells | about 31,000 (size limit 93,000 at synthesis) | 49,571 at synthesis, 64,592 placed and routed |
+| Utilization | 56% as the plan defines it | 54.3% (1,063,541 of 1,958,703 um2) |
+| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 |
+| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 |
+| Coverage | 90% lines and branches | 99.42% lines, 98.22% branches |
+| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) |
+| Equivalence, RTL match, crossings | proved, clean | PASS |
+| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed on `final.v` |
+| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 87.4 ps; port skew 0.183 ns (`clk_pic`) and 0.309 ns (`clk_ring`, goal 1.5 ns) at slow |
+| Clock insertion, `clk_pic` | reported | 1.763 to 2.115 ns at slow (mean 1.932), 0.733 to 0.914 ns at fast (clock check) |
+| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.426 to 0.558 ns at slow (clock check) |
+| Slew, load, fanout | Liberty's limits, fanout 8 | PASS |
+| Static IR drop | 2% per rail | 0.233% (VDD), 0.145% (VSS) |
+| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape |
+| Routing, antennas, LVS | clean | PASS, 0 router violations |
+| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules) |
+| Power | from the workload at 8.138 ns | 46.86 mW (typical corner) |
+| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back within 0.4 ps, models within 0.4 ps |
+| `scan_out` in functional mode | no control output unknown after reset (four-state check) | all eight `scan_out` known and low in 400 of 400 cycles on `final.v` |
+
+The block is flat, so flat timing across a hierarchy does not arise.
+
+The repository contains the RTL (frozen at c25c345, with release 1.4's
+clock gates since 6ee621a and 8dc6b2d), the flow, the hand-off set that
+`make signoff` builds from the final database (`make handoff`: GDS, LEF
+with antenna figures, netlists with and without supplies, SPEF at slow,
+typical and fast, SDC of both modes, slow and fast Liberty), the
+specification, interface and integration notes, the testbench and model,
+and the run records.
 
 ## Release 1.3
 
-Release 1.3 is commit 3422a3b, the latest release, and stays buildable from
-that commit. What ships is the database of its ECO (`eco/scan_out.tcl` at
-that commit), which gates every `scan_out` with `scan_mode` on release 1.2's
-routed database, so that the ports are low in functional mode. From a fresh
-clone with an empty `build/` and an empty HOME, `make signoff THREADS=12
-ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` rebuilt release 1.2's database from
-the frozen RTL and flow, built the ECO on it, and ended both sign-off runs
-with SIGNOFF PASS in 122 minutes on a 15-core machine
-(`runs/release_1_3`):
-
-- `signoff/pic.toml` on release 1.2's database: `SIGNOFF PASS pic: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record`
-- `signoff/pic_eco.toml` on the ECO's database: `SIGNOFF PASS pic_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record`
-
-Releases 1.1 (1fe33d3) and 1.2 (bffa405) stay buildable from their own
-commits. The figures below are release 1.3's, from that run, unless a row
-names another.
-
-The repository contains the RTL (frozen at c25c345, with release 1.4's
-clock gates since 6ee621a and 8dc6b2d), the flow, the hand-off
-set that `make signoff` builds from the final database (`make handoff`:
-GDS, LEF with antenna figures, netlists with and without supplies, SPEF at
-slow, typical and fast, SDC of both modes, slow and fast Liberty), the
-specification, interface and integration notes, the testbench and model,
-and the run records. The table gives release 1.3's figures, from the ECO's
-database in its release run unless a row names another.
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock | 8.138 ns at slow, 1.08 V, 125 C, 5% OCV, 0.25 ns uncertainty | setup slack +0.399 ns (func), +6.085 ns (shift at 25 MHz) | release 1.3 |
-| Hold | 50 ps uncertainty | +0.058 ns (func) and +0.058 ns (shift) at the fast corner | release 1.3 |
-| Timing at the kit's cell Liberty revision 0.1.4 | setup and hold at or above zero in both modes at slow and fast (project target) | LIBERTY-0.1.4 PASS: setup +0.1665 ns (func, slow), hold +0.0424 ns (func and shift, fast); release 1.1 read -0.0863 ns there | release 1.3, `make check-liberty` |
-| Flow against sign-off | within 25 ps on the worst endpoints | 0.0 ps on the worst setup and hold (ECO stage +0.399 and +0.058 ns); hand-off read-back within 3.2 ps | release 1.3 |
-| SRAM read registers | at the macro's pin edge | at most 40.8 um from their `A_DOUT` pins, 0.258 ns from pin to register | release 1.3, `make sram-read` |
-| Outline | die at most 3,047,420 um2 (goal) | 2,202.72 x 1,383.48 um, 3,047,419 um2 | release 1.3 |
-| Cells | about 31,000 (size limit 93,000 at synthesis) | 50,988 at synthesis, 66,287 placed and routed (17 added by the ECO) | release 1.3 |
-| Utilization | 56% as the plan defines it | 56.2% (1,100,602 of 1,958,703 um2) | release 1.3 |
-| Pilots dropped, sustained four-stream CRS | 0 (`bench_pilots_dropped`) | 0 | release 1.3 |
-| Bench and gate-level runs | all pass | 10 of 10 on RTL, gatesim 20 of 20 | release 1.3 |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | release 1.3 |
-| Mutants | 85% of all, 70% of control | 100% (30 of 30), control 90% (18 of 20) | release 1.3 |
-| Equivalence, RTL match, crossings | proved, clean | PASS | release 1.3 |
-| Scan | 8 chains, 7 on `clk_pic`, 1 on `clk_ring` | 7 x 1,163 to 1,164 and 373 flops, all flushed through the new gates on the ECO's `final.v` | release 1.3 |
-| Clock tree | clock-pin slew at typical at most 150 ps; port registers within 0.5 ns of the mean | 96.2 ps; port skew 0.354 ns (`clk_pic`, slow) | release 1.3 |
-| Clock insertion, `clk_pic` | reported | 2.011 to 2.747 ns at slow (mean 2.285), 0.861 to 1.166 ns at fast | release 1.3, clock check |
-| SRAM clock lead | about 0.5 ns ahead of the register mean (check: 0.35 to 0.65 ns) | 0.487 to 0.606 ns at slow | release 1.3, clock check |
-| Slew, load, fanout | Liberty's limits, fanout 8 | PASS | release 1.3 |
-| Static IR drop | 2% per rail | 0.082% (VDD), 0.096% (VSS) | release 1.3 |
-| Layers | signals Metal1 to Metal5, nothing on TopMetal2 | held; the GDS has no TopMetal2 shape | release 1.3 |
-| Routing, antennas, LVS | clean | PASS, 0 router violations | release 1.3 |
-| DRC | clean, no waiver | PASS (the kit's KLayout deck, 862 rules, 2,042 s) | release 1.3 |
-| Power | from the workload at 8.138 ns | 57.47 mW (typical corner) | release 1.3 |
-| Hand-off set | LEF against GDS, read-back within 25 ps, models within 5 ps of flat timing | PASS; read-back 0.0 to 3.2 ps, models within 0.4 ps | release 1.3 |
-| `scan_out` in functional mode | no control output unknown after reset (four-state check) | all eight `scan_out` known and low in 400 of 400 cycles on the ECO's netlist; release 1.2's netlist fails (bits 1 and 6 unknown, 3 high, 0 toggling) | release 1.3, `make eco-xcheck eco-xcheck-before` |
-| ECO cells | at most 17 added, none removed, resized or moved (goals, specification) | 17 added, 0 removed, 0 resized, 0 moved | release 1.3, `signoff/pic_eco.toml` |
-| ECO nets | at most 26 rerouted (goal) | 26 | release 1.3, `signoff/pic_eco.toml` |
-| ECO against release 1.2 | setup, hold, power and IR within the record's tolerance (goals) | setup +0.399 ns, hold +0.058 ns, 57.47 mW, 0.0959% | release 1.3, `signoff/pic_eco.toml` |
-
-The block is flat, so flat timing across a hierarchy does not arise.
+Release 1.3 is commit 3422a3b and stays buildable from that commit, as do
+releases 1.1 (1fe33d3) and 1.2 (bffa405). What it ships is the database of
+its ECO (`eco/scan_out.tcl` at that commit), which gates every `scan_out`
+with `scan_mode` on release 1.2's routed database. From a fresh clone with
+an empty `build/` and an empty HOME, `make signoff THREADS=12
+ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` at that commit ended both sign-off
+runs with SIGNOFF PASS in 122 minutes (`runs/release_1_3`): 57.47 mW,
+setup +0.399 ns and hold +0.058 ns, 17 cells added by the ECO and 26 nets
+rerouted.
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the RTL of every
-unit, its freeze and release 1.4's clock gates; the reference model and the ten bench runs; coverage
-and mutant bars; the constraints of both modes; the floorplan on the final
-outline, the power grid, placement with the SRAM read registers fixed at
-their pin edges, scan chains with the `scan_out` gates made at stitching,
-routing, the ECO stage and the last stage's repairs at both cell Liberty
-revisions and, for hold, in both modes; the flow's figures, which equal
-sign-off's (`runs/correlation`); timing at revision 0.1.4 as the project's
-own target; the hand-off set with its checks and the integration notes;
-the project's own checks of the final layout, each seen to fail once on a
-planted fault (`make flow-faults final-faults check-scan-fault
-handoff-faults xcheck-fault`, `runs/liberty_revision`); releases 1.0 to
-1.3; for release 1.4, the power breakdown of release 1.3 (`runs/power`),
-the power section and targets of the specification, the reviews of the
-new plan and of the RTL gates and third tree (PIC-R19 to PIC-R29), the
-RTL clock gates, the designed clock tree in its third version, and run B
-on commit ea03776, which signs off with SIGNOFF PASS and meets the power,
-clock power, setup, hold, spread, insertion and SRAM lead targets.
+unit, its freeze and release 1.4's clock gates; the reference model and the
+ten bench runs; coverage and mutant bars; the constraints of both modes;
+the floorplan on the final outline, the power grid, placement with the SRAM
+read registers fixed at their pin edges, scan chains with the `scan_out`
+gates made at stitching, routing, the ECO stage and the last stage's
+repairs at both cell Liberty revisions and, for hold, in both modes; the
+flow's figures, which equal sign-off's (`runs/correlation`); timing at
+revision 0.1.4 as the project's own target; the hand-off set with its
+checks and the integration notes; the project's own checks of the final
+layout, each seen to fail once on a planted fault (`make flow-faults
+final-faults check-scan-fault handoff-faults xcheck-fault`,
+`runs/liberty_revision`); releases 1.0 to 1.3; for release 1.4, the power
+breakdown of release 1.3 (`runs/power`), the power section and targets of
+the specification, the reviews of the new plan and of the RTL gates and
+third tree (PIC-R19 to PIC-R29), the RTL clock gates, the designed clock
+tree in its third version, and the release run of 29f247e from an empty
+`build/`, which signs off with SIGNOFF PASS, passes every project check and
+meets every target of the release but the leaf sizes (below).
 
 Open:
 
-- Release 1.4 has had no release run from an empty `build/`. Run B
-  reused run A's stages up to the ECO (`runs/release_1_4/release_run.rst`).
-- 295 of the 1,640 `clk_pic` leaf buffers are `sg13g2_buf_8` or `_16`
-  (262 of them behind clock gates), against the target of none. The
-  sizing table gives a leaf over 45 fF of wire and pins a larger cell.
-  The first full run had 290.
+- Release 1.4's leaf target is missed: 295 of the 1,640 `clk_pic` leaf
+  buffers are `sg13g2_buf_8` or `_16` (262 of them behind clock gates),
+  against the target of none. The best figure was the first full run's 290.
+  Three trees were tried (`sg13g2_buf_2` leaves under the tool's levels,
+  `sg13g2_buf_4` leaves and then every level sized by its load, and a wider
+  cluster diameter, `runs/release_1_4/trial.rst` and `third_tree.rst`).
+  What limits it: the gated groups spread wide, so their leaf clusters
+  carry more than 45 fF of wire and pins, where the sizing table takes a
+  larger cell to hold the slew and the balance. The figure is not one that
+  sign-off reports, so it has no row in `signoff/pending`, which sign-off
+  fails for a row under which nothing fails.
 - The register spread that sign-off reports is `clk_ring`'s, 0.541 ns at
   slow, 9 ps inside the 0.55 ns goal. The ring keeps the tool's tree, and
   its spread rose from 0.328 ns with the new placement.
-- The ECO added 228 hold cells in run A (42 in the first full run), on a
-  routed tree that started it at -0.063 ns of hold, and the last fixes make
-  faster only those on paths under 0.5 ns of setup.
+- The ECO added 228 hold cells in the release run, as in run A (42 in the
+  first full run), on a routed tree that started it at -0.063 ns of hold,
+  and the last fixes make faster only those on paths under 0.5 ns of
+  setup.
 - The flow's sessions write their scaled parasitic copies (`final_fast.spef`
   and the like) in place, so a session started by hand in a run's folder
   can break a check that reads them at that moment, as in run A's clock
   check.
 - `duplicates` still pairs the tree stage's walk of the builder's buffers
   with the shared register walk in `flow/clock.tcl`.
-- The worst setup paths still drive fanout through chains of `sg13g2_buf_1`
-  (run B's worst: five of them from `u_re_in.re_kdiv6[0]`). A load sizing
-  pass at global route fixed such paths but lost setup and hold overall
-  and was dropped.
+- The worst setup paths still drive fanout through chains of
+  `sg13g2_buf_1` (the release run's worst: five of them from
+  `u_re_in.re_kdiv6[0]`). A load sizing pass at global route fixed such
+  paths but lost setup and hold overall and was dropped.
 - The block has no density fill, and alone it is below the kit's window
   density on Metal2 to Metal5. The integration notes ask the top to fill
   over it and to time the block again with that fill.
@@ -220,8 +221,8 @@ read-back in plain OpenSTA, Liberty against flat timing) with its planted
 faults (`make handoff-faults`), compares flat timing with derates and at
 revision 0.1.4 against the models (`make handoff-derates`), and breaks the
 sign-off power down (`make power-breakdown`). Every check runs even after
-one fails. `make signoff` runs outside CI; release 1.3's run took 122
-minutes at 12 threads on a 15-core machine. `make worst-paths` prints the
+one fails. `make signoff` runs outside CI; release 1.4's release run took
+132 minutes at 12 threads on a 15-core machine. `make worst-paths` prints the
 three worst setup and hold paths of the last sign-off run.
 
 ## Layout of the repository
