@@ -135,6 +135,8 @@ model-test:
 unit-test:
 	sh tests/unit/run_pilot_rf.sh
 	sh tests/unit/run_engine.sh
+	sh tests/unit/run_bank_sched.sh
+	sh tests/unit/run_cancel.sh
 
 bench-signoff:
 	$(SIGNOFF) run signoff/pic.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/bench

@@ -610,6 +610,8 @@ Each folder holds the record of its runs:
   release run of 29f247e, their figures against release 1.3 and the
   targets, and what they left open; ``power/release_1_4`` holds the power
   tables, which the release run wrote again byte for byte.
+- ``mutants/survivors.rst``: the two control mutants that sign-off's check
+  leaves alive, and the unit benches that catch them.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.

@@ -169,12 +169,12 @@ Open:
 - The block has no density fill, and alone it is below the kit's window
   density on Metal2 to Metal5. The integration notes ask the top to fill
   over it and to time the block again with that fill.
-- Two control mutants survive (`pic_cancel.sv` abort on a strobe while a
-  pick waits, `pic_bank_sched.sv` slot logic that is equivalent with two
-  lanes). No accepted input reaches the first, because of the
-  specification's spacing and deadline rules. The second changes slot
-  logic that behaves the same with two lanes as the mutant does; no
-  equivalence proof was run on it.
+- Two control mutants survive sign-off's mutant check (`pic_cancel.sv`
+  line 175, an early winner pick in WAIT_IDLE, and `pic_bank_sched.sv`
+  line 94, read slot 1 always open), because the top-level testbench
+  reaches neither. The unit benches of the canceller and the bank
+  scheduler catch both (`runs/mutants/survivors.rst`), but sign-off counts
+  only benches of the top, so its figure stays at 18 of 20.
 - The overload run asked for by the review (a full register file with
   dropped pilots, compared exactly) cannot be built at the top: under the
   spacing and deadline rules the file peaks at 30 of 32 entries. The drop
@@ -197,7 +197,7 @@ Verilog, KLayout and Python 3 with pytest, and the IHP SG13G2 kit in
 
 This runs the model's unit tests, checks that the committed vectors equal
 what `tests/gen_cases.py` generates, runs the unit benches of the register
-file and the update engine, runs `signoff run signoff/pic.toml --only
+file, the update engine, the bank scheduler and the canceller, runs `signoff run signoff/pic.toml --only
 lock,design,bench,coverage,mutants`, and takes the flow through placement
 and scan stitching, failing on an unconstrained endpoint, a constraint that
 matches nothing, an illegal macro or an unconnected supply. It then runs the
