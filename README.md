@@ -20,7 +20,8 @@ the modem top needs is in `doc/integration.rst`.
 ## Release 1.4
 
 Release 1.4 is the layout that commit 29f247e builds, and the latest
-release; the commits after it change only records and documents. It lowers
+release. The commits after it change only records, documents and the unit
+benches, none of which the layout reads. It lowers
 the block's power at the same outline, pins, power grid, function and timing
 margins, so that it swaps in for release 1.3 at the modem top. Its targets
 were set in the specification (Power) before the first full run and stand
