@@ -21,19 +21,18 @@ the modem top needs is in `doc/integration.rst`.
 
 Release 1.4 is the layout that commit 29f247e builds, and the latest
 release. The commits after it change only records, documents and the unit
-benches, none of which the layout reads. It lowers
-the block's power at the same outline, pins, power grid, function and timing
-margins, so that it swaps in for release 1.3 at the modem top. Its targets
-were set in the specification (Power) before the first full run and stand
-as goals in `signoff/pic.toml`. Three levers carry it: a `clk_pic` tree
-designed from the floorplan (specification, Clock tree), clock gates on
-`u_ctrl`'s configuration, status and loss counter registers and on
-`u_re_out`'s FIFO entries (6ee621a, 8dc6b2d), and hold cells that setup
-needs made faster in the last fixes (ea03776). `runs/power` breaks the
-power down by kind, unit, clock level and register group, for release 1.3
-and for this release. The `scan_out` gates of release 1.3 are built at scan
-stitching, so the release 1.3 ECO (`eco/`, `signoff/pic_eco.toml`) is no
-longer in the head.
+benches, none of which the layout reads. It lowers the block's power at the
+same outline, pins, power grid, function and timing margins, so that it
+swaps in for release 1.3 at the modem top. Its targets were set in the
+specification (Power) before the first full run and stand as goals in
+`signoff/pic.toml`. Three levers carry it: a `clk_pic` tree designed from
+the floorplan (specification, Clock tree), clock gates on `u_ctrl`'s
+configuration, status and loss counter registers and on `u_re_out`'s FIFO
+entries (6ee621a, 8dc6b2d), and hold cells that setup needs made faster in
+the last fixes (ea03776). `runs/power` breaks the power down by kind, unit,
+clock level and register group, for release 1.3 and for this release. The
+`scan_out` gates of release 1.3 are built at scan stitching, so the release
+1.3 ECO (`eco/`, `signoff/pic_eco.toml`) is no longer in the head.
 
 The release run was a fresh clone of 29f247e with an empty `build/` and an
 empty HOME: `make signoff THREADS=12 ROUTE_THREADS=12
