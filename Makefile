@@ -21,7 +21,7 @@ OPENROAD = openroad -no_init -threads $(THREADS) -exit
 
 .PHONY: all flow synth floorplan pdn place check-floorplan early pictures flow-ci flow-faults final-faults clean-flow FORCE \
 	cases check-cases model-test unit-test bench-signoff ci xcheck signoff worst-paths \
-	check-liberty sram-read power-breakdown xcheck-fault
+	check-liberty sram-read power-breakdown area-breakdown xcheck-fault
 all: flow
 
 flow: place
@@ -218,6 +218,13 @@ power-breakdown: $(BUILD)/final.odb
 	$(PYTHON) scripts/power_breakdown.py power $(POWER_DIR)/cells_final.tsv $(SIGNOFF_RUN) $(POWER_DIR) \
 		--clock-report $(BUILD)/reports/check_clock.txt
 	$(PYTHON) scripts/power_breakdown.py stages $(POWER_DIR) $(BUILD)/1_synth.v \
+		$(foreach stage,$(POWER_STAGES),$(stage)=$(POWER_DIR)/cells_$(stage).tsv)
+
+# Cell area by kind and by the stage that added it, from the cell tables of
+# power-breakdown
+CELL_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+area-breakdown:
+	$(PYTHON) scripts/power_breakdown.py area $(POWER_DIR) $(CELL_LEF) $(BUILD)/1_synth.v \
 		$(foreach stage,$(POWER_STAGES),$(stage)=$(POWER_DIR)/cells_$(stage).tsv)
 
 # Worst setup and hold paths of the last whole sign-off run

@@ -607,15 +607,15 @@ area left beside the macros and their halos, 56%. The macros take 4 x
      - Contents
    * - South strip
      - ``u_grid[0..1]`` at the west and ``u_grid[2..3]`` at the east, in MX
-       so their pins face north, corridor of about 516 um at the center
-   * - Stream channel (about 325 um)
+       so their pins face north, corridor of about 471 um at the center
+   * - Stream channel (about 340 um)
      - input stage at the west edge, extraction, sequence and phasor
        generators, canceller at the center, output streamer and FIFO at the
        east edge, ring and control at the corridor
    * - Center strip
      - ``u_acc_bank[2]`` at the west edge and ``u_acc_bank[3]`` at the east
-       edge, in MX, central corridor of about 614 um
-   * - Lane channel (about 462 um)
+       edge, in MX, central corridor of about 568 um
+   * - Lane channel (about 420 um)
      - bank read registers along both pin edges, the lanes, the register
        file at the center, the metric registers and valid bits beside the
        lanes
@@ -632,18 +632,173 @@ with Metal5 straps across the macros' Metal4 supply pins. The block's supply
 pins are its TopMetal1 straps, and nothing is drawn on TopMetal2.
 
 The plan's first estimate was 0.80 mm2 of cells with the tree, hold
-padding, ties and repair, so 0.80 / 0.56 + 0.92 = 2.35 mm2 of core, about
-1,940 by 1,210 um. The RTL came out larger (52,600 cells and 0.81 mm2 at
-synthesis, against 31,000 and 0.67 mm2), and the first placement filled
-that core to 77%, so a trial outline of 2,204.16 by 1,375.92 um was derived
-from the placed area. The final outline was fixed at RTL freeze from the
-routed trial, which held 1,093,621 um2 of cells once the clock tree and its
-repair were in. With about 3,000 um2 for the canceller's transport register,
-56% needs 1,958,200 um2 of free core, and the macros with their halos and
-cut rows take 1,011,300 um2, so the core is 2,182.56 by 1,360.80 um (360
-rows of 4,547 sites, 1.60:1) and the die 2,202.72 by 1,383.48 um. The
-channels share the height left by the three strips, the stream channel
-325.08 um and the lane channel 461.70 um. The outline never grows.
+padding, ties and repair, so 0.80 / 0.56 + 0.92 = 2.35 mm2 of core. The
+RTL came out larger (52,600 cells and 0.81 mm2 at synthesis), and the
+outline fixed at RTL freeze from the routed trial (1,093,621 um2 of cells)
+had a core of 2,182.56 by 1,360.80 um and a die of 2,202.72 by 1,383.48 um.
+Releases 1.0 to 1.4 kept it. Release 1.4 lowered the cell area, so it
+filled that core to only 54.3%, and release 2.0 fixes a smaller outline
+at 56%.
+
+Release 2.0 outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's routed layout held 1,063,541 um2 of cells on 1,958,703 um2
+of free core. The area by kind and by the stage that added it is in
+``runs/area/release_1_4``, made by ``make area-breakdown`` from the cell
+tables of its release run.
+
+.. list-table:: Release 1.4 cell area by kind (um2, cells in parentheses)
+   :header-rows: 1
+
+   * - Kind
+     - Floorplan
+     - Placement
+     - Clock tree
+     - Final
+   * - Flops
+     - 540,927 (8,518)
+     - 540,927
+     - 540,927
+     - 540,936
+   * - Logic
+     - 376,920 (40,933)
+     - 373,218
+     - 373,291
+     - 373,507 (40,429)
+   * - Repair buffers
+     - 0
+     - 58,618 (7,183)
+     - 58,901
+     - 60,175 (7,272)
+   * - Ties
+     - 38,088 (5,248)
+     - 38,088
+     - 38,030
+     - 38,030 (5,240)
+   * - Clock buffers and gates
+     - 2,869 (93)
+     - 2,869
+     - 37,455
+     - 37,491 (2,247)
+   * - Hold cells
+     - 0
+     - 0
+     - 8,589 (526)
+     - 12,875 (789)
+   * - Antenna diodes
+     - 0
+     - 0
+     - 0
+     - 528 (97)
+   * - All
+     - 958,803
+     - 1,013,720
+     - 1,057,193
+     - 1,063,541
+
+Each lever below was priced on these tables and on release 1.4's
+databases before the first full run on the new outline. No cell that the
+function needs is removed, and the RTL stays frozen.
+
+.. list-table:: Area levers
+   :header-rows: 1
+   :widths: 16 44 14 26
+
+   * - Lever
+     - Cause
+     - Expected
+     - Arithmetic
+   * - Shared ties
+     - The floorplan gives every tied pin a tie cell of its own, 5,248 in
+       all. Of these pins 4,322 are the reset inputs of registers without
+       a reset, because the kit has no scan flop without one, and 926 are
+       SRAM pins held low. A tie can drive eight pins (the fanout limit).
+     - -32,580 um2
+     - After global placement, pins in a band of 30 um and a span of 60 um
+       share a tie. On release 1.4's placement that puts 5,248 pins on
+       759 ties, so (5,248 - 759) x 7.2576 um2. The ties trial measured
+       -32,592 um2 at placement.
+   * - Hold cells
+     - The tree stage pads hold on placement estimates and always takes
+       ``sg13g2_dlygate4sd3_1`` (16.33 um2), and no later stage takes a
+       pad out. On the final extraction 169 of the 340 pads on scan hops
+       were not needed, and most SRAM input pads needed less than a whole
+       cell. The last fixes made cells faster only on paths under 0.5 ns
+       of setup.
+     - -3,800 um2
+     - Every hold cell takes the smallest of ``sg13g2_buf_1`` (7.26 um2),
+       ``sg13g2_dlygate4sd1_1``, ``_sd2_1`` (14.52) and ``_sd3_1`` that
+       keeps its hold. In place on release 1.4's final layout this left
+       238 ``_sd3_1`` and made 382 ``buf_1``, 115 ``_sd1_1`` and 54
+       ``_sd2_1``, -3,763 um2.
+   * - Buffer trees of placement
+     - 6,615 ``sg13g2_buf_1`` under 1,397 nets of more than eight loads.
+       The fanout limit of 8 is the cause, not a weak driver, since a
+       larger driver may still drive only eight pins.
+     - none
+     - A tree of at most eight loads a node needs ceil((n - 1) / 7) - 1
+       buffers for n loads, 5,391 for these nets. The 1,224 above that
+       bound (8,880 um2) are spread over 1,397 nets, so no change.
+   * - Weak drivers
+     - The worst paths have ``sg13g2_nor2_1`` into 117 fF and
+       ``u_re_in.strobe_in`` into 133 fF, nets of eight loads or fewer
+       with long wires, and the five ``buf_1`` from
+       ``u_re_in.re_kdiv6[0]`` are a fanout tree.
+     - timing only
+     - Sizing these up costs area, so it is left to the ECO, which
+       buffers such nets on failing paths and now repairs setup to the
+       goal at cell Liberty 0.1.4 (0.167 ns).
+   * - Scan order
+     - 302 hold cells sit on hops between a gated and an ungated
+       register, whose clocks share only the port, so the derates are
+       never taken back.
+     - -4,540 um2, not taken
+     - Walking each chain's ungated registers before its gated ones
+       leaves 8 such hops and removes 278 cells, but lengthens the scan
+       wire from 155 to 179 mm. Left for a later release.
+
+The two levers taken bring the routed cells to about 1,027,200 um2
+(1,063,541 - 32,580 - 3,800). At 56% that needs 1,834,000 um2 of free
+core. The macros with their halos and cut rows take 1,011,344 um2 of this
+layout, so the core needs about 2,845,000 um2, or about 2,133 by 1,334 um
+at 1.6:1.
+
+The outline was fixed from a placed trial with its clock tree built (the
+outline trial in ``runs/runs.rst``), before the hold lever was written.
+Its core is 4,453 sites by 353 rows, 2,137.44 by 1,334.34 um (1.60:1), and
+with the margins of 10.08 um (21 sites) and 11.34 um (3 rows) the die is
+2,157.60 by 1,357.02 um, 2,927,906 um2, against 3,047,419 um2 before. The
+trial held 980,351 um2 placed and 1,027,642 um2 with its tree, 55.8% of
+its 1,840,747 um2 of free core. Release 1.4 added 6,348 um2 between the
+tree and the routed layout, and the hold lever takes about 3,800 um2 back,
+so the routed layout should read about 1,030,000 um2, 56.0%. The floorplan
+check holds the routed layout to 55.5 to 56.5% and the placed one to
+53.1% +- 1 point (56% less 5.5% for the tree, the hold cells and the later
+repairs, as the trial measured). The outline never grows.
+
+The three strips take 574.02 um of the core's height, so the channels
+share 760.32 um, 26.46 um less than before. In release 1.4's routed
+layout the stream channel held 429,782 um2 of cells on 666,336 um2 of
+rows (64.5%), the lane channel 459,969 on 970,446 (47.4%), and the
+corridors 47 to 58%. The congestion map of its first global route shows
+the stream channel's dense band along the south strip's pin edge and
+under the canceller, while both ends of the lane channel stayed light. The
+stream channel therefore grows to 340.20 um (90 rows), which puts its
+cells less their shared ties (about 412,000 um2) near 60% of its rows,
+and the lane channel takes the cut, to 420.12 um and about 52%.
+
+The width falls by 45.12 um, so the south corridor narrows from 516 to
+471 um and the center corridor from 614 to 568 um. The south corridor
+holds the 29 south pins and the clock roots, far below its 450 um between
+the halos. Only 123 nets cross the center strip in release 1.4 (three of
+them clock nets), against about 2,300 vertical tracks on Metal2 and Metal4
+through the corridor, so the corridor is sized by the cells placed in it,
+not by the traffic. The halo stays at 10 um on every side, since the SRAM
+read registers, the SRAM clock buffers and the Metal5 straps' vias sit on
+the pin edge, and the macros' other sides cost about 27,000 um2 of ring in
+all. The cut rows follow from the rows and the halo, so they were
+measured, not set, on the trial's floorplan.
 
 Global placement sees no cost in a net that crosses an SRAM, although no
 signal track does. The canceller is therefore fenced to the middle of the

@@ -52,33 +52,28 @@ set tie_low {sg13g2_tielo L_LO}
 set synth_buffer {sg13g2_buf_1 A X}
 
 # floorplan
-# Core of 360 rows by 4,547 sites (2,182.56 by 1,360.80 um, 1.60:1), fixed
-# at RTL freeze. The routed trial held 1,093,621 um2 of cells after the
-# clock tree and its repair, and the transport register of the canceller's
-# read path adds about 3,000 um2. At 56% that needs 1,958,200 um2 of free
-# core, and the macros with their halos and cut rows take 1,011,300 um2 of
-# any core of this layout. The margins are whole sites and rows, and leave
-# room outside the core for the pins only.
+# Core of 353 rows by 4,453 sites (2,137.44 by 1,334.34 um, 1.60:1), fixed
+# for release 2.0 from the outline trial, which held 1,027,642 um2 of cells
+# with its clock tree built. Release 1.4 added 6,348 um2 from the tree to
+# the routed layout, so about 1,034,000 um2 on 1,840,747 um2 of free core,
+# 56.2%. The macros with their halos and cut rows take 1,011,344 um2 of
+# this core. The margins are whole sites and rows, and leave room outside
+# the core for the pins only.
 set site CoreSite
-set core_width 2182.56
-set core_height 1360.80
+set core_width 2137.44
+set core_height 1334.34
 set core_margin_x 10.08
 set core_margin_y 11.34
 set halo 10.0
 
 # Band heights
-# The two channels share 786.78 um of height in proportion to the placed
-# area of their units, with the top-level cells split alike. Stream channel
-# units hold 401,000 um2 (u_cancel 109,000, u_pilot_extract 59,000, u_seq_gen
-# 57,000, u_ctrl 50,000, u_re_out 36,000, u_ring 32,000, grid wrappers 31,000,
-# u_re_in 22,000, u_grid_ctrl 6,000). Lane channel units hold 553,000 um2
-# (u_lane 183,000, u_metric 131,000, u_pilot_rf 121,000, u_bank_sched 45,000,
-# bank wrappers 38,000, u_phasor_gen 36,000), so 42.1% of the cells belong
-# to the stream channel. The south corridor counts to the stream channel,
-# the north corridor to the lane channel and the center corridor half to
-# each. The trial placed the stream channel at 48.4% and the lane channel at
-# 51.2%, so the rows taken off at RTL freeze come from both, two each.
-set stream_channel 325.08
+# The channels share the 760.32 um that the three strips leave. Release
+# 1.4's routed layout held the stream channel at 64.5% of its rows and the
+# lane channel at 47.4%, and its congestion lay in the stream channel. The
+# stream channel gets 90 rows, which puts its cells less their shared ties
+# (about 412,000 um2) near 60%, and the lane channel keeps the rest, near
+# 52%.
+set stream_channel 340.20
 set signal_layers {Metal2 Metal5}
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -94,7 +89,6 @@ set scan_twin {
 set rail_width 0.44
 set top_strap_width 2.2
 set top_strap_pitch 75.6
-set top_strap_offset 13.6
 set sram_strap_width 2.0
 set sram_strap_pitch 20.0
 
@@ -105,8 +99,17 @@ set place_density 0.60
 set place_density_margin 0.10
 set timing_driven 1
 set cancel_fence_density 0.65
+# Global placement did not converge above this (release 1.4 had 73%).
+set input_fence_density_max 0.80
 set input_units {u_re_in u_seq_gen u_pilot_extract}
 set max_wire_length 800
+
+# Tied pins share a tie cell within a band of rows and a span along it,
+# up to the kit's fanout limit. On release 1.4's placement this band and
+# span put 5,248 tied pins on 759 ties, with 40 mm of tie wire.
+set tie_band 30.0
+set tie_span 60.0
+set tie_fanout 8
 
 # Setup repair at placement. The margin covers part of the loss from ideal
 # clocks to the built tree, and the limits keep one run inside its time.
@@ -121,10 +124,12 @@ set register_file_cells *u_pilot_rf*
 set operand_registers *u_lane*operand*
 
 # utilization, as the plan defines it
-# Until the clock tree is built the placed cells are held to 56% less the
-# allowance for the tree and its repair, which the routed trial measured at
-# 7.5% (1,017,450 um2 placed, 1,093,621 um2 after the tree), so 52.1% +- 3
-# points.
+# The routed layout must read 56% +- 0.5 points. Until the clock tree is
+# built the placed cells are held to 56% less the allowance for the tree,
+# hold padding and the later repairs, which the outline trial and release
+# 1.4 put at 5.5% (980,351 um2 placed, about 1,034,000 routed), so 53.1%
+# +- 1 point.
 set utilization_target 56.0
-set utilization_allowance 0.075
-set utilization_tolerance 3.0
+set utilization_tolerance 0.5
+set utilization_allowance 0.055
+set placed_utilization_tolerance 1.0

@@ -36,7 +36,7 @@ proc clear_of_macros {x y {sinks {}}} {
         set box [$inst getBBox]
         if {$x <= [$box xMin] - $margin || $x >= [$box xMax] + $margin} continue
         if {$y <= [$box yMin] - $margin || $y >= [$box yMax] + $margin} continue
-        set below [expr {[$box yMin] - $margin - 4000}]
+        set below [expr {[$box yMin] - $margin - [[[lindex [$block getRows] 0] getBBox] dy]}]
         set above [expr {[$box yMax] + $margin}]
         set up_side [expr {$above - $y < $y - $below}]
         if {[llength $sinks]} {
@@ -490,7 +490,7 @@ set strip_high 0
 set strip_spans {}
 foreach inst [macro_instances] {
     set box [$inst getBBox]
-    if {[string match u_grid* [$inst getName]] || [$box yMax] > ([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) * 0.75} continue
+    if {[string match u_grid* [$inst getName]] || [[$block getCoreArea] yMax] - [$box yMax] < $units / 2} continue
     set strip_low [expr {min($strip_low, [$box yMin])}]
     set strip_high [expr {max($strip_high, [$box yMax])}]
     lappend strip_spans [list [$box xMin] [$box xMax]]

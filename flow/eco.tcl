@@ -5,8 +5,12 @@ source flow/corners.tcl
 
 # margins and antenna rounds
 # They are set here rather than with the other stages' settings, so that a
-# change to them reruns the ECO alone.
-set eco_setup_margin 0.05
+# change to them reruns the ECO alone. Setup is repaired to the setup goal
+# at cell Liberty 0.1.4 (0.167 ns), whose paths read about 0.25 ns below
+# those at 0.1.3 on one layout, so that both revisions' goals are met. At
+# 0.05 ns the release 1.4 layout met them with 0.03 ns to spare, and the
+# first global route of the smaller outline read 0.07 ns less.
+set eco_setup_margin 0.17
 set eco_hold_margin 0.05
 set eco_antenna_rounds 4
 set eco_long_net_buffer sg13g2_buf_8

@@ -22,7 +22,8 @@ set last_hold_margin 0.04
 # above, because the ECO's reroute left endpoints a little short (an SRAM
 # read path by 22 ps in the release run's ECO). Only the resized cells and
 # the new buffers are placed again, and only their nets are routed again.
-set last_setup_margin 0.02
+# The margin is the ECO's, the setup goal at cell Liberty 0.1.4.
+set last_setup_margin 0.17
 
 # A new buffer's output net has no extracted wire while the repairs run, so
 # a buffer for slew on an SRAM input left that input 6 ps short of hold once
@@ -40,10 +41,13 @@ set last_hold_floor $last_hold_margin
 # cells that hold no longer needs in full. On the third tree's first full
 # run a sg13g2_dlygate4sd3_1 behind m_axis_re_tready took 0.617 ns of the
 # worst setup path at slow (+0.325 ns), while the hold it guards kept 0.274
-# ns at the fast corners. In the first round each hold cell on a path with
-# less setup slack than the window takes the fastest smaller cell that
-# keeps its hold above the margin and the guard.
-set last_recovery_window 0.5
+# ns at the fast corners. The tree stage pads on placement estimates and
+# always takes sg13g2_dlygate4sd3_1, and on release 1.4's final extraction
+# 169 of its 340 pads on scan hops were not needed at all. In the first
+# round every hold cell takes the smallest cell that keeps its hold above
+# the margin and the guard. Done in place on release 1.4's final layout
+# at a margin of 0.05 ns, this took 3,763 um2 off its 12,875 um2 of hold
+# cells.
 set last_recovery_guard 0.02
 set last_hold_cells {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set round [expr {[info exists ::env(LAST_ROUND)] ? $::env(LAST_ROUND) : 1}]
@@ -150,7 +154,7 @@ if {$round == 1 && $mode eq "func"} {
         set name [$inst getName]
         set output [get_pins $name/X]
         set setup [get_property $output slack_max]
-        if {$setup eq "INF" || $setup >= $last_recovery_window} continue
+        if {$setup eq "INF"} continue
         set hold [get_property $output slack_min]
         set kept $original
         foreach master [lrange $last_hold_cells 0 [expr {$rank - 1}]] {

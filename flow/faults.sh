@@ -66,10 +66,12 @@ foreach inst [\$block getInsts] {
 }
 set pin [lindex [[\$block findBTerm s_axis_re_tvalid] getBPins] 0]
 set layer [[lindex [\$pin getBoxes] 0] getTechLayer]
-set top [[\$block getDieArea] yMax]
+set die [\$block getDieArea]
+set top [\$die yMax]
+set x [expr {([\$die xMin] + [\$die xMax]) / 2}]
 \$pin setPlacementStatus PLACED
 foreach shape [\$pin getBoxes] { odb::dbBox_destroy \$shape }
-odb::dbBox_create \$pin \$layer 900000 [expr {\$top - 500}] 900200 \$top
+odb::dbBox_create \$pin \$layer \$x [expr {\$top - 500}] [expr {\$x + 200}] \$top
 write_db $dir/4_place.odb
 EOF
         $OPENROAD "$dir/plant.tcl" > "$dir/plant.log" 2>&1

@@ -38,13 +38,17 @@ proc snap {value pitch} {
     return [expr {floor($value / $pitch + 1e-6) * $pitch}]
 }
 
-set bank_width 784.48
-set grid_width 416.64
-set sram_height 191.34
+set units [[ord::get_db_block] getDbUnitsPerMicron]
+lassign $sram_cells bank_cell grid_cell
+set bank_master [[ord::get_db] findMaster $bank_cell]
+set grid_master [[ord::get_db] findMaster $grid_cell]
+set bank_width [expr {double([$bank_master getWidth]) / $units}]
+set grid_width [expr {double([$grid_master getWidth]) / $units}]
+set sram_height [expr {double(max([$bank_master getHeight], [$grid_master getHeight])) / $units}]
 set center_bottom [snap [expr {$bottom + $sram_height + $stream_channel}] 0.42]
 set north_bottom [snap [expr {$top - $sram_height}] 0.42]
 set lane_channel [expr {$north_bottom - $center_bottom - $sram_height}]
-puts [format "stream channel %.2f um, lane channel %.2f um" $stream_channel $lane_channel]
+puts [format "stream channel %.2f um, lane channel %.2f um" [expr {$center_bottom - $bottom - $sram_height}] $lane_channel]
 
 set plan {
     u_grid 0     west_0 south MX
@@ -98,7 +102,6 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 # placer's own target density keeps the center corridor near 55% instead,
 # with room for the clock trunk and the traffic between the channels. The
 # south pins sit between the inner grid macros, clear of their halos.
-set units [[ord::get_db_block] getDbUnitsPerMicron]
 set corridor_left [expr {double([[[dict get $placed u_grid1] getBBox] xMax]) / $units + $halo}]
 set corridor_right [expr {double([[[dict get $placed u_grid2] getBBox] xMin]) / $units - $halo}]
 
@@ -153,7 +156,8 @@ foreach inst [$block getInsts] {
 puts "scan flops: $swapped"
 
 # ties
-# Each tie cell drives one pin, placed beside it.
+# Each tied pin gets a tie of its own here. Placement shares them once the
+# pins have their places.
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
 

@@ -63,8 +63,15 @@ expect liberty_corner "HANDOFF-LIBERTY FAIL" env BUILD_DIR=$dir HANDOFF_DIR=$dir
 # a pin table that no longer matches the layout
 copy pin_table
 dir=$FAULTS_DIR/pin_table
-sed '0,/x 853.92/s//x 863.92/' doc/pins.rst > "$dir/pins.rst"
-expect pin_table "PIN-TABLE FAIL" env BUILD_DIR=$BUILD PIN_TABLE=$dir/pins.rst PIN_TABLE_CHECK=1 \
-    openroad -no_init -exit scripts/pin_table.tcl
+pin_x=$(awk '/^ *- south$/ {south = 1} south && /^ *- x / {print $3; exit}' doc/pins.rst)
+if [ -z "$pin_x" ]; then
+    echo "FAIL   pin_table: no south pin position in doc/pins.rst"
+    failed=1
+else
+    moved_x=$(awk -v x="$pin_x" 'BEGIN {printf "%.2f", x + 10}')
+    sed "0,/- x $pin_x/s//- x $moved_x/" doc/pins.rst > "$dir/pins.rst"
+    expect pin_table "PIN-TABLE FAIL" env BUILD_DIR=$BUILD PIN_TABLE=$dir/pins.rst PIN_TABLE_CHECK=1 \
+        openroad -no_init -exit scripts/pin_table.tcl
+fi
 
 exit $failed

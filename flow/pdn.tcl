@@ -16,12 +16,24 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
+# TopMetal1 strap offset
+# pdngen lays each VDD strap half a pitch east of its VSS strap, from the
+# offset at the core's west edge. The offset centres that pattern in the
+# core, so both nets get the same count and the margins are equal.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set pitch [expr {round($top_strap_pitch * $units)}]
+set width [expr {round($top_strap_width * $units)}]
+set spare [expr {([[$block getCoreArea] dx] - $pitch / 2 - $width) % $pitch}]
+set strap_offset [expr {double($spare / 2 + $width / 2) / $units}]
+puts [format "TopMetal1 strap offset %.3f um" $strap_offset]
+
 # standard-cell grid
 # The block's supply pins are its TopMetal1 straps. Metal5 stays free for
 # signals in the channels, and TopMetal2 belongs to the chip.
 define_pdn_grid -name core -voltage_domains Core -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $top_strap_offset
+add_pdn_stripe -grid core -layer TopMetal1 -width $top_strap_width -pitch $top_strap_pitch -offset $strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAM grid

@@ -26,7 +26,7 @@ foreach inst [macro_instances] {
     set box [$inst getBBox]
     if {[string match u_grid* [$inst getName]]} {
         set fence_low [expr {max($fence_low, [$box yMax] + $margin)}]
-    } elseif {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    } elseif {[$core yMax] - [$box yMax] >= $units / 2} {
         set fence_high [expr {min($fence_high, [$box yMin] - $margin)}]
     }
 }
@@ -67,7 +67,12 @@ set group [odb::dbGroup_create $region input_group]
 set area [fence_cells $group $input_units]
 odb::dbBox_create $region [$core xMin] $fence_low $cancel_left $fence_high
 lappend fences $group $region
-puts [format "input fence %.1f by %.1f um for %.0f um2 of cells" [expr {double($cancel_left - [$core xMin]) / $units}] $fence_height $area]
+set input_width [expr {double($cancel_left - [$core xMin]) / $units}]
+set input_density [expr {$area / ($input_width * $fence_height)}]
+puts [format "input fence %.1f by %.1f um for %.0f um2 of cells, density %.2f" $input_width $fence_height $area $input_density]
+if {$input_density > $input_fence_density_max} {
+    fail [format "input fence density %.2f is above %.2f" $input_density $input_fence_density_max]
+}
 
 # global placement
 lassign [plan_utilization] area free utilization
@@ -80,6 +85,66 @@ foreach {group region} $fences {
     odb::dbGroup_destroy $group
     odb::dbRegion_destroy $region
 }
+
+# shared ties
+# The floorplan gives every tied pin a tie cell of its own (5,240 cells and
+# 38,000 um2 in release 1.4). Once global placement has put the pins in
+# place, the pins of one tie kind are taken in bands of rows, west to east,
+# and up to eight of them within a short span share one tie at their center.
+# Eight is the kit's fanout limit. A tie that drives a port stays alone,
+# since scan stitching replaces it.
+set shared 0
+foreach master [list [lindex $tie_low 0] [lindex $tie_high 0]] {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set net [[output_iterm $inst] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+        lassign [iterm_center [lindex $loads 0]] x y
+        lappend pins [list [expr {int(floor($y / $tie_band))}] $x $y $inst $net [lindex $loads 0]]
+    }
+    set pins [lsort -integer -index 0 [lsort -real -index 1 $pins]]
+
+    set groups {}
+    set group {}
+    foreach pin $pins {
+        lassign $pin band x
+        if {[llength $group]} {
+            lassign [lindex $group 0] group_band group_x
+            if {$band != $group_band || $x - $group_x > $tie_span || [llength $group] == $tie_fanout} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $pin
+    }
+    if {[llength $group]} { lappend groups $group }
+
+    foreach group $groups {
+        lassign [lindex $group 0] band x y tie net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $group {
+            lassign $pin band x y other other_net load
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            if {$other eq $tie} continue
+            $load disconnect
+            $load connect $net
+            odb::dbInst_destroy $other
+            odb::dbNet_destroy $other_net
+            incr shared
+        }
+        set count [llength $group]
+        $tie setLocation [expr {round($sum_x / $count * $units)}] [expr {round($sum_y / $count * $units)}]
+    }
+    puts [format "%s: %d tied pins on %d ties" $master [llength $pins] [llength $groups]]
+}
+puts "tie cells removed by sharing: $shared"
 
 # SRAM read registers at the pin edge
 # Each A_DOUT pin drives its read register, directly or through the

@@ -100,10 +100,9 @@ if {$stage eq "global"} {
         set ungated [concat $ungated [registers_below [[$inst findITerm X] getNet]]]
     }
     set ungated_mean [mean_arrival $ungated $arrivals]
-    set trim_lines [list [format "ungated register mean %.3f ns, pad delay %.3f ns, at slow on global-route parasitics" \
-        $ungated_mean $pad_delay]]
-    lappend trim_lines [format "%-44s %9s %5s %8s %5s" "gate group" registers pads "error ns" moved]
-    set groups 0
+
+    # gate groups below the region buffers
+    set groups {}
     foreach region [$block getInsts] {
         if {![string match clock_gate_region_* [$region getName]]} continue
         foreach iterm [[[$region findITerm X] getNet] getITerms] {
@@ -115,22 +114,54 @@ if {$stage eq "global"} {
             }
             set registers [registers_below [[clock_output $unit] getNet] 1]
             if {![llength $registers]} { fail "no registers below [$unit getName]" }
-            set error [expr {[mean_arrival $registers $arrivals] - $ungated_mean}]
-            set before [pads_before $unit]
-            set count [move_by_pads $unit $error $pad_delay]
-            set first $unit
-            if {![string match *lgcp* [[$unit getMaster] getName]]} {
-                set first [lindex [lmap load [[[$unit findITerm X] getNet] getITerms] {
-                    expr {[$load isInputSignal] ? [$load getInst] : [continue]}}] 0]
-            }
-            lappend trim_lines [format "%-44s %9d %5d %8.3f %+5d" [gate_kind $first] [llength $registers] $before $error $count]
-            incr groups
+            lappend groups [list $unit $registers]
         }
     }
-    if {!$groups} { fail "no gate group hangs from a region buffer" }
+    if {![llength $groups]} { fail "no gate group hangs from a region buffer" }
+
+    # ungated channels
+    # The tree stage pads both channels to meet the gated groups as
+    # estimated. Where the gated registers come out early on average, the
+    # channels give back that many pads first, so that the trim below never
+    # makes the whole tree later than it must be.
+    set gated {}
+    foreach group $groups { set gated [concat $gated [lindex $group 1]] }
+    set gated_error [expr {[mean_arrival $gated $arrivals] - $ungated_mean}]
+    set channel_pads [expr {min([pads_before [$block findInst clock_root_stream]], [pads_before [$block findInst clock_root_lane]])}]
+    set given_back [expr {min($channel_pads, max(0, round(-$gated_error / $pad_delay)))}]
+    foreach root {clock_root_stream clock_root_lane} {
+        remove_pads [$block findInst $root] $given_back
+    }
+    foreach pin $ungated {
+        dict set arrivals $pin [expr {[dict get $arrivals $pin] - $given_back * $pad_delay}]
+    }
+    set ungated_mean [expr {$ungated_mean - $given_back * $pad_delay}]
+    set trim_lines [list [format "ungated register mean %.3f ns, pad delay %.3f ns, at slow on global-route parasitics" \
+        [expr {$ungated_mean + $given_back * $pad_delay}] $pad_delay]]
+    lappend trim_lines [format "gated registers %.3f ns from the ungated mean, %d of %d channel pads given back, ungated mean %.3f ns" \
+        $gated_error $given_back $channel_pads $ungated_mean]
+    lappend trim_lines [format "%-44s %9s %5s %8s %5s" "gate group" registers pads "error ns" moved]
+
+    # Each group moves by whole pads toward the ungated mean, and its
+    # registers' arrivals move with it for the SRAM leads below.
+    foreach group $groups {
+        lassign $group unit registers
+        set error [expr {[mean_arrival $registers $arrivals] - $ungated_mean}]
+        set before [pads_before $unit]
+        set count [move_by_pads $unit $error $pad_delay]
+        foreach pin $registers {
+            dict set arrivals $pin [expr {[dict get $arrivals $pin] + $count * $pad_delay}]
+        }
+        set first $unit
+        if {![string match *lgcp* [[$unit getMaster] getName]]} {
+            set first [lindex [lmap load [[[$unit findITerm X] getNet] getITerms] {
+                expr {[$load isInputSignal] ? [$load getInst] : [continue]}}] 0]
+        }
+        lappend trim_lines [format "%-44s %9d %5d %8.3f %+5d" [gate_kind $first] [llength $registers] $before $error $count]
+    }
 
     # Each SRAM branch moves by whole pads toward its lead on the mean of
-    # all registers, as the clock check reads it.
+    # all registers, as the clock check reads it, after the moves above.
     set insertion [register_insertion $arrivals]
     set register_mean [expr {[tcl::mathop::+ {*}$insertion] / [llength $insertion]}]
     lappend trim_lines [format "%-44s %9s %5s %8s %5s" "SRAM clock branch" "lead ns" pads "error ns" moved]

@@ -29,14 +29,16 @@ proc microns {value} {
 set clock_tree_built [expr {[llength [get_cells -quiet -filter "ref_name=~sg13g2_buf*" *clkbuf*]] > 0}]
 if {$clock_tree_built} {
     set target $utilization_target
+    set tolerance $utilization_tolerance
     set basis "final target"
 } else {
     set target [expr {$utilization_target / (1.0 + $utilization_allowance)}]
+    set tolerance $placed_utilization_tolerance
     set basis [format "placed, %.0f%% / %.3f for the tree, hold and repair" $utilization_target [expr {1.0 + $utilization_allowance}]]
 }
 lassign [plan_utilization] area free utilization
-result utilization [expr {abs($utilization - $target) <= $utilization_tolerance}] \
-    [format "%.1f%% (%.0f of %.0f um2), target %.1f%% +- %.1f (%s)" $utilization $area $free $target $utilization_tolerance $basis]
+result utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "%.2f%% (%.0f of %.0f um2), target %.1f%% +- %.1f (%s)" $utilization $area $free $target $tolerance $basis]
 
 # macros by strip
 set macros {}

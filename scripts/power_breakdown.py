@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Power of a sign-off run by cell kind, unit, clock level and register group, and cells by flow stage."""
+"""Power of a sign-off run by cell kind, unit, clock level and register group, and cells and area by flow stage."""
 import argparse
 import json
 import re
@@ -11,6 +11,7 @@ KINDS = ["sram", "flop", "clock_gate", "clock_buffer", "repair_buffer", "hold_bu
 CELL_COLUMNS = ["instance", "cell", "kind", "level", "unit", "clock", "gate", "parent"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 COMPONENTS = ["internal", "switching", "leakage", "total"]
+LEFT_OUT = ("fill", "sram")
 
 # sign-off groups and the kinds that make them up
 SIGNOFF_GROUPS = [
@@ -338,51 +339,185 @@ def read_netlist(path):
         name = plain(name.lstrip("\\"))
         if name in cells:
             fail(f"{path}:{number}: {name} appears twice")
-        cells[name] = {"cell": cell, "kind": kind, "instance": name}
+        cells[name] = {"cell": cell, "kind": kind, "instance": name, "line": number}
     if not cells:
         fail(f"{path} holds no cell")
     return cells
 
 
-def stages_mode(arguments, command):
-    stages = [("1_synth", read_netlist(arguments.synth))]
+def read_stages(arguments):
+    stages = [("1_synth", arguments.synth, read_netlist(arguments.synth))]
     for item in arguments.stages:
         if "=" not in item:
             fail(f"stage {item!r} is not NAME=TABLE")
         name, path = item.split("=", 1)
-        stages.append((name, read_cells(path)))
-    output = Path(arguments.output)
-    output.mkdir(parents=True, exist_ok=True)
-    names = [name for name, _ in stages]
+        stages.append((name, path, read_cells(path)))
+    return stages
 
-    def counted(cells):
-        return sum(r["kind"] not in ("fill", "sram") for r in cells.values())
 
-    body = []
-    for kind in KINDS:
-        body.append([kind] + [sum(r["kind"] == kind for r in cells.values()) for _, cells in stages])
-    body.append(["cells"] + [counted(cells) for _, cells in stages])
-    lines = table("Cells by kind at each stage (cells = all but fill and SRAMs)", ["kind"] + names, body) + [""]
-
+def changes(stages):
+    """Cells added and removed at each stage, by instance name against the stage before."""
     added = {}
     removed = {}
     previous = {}
-    for name, cells in stages:
+    for name, _, cells in stages:
         added[name] = [cells[n] for n in cells if n not in previous]
         removed[name] = [previous[n] for n in previous if n not in cells]
         previous = cells
-    body = [[kind] + [sum(r["kind"] == kind for r in added[name]) for name in names] for kind in KINDS]
-    body.append(["cells"] + [sum(r["kind"] not in ("fill", "sram") for r in added[name]) for name in names])
+    return added, removed
+
+
+def counted(rows):
+    return [r for r in rows if r["kind"] not in LEFT_OUT]
+
+
+def of_kind(rows, kind):
+    return counted(rows) if kind == "cells" else [r for r in rows if r["kind"] == kind]
+
+
+def added_prefixes(added, names):
+    return sorted({repair_prefix(r["instance"]) for name in names for r in added[name] if r["kind"] == "repair_buffer"})
+
+
+def with_prefix(rows, prefix):
+    return [r for r in rows if r["kind"] == "repair_buffer" and repair_prefix(r["instance"]) == prefix]
+
+
+def stages_mode(arguments, command):
+    stages = read_stages(arguments)
+    output = Path(arguments.output)
+    output.mkdir(parents=True, exist_ok=True)
+    names = [name for name, _, _ in stages]
+    kinds = KINDS + ["cells"]
+
+    body = [[kind] + [len(of_kind(cells.values(), kind)) for _, _, cells in stages] for kind in kinds]
+    lines = table("Cells by kind at each stage (cells = all but fill and SRAMs)", ["kind"] + names, body) + [""]
+
+    added, removed = changes(stages)
+    body = [[kind] + [len(of_kind(added[name], kind)) for name in names] for kind in kinds]
     lines += table("Cells added at each stage, by name new against the stage before", ["kind"] + names, body) + [""]
-    body = [[kind] + [sum(r["kind"] == kind for r in removed[name]) for name in names[1:]] for kind in KINDS]
-    body.append(["cells"] + [sum(r["kind"] not in ("fill", "sram") for r in removed[name]) for name in names[1:]])
+    body = [[kind] + [len(of_kind(removed[name], kind)) for name in names[1:]] for kind in kinds]
     lines += table("Cells removed at each stage", ["kind"] + names[1:], body) + [""]
 
-    prefixes = sorted({repair_prefix(r["instance"]) for name in names for r in added[name] if r["kind"] == "repair_buffer"})
-    body = [[f"{prefix}*"] + [sum(r["kind"] == "repair_buffer" and repair_prefix(r["instance"]) == prefix
-                                  for r in added[name]) for name in names[1:]] for prefix in prefixes]
+    body = [[f"{prefix}*"] + [len(with_prefix(added[name], prefix)) for name in names[1:]]
+            for prefix in added_prefixes(added, names)]
     lines += table("Repair buffers added at each stage, by name prefix", ["prefix"] + names[1:], body)
     write(output, "stages.txt", command, lines)
+
+
+def read_lef(path):
+    """Area of each MACRO of a cell LEF from its SIZE, in nm2 to keep the sums exact."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+    areas = {}
+    macro = None
+    for number, line in enumerate(lines, 1):
+        words = line.split()
+        start = re.fullmatch(r"\s*MACRO\s+(\S+)\s*", line)
+        if start:
+            if macro:
+                fail(f"{path}:{number}: MACRO {start.group(1)} starts inside {macro}")
+            macro = start.group(1)
+        elif macro and words[:1] == ["SIZE"]:
+            size = re.fullmatch(r"\s*SIZE\s+(\d+(?:\.\d+)?)\s+BY\s+(\d+(?:\.\d+)?)\s*;\s*", line)
+            if not size:
+                fail(f"{path}:{number}: unparsed SIZE of {macro}: {line.strip()!r}")
+            if macro in areas:
+                fail(f"{path}:{number}: second SIZE of {macro}")
+            width, height = (round(float(value) * 1000) for value in size.groups())
+            areas[macro] = width * height
+        elif macro and words == ["END", macro]:
+            if macro not in areas:
+                fail(f"{path}:{number}: MACRO {macro} has no SIZE")
+            macro = None
+    if macro:
+        fail(f"{path}: MACRO {macro} has no END")
+    if not areas:
+        fail(f"{path} holds no MACRO")
+    return areas
+
+
+def add_areas(cells, areas, path, lef):
+    # The SRAM macros are not in the cell LEF and are left out like fill.
+    for name, row in cells.items():
+        if row["kind"] == "sram":
+            continue
+        if row["cell"] not in areas:
+            fail(f"{path}:{row['line']}: {name} is {row['cell']}, which {lef} does not define")
+        row["area"] = areas[row["cell"]]
+
+
+def um2(rows):
+    return sum(r["area"] for r in rows) / 1e6
+
+
+def area_count(rows, sign=""):
+    return f"{um2(rows):{sign},.0f} ({len(rows)})" if rows else "0"
+
+
+def area_mode(arguments, command):
+    areas = read_lef(arguments.lef)
+    stages = read_stages(arguments)
+    for _, path, cells in stages:
+        add_areas(cells, areas, path, arguments.lef)
+    output = Path(arguments.output)
+    output.mkdir(parents=True, exist_ok=True)
+    names = [name for name, _, _ in stages]
+    kinds = [kind for kind in KINDS if kind != "sram"] + ["cells"]
+
+    # by kind at each stage
+    body = [[kind] + [f"{um2(of_kind(cells.values(), kind)):,.0f}" for _, _, cells in stages] for kind in kinds]
+    lines = table("Cell area by kind at each stage (um2, cells = all but fill and SRAMs, SRAMs not in the cell LEF)",
+                  ["kind"] + names, body) + [""]
+
+    # added, removed and swapped
+    added, removed = changes(stages)
+    body = [[kind] + [area_count(of_kind(added[name], kind)) for name in names] for kind in kinds]
+    lines += table("Area added at each stage, by name new against the stage before (um2, cells in parentheses)",
+                   ["kind"] + names, body) + [""]
+    body = [[kind] + [area_count(of_kind(removed[name], kind)) for name in names[1:]] for kind in kinds]
+    lines += table("Area removed at each stage (um2, cells in parentheses)", ["kind"] + names[1:], body) + [""]
+
+    # Scan replacement and sizing keep the instance name, so their area
+    # shows here and not among the cells added or removed.
+    swapped = {}
+    for (_, _, before), (name, _, cells) in zip(stages, stages[1:]):
+        swapped[name] = [dict(cells[n], area=cells[n]["area"] - before[n]["area"])
+                         for n in cells if n in before and before[n]["cell"] != cells[n]["cell"]]
+    body = [[kind] + [area_count(of_kind(swapped[name], kind), "+") for name in names[1:]] for kind in kinds]
+    lines += table("Area change of cells that keep their name and change master, by new kind (um2, cells in parentheses)",
+                   ["kind"] + names[1:], body) + [""]
+
+    body = []
+    for prefix in added_prefixes(added, names):
+        members = [with_prefix(added[name], prefix) for name in names[1:]]
+        body.append([f"{prefix}*"] + [area_count(rows) for rows in members] + [area_count(sum(members, []))])
+    lines += table("Repair buffers added at each stage, by name prefix (um2, cells in parentheses)",
+                   ["prefix"] + names[1:] + ["all stages"], body) + [""]
+
+    # last stage by kind and master
+    last, _, cells = stages[-1]
+    rows = list(cells.values())
+    whole = um2(counted(rows))
+    body = []
+    for kind in kinds:
+        members = of_kind(rows, kind)
+        share = "-" if kind in LEFT_OUT else f"{100 * um2(members) / whole:.1f}"
+        body.append([kind, len(members), f"{um2(members):,.0f}", share])
+    lines += table(f"Cell area by kind at {last} (um2, share of the cells)", ["kind", "cells", "um2", "share %"], body) + [""]
+
+    body = []
+    for kind in ("clock_buffer", "repair_buffer", "hold_buffer", "tie"):
+        members = of_kind(rows, kind)
+        for master in sorted({r["cell"] for r in members}, key=lambda m: (size_of(m), m)):
+            used = [r for r in members if r["cell"] == master]
+            body.append([kind, master, len(used), f"{areas[master] / 1e6:.2f}", f"{um2(used):,.0f}"])
+        body.append([kind, "all", len(members), "", f"{um2(members):,.0f}"])
+    lines += table(f"Buffer, hold and tie cells at {last} by master (um2)",
+                   ["kind", "master", "cells", "um2 each", "um2"], body)
+    write(output, "area.txt", command, lines)
 
 
 def main():
@@ -397,12 +532,14 @@ def main():
     stages.add_argument("output", help="folder for the text table")
     stages.add_argument("synth", help="synthesis netlist")
     stages.add_argument("stages", nargs="+", help="NAME=TABLE of scripts/power_cells.tcl, in flow order")
+    area = modes.add_parser("area", help="cell area by kind and by the stage that added it")
+    area.add_argument("output", help="folder for the text table")
+    area.add_argument("lef", help="the kit's cell LEF")
+    area.add_argument("synth", help="synthesis netlist")
+    area.add_argument("stages", nargs="+", help="NAME=TABLE of scripts/power_cells.tcl, in flow order")
     arguments = parser.parse_args()
     command = " ".join(["scripts/power_breakdown.py"] + sys.argv[1:])
-    if arguments.mode == "power":
-        power_mode(arguments, command)
-    else:
-        stages_mode(arguments, command)
+    {"power": power_mode, "stages": stages_mode, "area": area_mode}[arguments.mode](arguments, command)
 
 
 if __name__ == "__main__":

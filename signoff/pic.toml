@@ -51,17 +51,23 @@ scheme = "qualified"
 from = ["u_ctrl.status_hold"]
 reason = "the holding register is loaded on the synchronized capture request and the ring reads it after the synchronized acknowledge"
 
-# Release 1.4 targets, set in the specification (Power) before the first
-# full run. The locked limits stay as they are.
+# Release 2.0 targets, set in the specification (Floorplan) before the
+# first full run on the smaller outline. The locked limits stay as they
+# are, and the outline of 2,157.60 by 1,357.02 um meets their goal too.
+[[goal]]
+figure = "die_area_um2"
+max = 2927907
+
+# power and clock power of release 1.4, same workload, corner and period
 [[goal]]
 figure = "power_mw"
-max = 51.7
+max = 46.86
 
 [[goal]]
 figure = "clock_power_mw"
-max = 11.6
+max = 11.42
 
-# no timing margin is traded for power
+# no timing margin is traded for area
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.399
@@ -70,7 +76,7 @@ min = 0.399
 figure = "hold_slack_ns"
 min = 0.04
 
-# clock tree figures from the designed tree at the tree stage
+# clock tree figures of release 1.4, kept
 [[goal]]
 figure = "clock_skew_ns"
 max = 0.55
