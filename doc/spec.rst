@@ -800,6 +800,45 @@ the pin edge, and the macros' other sides cost about 27,000 um2 of ring in
 all. The cut rows follow from the rows and the halo, so they were
 measured, not set, on the trial's floorplan.
 
+Release 2.0 is held to these targets, set before its first full run. The
+sign-off goals in ``signoff/pic.toml`` carry the first six.
+
+.. list-table:: Release 2.0 targets
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.4
+   * - Die area
+     - at most 2,927,906 um2 (this outline)
+     - 3,047,419 um2
+   * - Power, typical, sustained workload
+     - at most 46.86 mW
+     - 46.86 mW
+   * - Clock power
+     - at most 11.42 mW
+     - 11.42 mW
+   * - Setup at cell Liberty 0.1.3 (sign-off)
+     - at least +0.399 ns
+     - +0.450 ns
+   * - Hold, both modes and revisions
+     - at least +0.04 ns
+     - +0.069 ns (+0.046 ns at 0.1.4)
+   * - Clock spread and mean insertion
+     - at most 0.55 ns and 2.55 ns
+     - 0.541 ns and 1.932 ns
+   * - Setup at cell Liberty 0.1.4
+     - at least +0.167 ns
+     - +0.199 ns
+   * - Utilization of the routed layout
+     - 55.5 to 56.5%
+     - 54.3%
+
+The clock, IR, scan, hand-off and layout checks that release 1.4 passes
+must pass again: port skew within 0.5 ns, clock-pin slew within 150 ps,
+SRAM leads within 0.35 to 0.65 ns, the SRAM read registers at the pin
+edge, static IR within 2% per rail, and TopMetal2 empty.
+
 Global placement sees no cost in a net that crosses an SRAM, although no
 signal track does. The canceller is therefore fenced to the middle of the
 stream channel, and the input stage, the sequence generator and the

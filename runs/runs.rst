@@ -557,6 +557,36 @@ the core left beside the macros and their halos).
      - 1,063,541
      - 54.3%
      - 29f247e
+   * - ``release_2_0``, ties trial: shared ties on release 1.4's outline (``make cts``, 7 threads)
+     - clock tree; 4,490 ties removed, -32,592 um2 placed
+     - +0.593 placed, +0.766 tree (+0.629 at 0.1.4)
+     - 0
+     - +0.071 tree (+0.047 at 0.1.4)
+     - not routed
+     - n/a
+     - 981,128 placed, 1,024,661 tree
+     - 50.1% placed, 52.3% tree
+     - ea1b07f's placement script on 0a43119
+   * - ``release_2_0``, outline trial: 4,453 sites by 353 rows, stream channel 90 rows (``make cts``, then global route, 7 and 6 threads)
+     - global route; outline fixed from its tree stage; SRAM leads 0.640 to 0.721 ns after the trim
+     - +0.621 placed, +0.710 tree, +0.227 global route (-0.003 at 0.1.4)
+     - 0
+     - +0.063 (+0.044 at 0.1.4)
+     - 0
+     - n/a
+     - 980,351 placed, 1,027,642 tree, 1,029,226 global route
+     - 53.3% placed, 55.8% tree, 55.9% global route
+     - ea1b07f's outline and placement on 0a43119
+   * - ``release_2_0``, trim trial: the outline trial's tree, global route with channel pads given back and leads on the moved mean
+     - global route; SRAM leads 0.500 to 0.598 ns, insertion mean 1.848 ns
+     - +0.079 (-0.201 at 0.1.4)
+     - 0
+     - +0.054 (+0.033 at 0.1.4)
+     - 0
+     - n/a
+     - about 1,029,000
+     - 55.9%
+     - ea1b07f's route.tcl
 
 Each folder holds the record of its runs:
 
@@ -612,6 +642,9 @@ Each folder holds the record of its runs:
   tables, which the release run wrote again byte for byte.
 - ``mutants/survivors.rst``: the two control mutants that sign-off's check
   leaves alive, and the unit benches that catch them.
+- ``release_2_0/trials.rst``: the area levers, the ties, outline and trim
+  trials that fixed release 2.0's outline, with the congestion picture of
+  the first global route on it.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.
