@@ -108,7 +108,7 @@ flow-ci: check-floorplan check-scan early
 # Fault injection
 # Each fault is planted in a copy under build/faults and the stage that must
 # catch it is expected to fail.
-FAULTS = unconstrained unmatched macro supply floorplan utilization
+FAULTS = unconstrained unmatched macro supply floorplan pin_halo utilization
 flow-faults: $(BUILD)/3_pdn.odb $(BUILD)/4_place.odb
 	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh $(FAULTS)
 
@@ -193,6 +193,7 @@ signoff: $(BUILD)/final.gds
 	$(CHECK_MAKE) handoff-faults SIGNOFF_REPORT=build/signoff/full/report.json || failed="$$failed handoff-faults"; \
 	$(CHECK_MAKE) handoff-derates || failed="$$failed handoff-derates"; \
 	$(CHECK_MAKE) power-breakdown || failed="$$failed power-breakdown"; \
+	$(CHECK_MAKE) area-breakdown || failed="$$failed area-breakdown"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
 # Timing of the final layout at the kit's cell Liberty revision 0.1.4, on

@@ -309,6 +309,57 @@ yet says so.
      - low
      - The line counts register clock pins only, as the tree stage does.
      - ``6_grt_clock_trim.txt``
+   * - PIC-R30
+     - Ties were shared after global placement but before the SRAM read
+       registers moved to their pin edges. On the outline trial 68 read
+       registers were left up to 1,226 um from their tie, on 24 tie nets
+       with 16.0 mm of the 59.0 mm of tie wire, along the stream channel's
+       densest band.
+     - medium
+     - Ties are shared once the read registers are fixed at the pin edges,
+       and placement fails when a tied pin lies farther from its tie than
+       the band and span allow (90 um).
+     - ``4_place.log`` of release 2.0's runs (farthest tied pin); the check
+       fails on the outline trial's placement (1,197 um)
+   * - PIC-R31
+     - The placed utilization target came from 1,034,000 um2 routed, which
+       left out the hold lever, and its band of 1 point grows to about 1.05
+       points routed. A placement at 52.5% passed the placed check but
+       routes to about 55.2%, outside 55.5 to 56.5%.
+     - low
+     - One figure: the plan's 1,030,190 um2 routed is 5.08% above the
+       trial's placed area, so the placed target is 53.29% +- 0.45, the
+       routed band scaled back.
+     - Floorplan check on release 2.0's placement in ``make ci`` and on its
+       final layout in ``make signoff``
+   * - PIC-R32
+     - The plan gave the stream channel as 340.20 um and the lane channel
+       as 420.12 um, but the center strip snaps to the Metal3 track, so
+       they are built as 339.96 and 420.18 um (83 and 105 full-width
+       rows). It put the stream channel near 60% where the trial's global
+       route measured 63.8%, and counted 29 south pins where there are 28.
+     - low
+     - Figures corrected in the plan and the flow settings.
+     - Floorplan log (``stream channel 339.96 um, lane channel 420.18
+       um``)
+   * - PIC-R33
+     - The floorplan check measured pin positions from the macro edges, not
+       their halos, and never checked the pin layer, so a west pin at
+       y = 205 um inside ``u_grid[0]``'s halo (202.68 to 212.68 um) passed.
+     - low
+     - The check takes the halos and requires Metal3 on the west and east
+       edges and Metal2 on the south edge.
+     - Planted fault ``pin_halo`` in ``make flow-faults`` (caught on the
+       outline trial's placement)
+   * - PIC-R34
+     - The integration notes gave the block the whole 2% static drop, while
+       the top's drop adds to it. A strap fed from one end by the top
+       drops 8.87 mV (0.74%) on its own.
+     - low
+     - The plan gives the block 1% per rail and the top the rest. Sign-off
+       judges the locked 2% bar, and the release record holds its figure
+       against the share.
+     - IR figure of release 2.0's sign-off run against 1%
 
 Checked and found sound: the bank slots never clash, 28-bit sums hold
 2,048 repetitions of 17-bit values, the 36-bit metric holds 48 positions,
@@ -344,3 +395,20 @@ every gate in shift. On a replay of the trim every group came within
 under 0.16 ns at slow on global-route parasitics, and no clock net had
 more than eight loads. Detailed routing, the ECO, shift timing and power
 were left to the full run.
+
+Release 2.0's floorplan (smaller outline, channel heights, shared ties,
+centred straps and the changed clock trim) was reviewed the same way, rows
+PIC-R30 to PIC-R34. Checked and found sound there: the outline arithmetic
+(2,845,560 um2 of core needed, 2,852,091 chosen, 55.97% expected routed
+against the trial's 55.91% at global route), the pins (34 west and 35 east
+on Metal3 at 2.10 um, 28 south on Metal2 at 2.40 um, all inside their bands
+and clear of the halos), the tracks on the trial's global route (the worst
+cut of the lane channel at 57% of its horizontal tracks, against 53% in
+release 1.4, the stream channel at 66% against 77%, the center corridor at
+41%, with 76 nets across the center strip), room for two lanes but not a
+third (about 61% with a third), the clock trunks' reach (no region farther
+from the root than in release 1.4, clock-pin slew at most 98.7 ps at
+typical, leads 0.500 to 0.598 ns after the changed trim), the centred
+straps (28 a net, 1.40 mA each for 39.1 mA, about 0.24% of static drop),
+the fence densities (0.65 and 0.69, under the 0.80 bound), the scan chains
+(7 of 1,163 or 1,164 flops and one of 373) and at most eight loads a tie.

@@ -629,7 +629,15 @@ the south edge in the corridor. The kit's views put every signal pin of both
 macros on the bottom edge in R0, so R0 and MX are the only orientations.
 Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
 with Metal5 straps across the macros' Metal4 supply pins. The block's supply
-pins are its TopMetal1 straps, and nothing is drawn on TopMetal2.
+pins are its TopMetal1 straps, and nothing is drawn on TopMetal2. The
+TopMetal1 straps (2.2 um at a pitch of 75.6 um per net) are centred in the
+core, so both nets get the same number and the margins at the west and
+east edges are equal. The static drop of 2% per rail is shared with the
+top, since the two drops add. The block takes 1% per rail, measured with
+every strap held at the supply, and the top keeps the other 1% for its
+own grid and for the drop along the straps between its feeds. Sign-off
+judges the 2% bar of the locked limits, which an included file cannot
+tighten, so the release records hold its figure against the 1% share.
 
 The plan's first estimate was 0.80 mm2 of cells with the tree, hold
 padding, ties and repair, so 0.80 / 0.56 + 0.92 = 2.35 mm2 of core. The
@@ -772,10 +780,10 @@ with the margins of 10.08 um (21 sites) and 11.34 um (3 rows) the die is
 trial held 980,351 um2 placed and 1,027,642 um2 with its tree, 55.8% of
 its 1,840,747 um2 of free core. Release 1.4 added 6,348 um2 between the
 tree and the routed layout, and the hold lever takes about 3,800 um2 back,
-so the routed layout should read about 1,030,000 um2, 56.0%. The floorplan
-check holds the routed layout to 55.5 to 56.5% and the placed one to
-53.1% +- 1 point (56% less 5.5% for the tree, the hold cells and the later
-repairs, as the trial measured). The outline never grows.
+so the routed layout should read about 1,030,190 um2, 56.0%, which is
+5.08% above the trial's placed area. The floorplan check holds the routed
+layout to 55.5 to 56.5% and the placed one to that band scaled back by
+1.0508, 53.29% +- 0.45 points. The outline never grows.
 
 The three strips take 574.02 um of the core's height, so the channels
 share 760.32 um, 26.46 um less than before. In release 1.4's routed
@@ -784,13 +792,16 @@ rows (64.5%), the lane channel 459,969 on 970,446 (47.4%), and the
 corridors 47 to 58%. The congestion map of its first global route shows
 the stream channel's dense band along the south strip's pin edge and
 under the canceller, while both ends of the lane channel stayed light. The
-stream channel therefore grows to 340.20 um (90 rows), which puts its
-cells less their shared ties (about 412,000 um2) near 60% of its rows,
-and the lane channel takes the cut, to 420.12 um and about 52%.
+stream channel is therefore given 90 rows of height (340.20 um), built as
+339.96 um because the center strip snaps to the Metal3 track, and the lane
+channel takes the cut, to 420.18 um. That leaves 83 full-width rows in the
+stream channel and 105 in the lane channel. On the outline trial's global
+route the stream channel's rows held 63.8% (release 1.4: 65.2% at the same
+stage) and the lane channel's 50.0%.
 
 The width falls by 45.12 um, so the south corridor narrows from 516 to
 471 um and the center corridor from 614 to 568 um. The south corridor
-holds the 29 south pins and the clock roots, far below its 450 um between
+holds the 28 south pins and the clock roots, far below its 450 um between
 the halos. Only 123 nets cross the center strip in release 1.4 (three of
 them clock nets), against about 2,300 vertical tracks on Metal2 and Metal4
 through the corridor, so the corridor is sized by the cells placed in it,
@@ -837,7 +848,8 @@ sign-off goals in ``signoff/pic.toml`` carry the first six.
 The clock, IR, scan, hand-off and layout checks that release 1.4 passes
 must pass again: port skew within 0.5 ns, clock-pin slew within 150 ps,
 SRAM leads within 0.35 to 0.65 ns, the SRAM read registers at the pin
-edge, static IR within 2% per rail, and TopMetal2 empty.
+edge, static IR within the block's 1% of the 2% per rail, and TopMetal2
+empty.
 
 Global placement sees no cost in a net that crosses an SRAM, although no
 signal track does. The canceller is therefore fenced to the middle of the

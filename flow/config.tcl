@@ -55,10 +55,11 @@ set synth_buffer {sg13g2_buf_1 A X}
 # Core of 353 rows by 4,453 sites (2,137.44 by 1,334.34 um, 1.60:1), fixed
 # for release 2.0 from the outline trial, which held 1,027,642 um2 of cells
 # with its clock tree built. Release 1.4 added 6,348 um2 from the tree to
-# the routed layout, so about 1,034,000 um2 on 1,840,747 um2 of free core,
-# 56.2%. The macros with their halos and cut rows take 1,011,344 um2 of
-# this core. The margins are whole sites and rows, and leave room outside
-# the core for the pins only.
+# the routed layout, and the hold cells' recovery takes about 3,800 um2
+# back, so about 1,030,190 um2 on 1,840,747 um2 of free core, 56.0%. The
+# macros with their halos and cut rows take 1,011,344 um2 of this core. The
+# margins are whole sites and rows, and leave room outside the core for the
+# pins only.
 set site CoreSite
 set core_width 2137.44
 set core_height 1334.34
@@ -70,9 +71,9 @@ set halo 10.0
 # The channels share the 760.32 um that the three strips leave. Release
 # 1.4's routed layout held the stream channel at 64.5% of its rows and the
 # lane channel at 47.4%, and its congestion lay in the stream channel. The
-# stream channel gets 90 rows, which puts its cells less their shared ties
-# (about 412,000 um2) near 60%, and the lane channel keeps the rest, near
-# 52%.
+# stream channel is given 90 rows of height, which the center strip's snap
+# to the Metal3 track builds as 339.96 um, and the lane channel keeps the
+# rest, 420.18 um.
 set stream_channel 340.20
 set signal_layers {Metal2 Metal5}
 set pin_layer_vertical Metal2
@@ -126,10 +127,10 @@ set operand_registers *u_lane*operand*
 # utilization, as the plan defines it
 # The routed layout must read 56% +- 0.5 points. Until the clock tree is
 # built the placed cells are held to 56% less the allowance for the tree,
-# hold padding and the later repairs, which the outline trial and release
-# 1.4 put at 5.5% (980,351 um2 placed, about 1,034,000 routed), so 53.1%
-# +- 1 point.
+# hold padding and the later repairs. The outline trial placed 980,351 um2
+# and the plan expects about 1,030,190 routed, 5.08% more, so the placed
+# target is 53.29% +- 0.45, the routed band scaled back.
 set utilization_target 56.0
 set utilization_tolerance 0.5
-set utilization_allowance 0.055
-set placed_utilization_tolerance 1.0
+set utilization_allowance 0.0508
+set placed_utilization_tolerance 0.45

@@ -79,6 +79,29 @@ EOF
         grep "^FAIL" "$dir/run.log" | sed 's/^/       /'
         ;;
 
+    # s_axis_re_tvalid moved into u_grid[0]'s halo on its own edge
+    pin_halo)
+        cat > "$dir/plant.tcl" <<EOF
+read_db $BUILD/4_place.odb
+set block [ord::get_db_block]
+set grid ""
+foreach inst [\$block getInsts] {
+    if {[string match {*u_grid*0*} [\$inst getName]] && [[\$inst getMaster] isBlock]} { set grid \$inst }
+}
+set y [expr {[[\$grid getBBox] yMax] + 5 * [\$block getDbUnitsPerMicron]}]
+set pin [lindex [[\$block findBTerm s_axis_re_tvalid] getBPins] 0]
+set box [\$pin getBBox]
+set layer [[lindex [\$pin getBoxes] 0] getTechLayer]
+\$pin setPlacementStatus PLACED
+foreach shape [\$pin getBoxes] { odb::dbBox_destroy \$shape }
+odb::dbBox_create \$pin \$layer [\$box xMin] [expr {\$y - 100}] [\$box xMax] [expr {\$y + 100}]
+write_db $dir/4_place.odb
+EOF
+        $OPENROAD "$dir/plant.tcl" > "$dir/plant.log" 2>&1
+        expect $fault "FAIL   pins" env BUILD_DIR=$dir CHECK_DB=$dir/4_place.odb $OPENROAD scripts/check_floorplan.tcl
+        grep "^FAIL" "$dir/run.log" | sed 's/^/       /'
+        ;;
+
     # a third of the rows taken away, as in a core too small for the cells
     utilization)
         cat > "$dir/plant.tcl" <<EOF

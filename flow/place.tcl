@@ -86,66 +86,6 @@ foreach {group region} $fences {
     odb::dbRegion_destroy $region
 }
 
-# shared ties
-# The floorplan gives every tied pin a tie cell of its own (5,240 cells and
-# 38,000 um2 in release 1.4). Once global placement has put the pins in
-# place, the pins of one tie kind are taken in bands of rows, west to east,
-# and up to eight of them within a short span share one tie at their center.
-# Eight is the kit's fanout limit. A tie that drives a port stays alone,
-# since scan stitching replaces it.
-set shared 0
-foreach master [list [lindex $tie_low 0] [lindex $tie_high 0]] {
-    set pins {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne $master} continue
-        set net [[output_iterm $inst] getNet]
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
-        }
-        if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
-        lassign [iterm_center [lindex $loads 0]] x y
-        lappend pins [list [expr {int(floor($y / $tie_band))}] $x $y $inst $net [lindex $loads 0]]
-    }
-    set pins [lsort -integer -index 0 [lsort -real -index 1 $pins]]
-
-    set groups {}
-    set group {}
-    foreach pin $pins {
-        lassign $pin band x
-        if {[llength $group]} {
-            lassign [lindex $group 0] group_band group_x
-            if {$band != $group_band || $x - $group_x > $tie_span || [llength $group] == $tie_fanout} {
-                lappend groups $group
-                set group {}
-            }
-        }
-        lappend group $pin
-    }
-    if {[llength $group]} { lappend groups $group }
-
-    foreach group $groups {
-        lassign [lindex $group 0] band x y tie net
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach pin $group {
-            lassign $pin band x y other other_net load
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-            if {$other eq $tie} continue
-            $load disconnect
-            $load connect $net
-            odb::dbInst_destroy $other
-            odb::dbNet_destroy $other_net
-            incr shared
-        }
-        set count [llength $group]
-        $tie setLocation [expr {round($sum_x / $count * $units)}] [expr {round($sum_y / $count * $units)}]
-    }
-    puts [format "%s: %d tied pins on %d ties" $master [llength $pins] [llength $groups]]
-}
-puts "tie cells removed by sharing: $shared"
-
 # SRAM read registers at the pin edge
 # Each A_DOUT pin drives its read register, directly or through the
 # register's enable mux, and the macro's clock-to-output leaves under 1 ns
@@ -219,6 +159,66 @@ legalize
 puts "SRAM read registers and muxes fixed at the pin edges: [llength $pinned]"
 puts [exec cat $build_dir/reports/4_place_sram_read.txt]
 
+# shared ties
+# The floorplan gives every tied pin a tie cell of its own (5,240 cells and
+# 38,000 um2 in release 1.4). Once the pins are in place, with the SRAM read
+# registers at their pin edges, the pins of one tie kind are taken in bands
+# of rows, west to east, and up to eight of them within a short span share
+# one tie at their center. Eight is the kit's fanout limit. A tie that
+# drives a port stays alone, since scan stitching replaces it.
+set shared 0
+foreach master [list [lindex $tie_low 0] [lindex $tie_high 0]] {
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $master} continue
+        set net [[output_iterm $inst] getNet]
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm getInst] ne $inst} { lappend loads $iterm }
+        }
+        if {[llength $loads] != 1 || [llength [$net getBTerms]]} continue
+        lassign [iterm_center [lindex $loads 0]] x y
+        lappend pins [list [expr {int(floor($y / $tie_band))}] $x $y $inst $net [lindex $loads 0]]
+    }
+    set pins [lsort -integer -index 0 [lsort -real -index 1 $pins]]
+
+    set groups {}
+    set group {}
+    foreach pin $pins {
+        lassign $pin band x
+        if {[llength $group]} {
+            lassign [lindex $group 0] group_band group_x
+            if {$band != $group_band || $x - $group_x > $tie_span || [llength $group] == $tie_fanout} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $pin
+    }
+    if {[llength $group]} { lappend groups $group }
+
+    foreach group $groups {
+        lassign [lindex $group 0] band x y tie net
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach pin $group {
+            lassign $pin band x y other other_net load
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            if {$other eq $tie} continue
+            $load disconnect
+            $load connect $net
+            odb::dbInst_destroy $other
+            odb::dbNet_destroy $other_net
+            incr shared
+        }
+        set count [llength $group]
+        $tie setLocation [expr {round($sum_x / $count * $units)}] [expr {round($sum_y / $count * $units)}]
+    }
+    puts [format "%s: %d tied pins on %d ties" $master [llength $pins] [llength $groups]]
+}
+puts "tie cells removed by sharing: $shared"
+
 # repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
@@ -246,6 +246,23 @@ if {[catch {check_placement -verbose} message]} {
     fail "placement is not legal: $message"
 }
 check_macros
+
+# tie reach
+# Sharing ran before the SRAM read registers moved to their pin edges in
+# the outline trial, which left 68 registers up to 1,226 um from their tie.
+set reach [expr {$tie_band + $tie_span}]
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list [lindex $tie_low 0] [lindex $tie_high 0]]} continue
+    lassign [iterm_center [output_iterm $inst]] tie_x tie_y
+    foreach iterm [[[output_iterm $inst] getNet] getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        lassign [iterm_center $iterm] x y
+        set farthest [expr {max($farthest, abs($x - $tie_x) + abs($y - $tie_y))}]
+    }
+}
+puts [format "farthest tied pin from its tie: %.1f um" $farthest]
+if {$farthest > $reach} { fail [format "a tied pin lies %.1f um from its tie, over %.0f um" $farthest $reach] }
 
 # checks
 check_supplies

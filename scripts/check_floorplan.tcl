@@ -38,7 +38,7 @@ if {$clock_tree_built} {
 }
 lassign [plan_utilization] area free utilization
 result utilization [expr {abs($utilization - $target) <= $tolerance}] \
-    [format "%.2f%% (%.0f of %.0f um2), target %.1f%% +- %.1f (%s)" $utilization $area $free $target $tolerance $basis]
+    [format "%.2f%% (%.0f of %.0f um2), target %.2f%% +- %.2f (%s)" $utilization $area $free $target $tolerance $basis]
 
 # macros by strip
 set macros {}
@@ -108,12 +108,15 @@ result halos [expr {![llength $intruders]}] \
 
 # pin sides
 # REs in on the west and out on the east edge at the stream channel, the
-# rest on the south edge between the grid macros of the corridor.
+# rest on the south edge between the grid macros of the corridor, all clear
+# of the macros' halos. West and east pins are on the horizontal pin layer,
+# south pins on the vertical one.
 set die [$block getDieArea]
-set stream_low [[dict get $macros u_grid0] getBBox]
-set stream_high [[dict get $macros u_acc_bank2] getBBox]
-set corridor_left [[dict get $macros u_grid1] getBBox]
-set corridor_right [[dict get $macros u_grid2] getBBox]
+set clear [expr {round($halo * $units)}]
+set stream_low [expr {[[[dict get $macros u_grid0] getBBox] yMax] + $clear}]
+set stream_high [expr {[[[dict get $macros u_acc_bank2] getBBox] yMin] - $clear}]
+set corridor_left [expr {[[[dict get $macros u_grid1] getBBox] xMax] + $clear}]
+set corridor_right [expr {[[[dict get $macros u_grid2] getBBox] xMin] - $clear}]
 set misplaced {}
 set ports 0
 foreach bterm [$block getBTerms] {
@@ -121,25 +124,31 @@ foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     incr ports
     set side south
+    set layer $pin_layer_vertical
     if {[string match s_axis_re_* $name]} { set side west }
     if {[string match m_axis_re_* $name]} { set side east }
+    if {$side ne "south"} { set layer $pin_layer_horizontal }
     set pins [$bterm getBPins]
     if {![llength $pins]} {
         lappend misplaced "$name unplaced"
         continue
     }
+    set shape [lindex [[lindex $pins 0] getBoxes] 0]
     set box [[lindex $pins 0] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     switch $side {
-        west { set good [expr {[$box xMin] == [$die xMin] && $y > [$stream_low yMax] && $y < [$stream_high yMin]}] }
-        east { set good [expr {[$box xMax] == [$die xMax] && $y > [$stream_low yMax] && $y < [$stream_high yMin]}] }
-        south { set good [expr {[$box yMin] == [$die yMin] && $x > [$corridor_left xMax] && $x < [$corridor_right xMin]}] }
+        west { set good [expr {[$box xMin] == [$die xMin] && $y > $stream_low && $y < $stream_high}] }
+        east { set good [expr {[$box xMax] == [$die xMax] && $y > $stream_low && $y < $stream_high}] }
+        south { set good [expr {[$box yMin] == [$die yMin] && $x > $corridor_left && $x < $corridor_right}] }
     }
     if {!$good} { lappend misplaced "$name off the $side edge at ([microns $x], [microns $y])" }
+    if {[[$shape getTechLayer] getName] ne $layer} {
+        lappend misplaced "$name on [[$shape getTechLayer] getName], not $layer"
+    }
 }
 result pins [expr {![llength $misplaced]}] \
-    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first [lindex $misplaced 0]" : "$ports ports on their planned edges"}]
+    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first [lindex $misplaced 0]" : "$ports ports on their planned edges and layers, clear of the halos"}]
 
 # routing layers
 # Signals stay on Metal1 to Metal5, and nothing at all is on TopMetal2.
