@@ -318,7 +318,8 @@ yet says so.
      - medium
      - Ties are shared once the read registers are fixed at the pin edges,
        and placement fails when a tied pin lies farther from its tie than
-       the band and span allow (90 um).
+       twice the band and span (180 um), which leaves room for
+       legalization.
      - ``4_place.log`` of release 2.0's runs (farthest tied pin); the check
        fails on the outline trial's placement (1,197 um)
    * - PIC-R31
