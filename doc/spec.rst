@@ -962,7 +962,8 @@ three.
 The tool balances none of this across nets, so the script measures the
 arrivals by group after the leaf trees are built, at slow on placement
 parasitics. The lanes' gated registers arrive last, so every earlier
-channel, tap and gate group gets delay buffers (``sg13g2_buf_2``, about
+channel, tap and gate group gets delay buffers (``sg13g2_buf_1`` since
+release 2.0, ``sg13g2_buf_2`` before, about
 0.1 ns each at slow) in front of its driver until its mean lies within
 half a step of the ungated mean, in up to three rounds. Placement
 estimates take every wire at the mean of the signal layers, while the

@@ -37,8 +37,12 @@ set clock_repeater_distance 400
 set clock_gate_repeater_distance 1000
 set clock_fast_loads {sg13g2_buf_8 0.10 sg13g2_buf_16 10.0}
 # Groups and channels that arrive early are trimmed with delay buffers in
-# front of their driver, each worth about the pad delay (ns, slow).
-set clock_pad_buffer sg13g2_buf_2
+# front of their driver, each worth about the pad delay (ns, slow). A pad
+# drives one pad or one buffer input, where sg13g2_buf_1 is as fast as
+# sg13g2_buf_2 (0.13 ns at slow) for 0.0058 pJ a transition instead of
+# 0.0102 pJ at typical. The first full run of release 2.0 had 131 pads and
+# its clock network drew 11.466 mW against the goal of 11.42 mW.
+set clock_pad_buffer sg13g2_buf_1
 set clock_pad_delay 0.09
 
 # SRAM clock branch
