@@ -18,6 +18,14 @@ set last_buffer sg13g2_buf_8
 # read the same hold slack on the same parasitics.
 set last_hold_margin 0.04
 
+# Sign-off resolves the tester ports' budgets against the register nearest
+# the mean clock arrival on its own extraction, which need not be the
+# register that the flow finds. On release 2.0's first full run it read the
+# removal check of rst_ring_n at the ring's reset synchronizer in shift mode
+# 9.8 ps below the flow (0.0311 against 0.0409 ns). The shift round
+# therefore repairs hold to 10 ps above the margin.
+set last_shift_hold_margin 0.05
+
 # Setup is repaired first, on the slow corner with the extra capacitance
 # above, because the ECO's reroute left endpoints a little short (an SRAM
 # read path by 22 ps in the release run's ECO). Only the resized cells and
@@ -179,7 +187,7 @@ if {$round == 1 && $mode eq "func"} {
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_before_$round.txt
 repair_timing -setup -setup_margin $last_setup_margin
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_before_$round.txt
-repair_timing -hold -hold_margin $last_hold_margin
+repair_timing -hold -hold_margin [expr {$mode eq "shift" ? $last_shift_hold_margin : $last_hold_margin}]
 report_checks -path_delay max -corner slow -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_setup_repaired_$round.txt
 report_checks -path_delay min -corner fast -group_path_count 20 -digits 4 -format end > $build_dir/reports/8_last_hold_repaired_$round.txt
 set held 0
