@@ -587,6 +587,16 @@ the core left beside the macros and their halos).
      - about 1,029,000
      - 55.9%
      - ea1b07f's route.tcl
+   * - ``release_2_0``, first full run, rehearsal in the working tree (``make signoff``, 7 threads, 149 min)
+     - SIGNOFF FAIL pic on two goals: clock power 11.47 mW (at most 11.42), hold +0.031 ns in shift at ``rst_ring_n`` (at least 0.04); 46.80 mW; project checks not run
+     - +0.509 (sign-off), +0.290 (0.1.4, flow)
+     - 0
+     - +0.065 func, +0.031 shift (sign-off)
+     - 0
+     - 0 router, 0 antenna; KLayout DRC clean
+     - 1,026,910
+     - 55.79%
+     - ea1b07f
 
 Each folder holds the record of its runs:
 
@@ -645,6 +655,8 @@ Each folder holds the record of its runs:
 - ``release_2_0/trials.rst``: the area levers, the ties, outline and trim
   trials that fixed release 2.0's outline, with the congestion picture of
   the first global route on it.
+- ``release_2_0/first_run.rst``: the first full run on the new outline, its
+  two missed goals and their causes.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.
