@@ -158,6 +158,13 @@ on its own extraction (``u_ring.chain[73]`` here), which need not be the
 register that the flow finds, and read the check 9.8 ps lower. The shift
 round repairs to 0.05 ns from commit 1ef7c95.
 
+``first_run_routed.png`` is the run's routed layout
+(``scripts/routed_picture.tcl`` on its final database) and
+``first_run_worst_paths.txt`` its three worst setup and hold paths (``make
+worst-paths`` on its sign-off run). The worst setup path now starts at the
+port ``m_axis_re_tready`` (+0.509 ns), and the worst hold paths end at SRAM
+inputs in functional mode (+0.065 ns).
+
 What was not run
 ----------------
 
