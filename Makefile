@@ -108,7 +108,7 @@ flow-ci: check-floorplan check-scan early
 # Fault injection
 # Each fault is planted in a copy under build/faults and the stage that must
 # catch it is expected to fail.
-FAULTS = unconstrained unmatched macro supply floorplan pin_halo utilization
+FAULTS = unconstrained unmatched macro supply floorplan pin_halo pin_order utilization
 flow-faults: $(BUILD)/3_pdn.odb $(BUILD)/4_place.odb
 	@BUILD=$(BUILD) THREADS=$(THREADS) sh flow/faults.sh $(FAULTS)
 

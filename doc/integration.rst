@@ -3,7 +3,7 @@ Boxtel-PIC integration notes
 ============================
 
 Boxtel-PIC (``pic``) is the pilot interference canceller of the modem. It
-is one flat block on IHP SG13G2, 2,202.72 by 1,383.48 um, with about 65,000
+is one flat block on IHP SG13G2, 2,157.60 by 1,357.02 um, with about 60,000
 standard cells and eight single-port SRAMs in three strips across its
 width. It runs on ``clk_pic`` at 122.88 MHz and takes its configuration
 over a register ring on ``clk_ring`` (20 MHz), which is asynchronous to it.
@@ -14,43 +14,63 @@ the block is drawn on TopMetal2, which is left to the chip.
 
 What the ports and the ring show is specified in the Boxtel-PIC interface,
 and the behaviour behind it in the Boxtel-PIC specification. Figures below
-come from the release run of release 1.4: ``make signoff`` on a fresh clone
-of commit 29f247e, whose sign-off run ended in SIGNOFF PASS. What is handed
-off is built from that run's final layout. Release 1.3 stays buildable
-from commit 3422a3b, and its figures are in its own notes at that commit.
+come from the release run of release 2.0, commit 7bf47ba: ``make signoff
+THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone. That
+run did not finish. It was ended by a termination signal (exit status 143)
+in the last fixes, the stage after the ECO, and make deleted the stage's
+unfinished database. It therefore wrote no final layout, no hand-off set
+and no sign-off report. The outline, pins, supply straps and scan chains
+below are read from its databases and reports. Every figure that needs the
+final layout, its models or its sign-off is marked as not measured, and no
+release 1.4 figure stands in for it unless the text says so.
 
-Changes from release 1.3
+Release 1.4 stays buildable from commit 29f247e and release 1.3 from
+commit 3422a3b. Their figures are in earlier versions of these notes,
+release 1.4's at commit 767d90a and release 1.3's at commit 19ee6a1.
+
+Changes from release 1.4
 ========================
 
-Release 1.4 lowers the block's power from 57.47 to 46.86 mW. Its outline,
-pins (position, layer and order), power grid and TopMetal1 straps, SRAM
-places and port budgets are release 1.3's, so the block swaps in at the
-same place. What the top must redo:
+Release 2.0 shrinks the outline from 2,202.72 by 1,383.48 um (3,047,419
+um2) to 2,157.60 by 1,357.02 um (2,927,906 um2), so the die is 45.12 um
+narrower and 26.46 um lower. The RTL is release 1.4's. The area comes from
+tie cells shared between pins and from smaller hold cells, and the outline
+is sized for 56% utilization (Boxtel-PIC specification, Floorplan). The
+footprint is new, so the top must place the block again and redo:
 
-- The models, netlists, parasitics and GDS, since every cell below the pins
-  is placed again, the ``clk_pic`` tree is a new one and the RTL has 17 more
-  clock gates. The function at the ports is unchanged.
-- The insertion delay that its tree allows for (Clocks): the ``clk_pic``
-  mean at slow falls from 2.285 to 1.932 ns, and ``clk_ring``'s from 1.304
-  to 1.257 ns.
-- The clock pins' load: ``clk_pic`` now drives two ``sg13g2_buf_16`` and
-  two ``sg13g2_buf_2`` beside its pin (54.2 fF with the wire, at slow), and
-  ``clk_ring`` an ``sg13g2_buf_2`` and an ``sg13g2_buf_4``.
-- The power and supply current: 46.86 mW on the sustained workload at
-  typical, about 39.1 mA, 1.35 mA per TopMetal1 strap, and a static drop of
-  0.233% on the worse rail (Power).
-- The antenna figures of some inputs (Antennas).
+- The outline and the placement. The core is 2,137.44 by 1,334.34 um and
+  the margins are 10.08 and 11.34 um as before (Keep-outs and pin access).
+- The pin positions. Every pin is on its release 1.4 side and layer, at
+  the same steps. The west and east pins keep their order and sit 14.70 um
+  higher. On the south edge ``clk_pic`` and ``scan_in[7:0]`` keep their
+  places, while the other 19 pins now lie at x 1,057.92 to 1,101.12 um in
+  a new order, because the pin placer sets the order within each edge. The
+  pin table below gives every position.
+- The supply straps and the current in each. There are 28 ``VDD`` and 28
+  ``VSS`` straps instead of 29 each, at new positions and 1,334.78 um long
+  (Power).
+- The models, netlists, parasitics and GDS, since every cell is placed and
+  routed again.
+- The insertion delay that its tree allows for, and the clock pins' load
+  (Clocks). Neither was measured for release 2.0.
+- The power and supply current (Power), not measured for release 2.0.
+- The antenna figures of the inputs (Antennas), not measured for release
+  2.0.
 
-The ``scan_out`` ports are held low in functional mode as in release 1.3;
-the gates are now made when the chains are stitched rather than by an ECO.
+What stays is the function at the ports, the port budgets and the rules at
+the ports, the side and layer of every pin, the supply pair with its strap
+width and pitch, the empty TopMetal2 and the scan chains' lengths. The
+``scan_out`` ports are held low in functional mode as in release 1.4.
 
 Hand-off set
 ============
 
 ``make handoff`` writes the set from a final database into
 ``$(BUILD)/handoff``. At release 1.3's commit ``make signoff`` writes it from
-the ECO's database into ``build/eco/handoff``, and at the head from the
-layout into ``build/pic/handoff``.
+the ECO's database into ``build/eco/handoff``, and from release 1.4 on from
+the layout into ``build/pic/handoff``. The release run of release 2.0
+stopped before this step, so release 2.0 has no hand-off set from a release
+run yet.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -103,12 +123,16 @@ when it fails.
        from each model against flat timing of the routed block at the same
        corner, within 5 ps.
 
-The block was closed at both revisions of the kit's standard-cell Liberty.
-Sign-off reads revision 0.1.3, the copy in the flow platform. The kit's own
-``libs.ref`` holds revision 0.1.4, whose cells are about 4% slower, and the
-flow repaired every stage on both, so a top may time ``pic.v`` flat with
-either. On the final layout of the release run, with sign-off's parasitics,
-SDC, derates and uncertainty:
+The flow repairs every stage at both revisions of the kit's standard-cell
+Liberty, so that a top may time ``pic.v`` flat with either. Sign-off reads
+revision 0.1.3, the copy in the flow platform. The kit's own ``libs.ref``
+holds revision 0.1.4, whose cells are about 4% slower. The table takes the
+0.1.3 figures from sign-off and the 0.1.4 figures from ``make
+check-liberty``, both on the final layout with sign-off's parasitics, SDC,
+derates and uncertainty. The release run of release 2.0 reached neither,
+so none was measured. Release 2.0's targets are at least +0.399 ns of
+setup at 0.1.3, +0.167 ns at 0.1.4 and +0.04 ns of hold in both modes at
+both revisions (Boxtel-PIC specification, Floorplan).
 
 .. list-table:: Worst slack of the release layout at both revisions (ns)
    :header-rows: 1
@@ -119,38 +143,36 @@ SDC, derates and uncertainty:
      - 0.1.4
    * - func, setup
      - slow
-     - +0.450
-     - +0.199
+     - not measured
+     - not measured
    * - func, hold
      - fast
-     - +0.069
-     - +0.046
+     - not measured
+     - not measured
    * - shift, setup
      - slow
-     - +6.610
-     - +6.606
+     - not measured
+     - not measured
    * - shift, hold
      - fast
-     - +0.069
-     - +0.046
+     - not measured
+     - not measured
 
 The Liberty models ``pic.slow.lib`` and ``pic.fast.lib`` are written with
 revision 0.1.3. Timed flat at 0.1.4, the block's port figures move from
-those in the models by at most 0.131 ns for setup, 0.035 ns for hold and
-0.022 ns for clock-to-output at the slow corner, and by at most 0.077, 0.017
-and 0.013 ns at the fast corner (``make handoff-derates``). A top that
-closes on the models with the newer revision loaded for its own cells
-should keep that much at the block's ports, or time the block flat.
+those in the models, and ``make handoff-derates`` prints the largest move
+for setup, hold and clock-to-output at each corner. It did not run for
+release 2.0, so these moves were not measured. A top that closes on the
+models with the newer revision loaded for its own cells should keep that
+much at the block's ports, or time the block flat.
 
 The models carry no on-chip variation. ``write_timing_model`` writes the
 same tables with and without the 5% derates of the SDC, so a derate that the
 top sets reaches the models' delay arcs but not their setup and hold values.
-On the release layout the derated flat figures are up to 0.28 ns larger
-for setup and 0.15 ns for hold, with clock-to-output moved by up to 0.15 ns,
-at the slow corner, and up to 0.10 and 0.06 ns, with clock-to-output moved
-by up to 0.06 ns, at the fast corner (``make
-handoff-derates``). A top that closes on the models must keep that margin at
-the block's ports, or time the block flat.
+``make handoff-derates`` also gives how much larger the derated flat
+figures are for setup, hold and clock-to-output at each corner. For release
+2.0 this was not measured. A top that closes on the models must keep that
+margin at the block's ports, or time the block flat.
 
 .. include:: pins.rst
 
@@ -162,9 +184,10 @@ clock-to-output arc includes the insertion delay, and setup and hold at an
 input are taken at the pin, so the top's timing needs no latency of its own
 on the block's clock pins. The top's tree must treat each clock pin as a
 sink with the block's insertion delay, so that the block's registers see the
-edge together with the top's registers. The figures below are the arrival
-at the block's register clock pins, measured from the clock pin by the
-project's clock check on the final layout of the release run.
+edge together with the top's registers. The table gives the arrival at
+the block's register clock pins, measured from the clock pin by the
+project's clock check on the final layout. The check did not run for
+release 2.0, because its release run wrote no final layout.
 
 .. list-table:: Insertion delay at the register clock pins (ns)
    :header-rows: 1
@@ -175,29 +198,35 @@ project's clock check on the final layout of the release run.
      - ``clk_ring`` mean
      - ``clk_ring`` range
    * - slow
-     - 1.932
-     - 1.763 to 2.115
-     - 1.257
-     - 0.948 to 1.489
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - typical
-     - 1.219
-     - 1.100 to 1.353
-     - 0.775
-     - 0.594 to 0.918
+     - not measured
+     - not measured
+     - not measured
+     - not measured
    * - fast
-     - 0.811
-     - 0.733 to 0.914
-     - 0.497
-     - 0.391 to 0.582
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
-Balance to the mean. The registers behind the ports sit close to it (at
-slow within 0.183 ns for ``clk_pic`` and 0.309 ns for ``clk_ring`` in the
-release run's sign-off), and the port budgets count from it. The
-models also state a least and a largest clock tree path (for ``clk_pic`` at
-slow, 1.247 and 1.987 ns for a rising edge in the release run's models). These span every
-clock sink, SRAMs and clock gates included, so their midpoint is not the
-register mean. A tree builder that takes the insertion delay from the model
-should be given the mean in the table instead.
+Balance to the mean. Sign-off holds the registers behind the ports to
+within 0.5 ns of it for ``clk_pic`` and 1.5 ns for ``clk_ring``, and every
+register clock pin to a slew of 150 ps at typical. The port budgets count
+from the mean. Release 2.0's port skew and clock-pin slew were not
+measured. The models also state a least and a largest clock tree path.
+These span every clock sink, SRAMs and clock gates included, so their
+midpoint is not the register mean. A tree builder that takes the insertion
+delay from the model should be given the mean in the table instead.
+
+In the release run's ECO database, the last that it wrote, ``clk_pic``
+drives two ``sg13g2_buf_16`` and two ``sg13g2_buf_2`` beside its pin, and
+``clk_ring`` an ``sg13g2_buf_2`` and an ``sg13g2_buf_4``, as in release
+1.4. The load that the pins present with their wire was not measured,
+since it needs the final parasitics.
 
 The port budgets of the specification are the time that the top may take
 outside the block, counted from the clock edge at the block's registers.
@@ -234,9 +263,9 @@ outside the block, counted from the clock edge at the block's registers.
      - 10.0
      - 10.0
 
-The least delay is 0 on every port. The block was signed off with 0.25 ns
-of setup and 50 ps of hold uncertainty, 5% OCV, every input driven by an
-``sg13g2_buf_4`` and every output loaded with 10 fF. Each output is driven
+The least delay is 0 on every port. Sign-off uses 0.25 ns of setup and 50
+ps of hold uncertainty, 5% OCV, every input driven by an ``sg13g2_buf_4``
+and every output loaded with 10 fF. Each output is driven
 by an ``sg13g2_buf_1`` at the pin, and the models give its delay for loads
 up to 0.3 pF.
 
@@ -251,8 +280,9 @@ The block has one supply pair. Its supply pins are its TopMetal1 straps,
 ``VDD`` and ``VSS``, which run north to south over the whole core and
 alternate across its width. The SRAMs' own supply pins (``VDD!``,
 ``VDDARRAY!`` and ``VSS!``) are joined to them inside the block. Positions
-are from the block's origin, as read from the final database of
-the release run.
+are from the block's origin, as read from the ECO database of the release
+run. The straps are drawn with the power grid, before placement, and no
+later stage moves them.
 
 .. list-table:: TopMetal1 supply straps
    :header-rows: 1
@@ -264,21 +294,23 @@ the release run.
      - Width (um)
      - Extent y (um)
    * - ``VSS``
-     - 29
-     - 23.68 to 2,140.48
+     - 28
+     - 39.30 to 2,080.50
      - 75.6
      - 2.2
-     - 11.12 to 1,372.36
+     - 11.12 to 1,345.90
    * - ``VDD``
-     - 29
-     - 61.48 to 2,178.28
+     - 28
+     - 77.10 to 2,118.30
      - 75.6
      - 2.2
-     - 11.12 to 1,372.36
+     - 11.12 to 1,345.90
 
-So the ``VSS`` straps are centred at x = 23.68 + 75.6 k um and the ``VDD``
-straps at x = 61.48 + 75.6 k um for k = 0 to 28, and each ``VDD`` strap
-lies 37.8 um east of a ``VSS`` strap.
+So the ``VSS`` straps are centred at x = 39.30 + 75.6 k um and the ``VDD``
+straps at x = 77.10 + 75.6 k um for k = 0 to 27, and each ``VDD`` strap
+lies 37.8 um east of a ``VSS`` strap. Each strap is 1,334.78 um long. The
+pattern is centred in the core, so the first ``VSS`` and the last ``VDD``
+centre both lie 29.22 um inside the core edge.
 
 The top joins the straps from its own TopMetal2 lines, which run east to
 west across the block and meet each strap with TopVia2 cuts. A 2.2 um strap
@@ -293,23 +325,22 @@ that only connects, for example::
     define_pdn_grid -name pic_connect -macro -cells pic
     add_pdn_connect -grid pic_connect -layers {TopMetal1 TopMetal2}
 
-The specification gives the block 2% static drop on each rail, and the
-top's drop adds to it. The release run's sign-off measured 0.233%
-on ``VDD`` (2.80 mV) and 0.145% on ``VSS`` (1.74 mV), at 1.2 V with 46.86
-mW, the typical-corner power of the sustained workload. That analysis holds
-every TopMetal1 strap at the supply over its whole length. The drop along
-the straps between the top's TopMetal2 lines therefore belongs to the top's
-share.
+The specification's static drop of 2% per rail is shared between the
+block and the top, because their drops add. The block takes 1% per rail,
+measured with every TopMetal1 strap held at the supply over its whole
+length, and the top keeps the other 1% (12 mV) for its own grid and for the
+drop along the straps between its TopMetal2 lines. Release 2.0's drop and
+power were not measured, because its release run stopped before sign-off.
+Release 1.4's release run measured 0.233% on ``VDD`` with one strap more
+per net, and release 2.0's power target is release 1.4's 46.86 mW.
 
-Both worst points lie at the clock's root buffers beside the ``clk_pic``
-pin, which switch the whole trunk from the first rows.
-
-As an example, the block draws 39.1 mA at that power, 1.35 mA per strap
-spread over 1,361 um. A 2.2 um strap has 9.5 mOhm/um (0.021 Ohm per
-square). With TopMetal2 lines every 200 um, the drop along a strap between
-two of them is at most 1.0 uA/um x 9.5 mOhm/um x (200 um)^2 / 8 = 0.05 mV.
-A strap fed from one end only would drop about 8.7 mV (0.7%), so every strap
-should be crossed at several places over its length.
+As an example, at that target of 46.86 mW (typical, sustained workload)
+the block draws 39.1 mA, 1.39 mA per strap spread over 1,335 um. A 2.2 um
+strap has 9.5 mOhm/um (0.021 Ohm per square). With TopMetal2 lines every
+200 um, the drop along a strap between two of them is at most 1.0 uA/um x
+9.5 mOhm/um x (200 um)^2 / 8 = 0.05 mV. A strap fed from one end only would
+drop about 8.9 mV (0.7%), most of the top's 1%, so every strap should be
+crossed at several places over its length.
 
 Inside the block, Metal5 straps 2.0 um wide run east to west over each SRAM
 at a pitch of 20 um per net, with ``VDD`` and ``VSS`` alternating every 10
@@ -332,9 +363,10 @@ Signal pins are 0.20 um wide and 0.72 um deep at the die edge. They are on
 Metal3 at the west and east edges at a step of 2.1 um, and on Metal2 at
 the south edge in two groups at a step of 2.4 um. They sit on the block's
 track grid, which has a pitch of 0.48 um in x and 0.42 um in y from the
-block's origin. The outline is a whole number of tracks in both directions,
-so a block placed with its origin on that grid has every pin on the top's
-Metal2 and Metal3 tracks in any orientation.
+block's origin. The outline is a whole number of tracks in both directions
+(2,157.60 / 0.48 = 4,495 and 1,357.02 / 0.42 = 3,231), so a block placed
+with its origin on that grid has every pin on the top's Metal2 and Metal3
+tracks in any orientation.
 
 We propose a placement halo of 5 um around the block for the top's cells.
 It keeps the top's cell pins out of the first 5 um in front of every pin, so
@@ -348,63 +380,42 @@ The abstract gives each input the gate area that its net reaches inside the
 block (``ANTENNAGATEAREA``) and each output the diffusion area of its driver
 (``ANTENNADIFFAREA``). The top's router must judge the ratio of its own wire
 on every input against that gate area, and it may count the diffusion of
-the outputs as the kit's rules allow. The block's own wiring on these nets
-passed sign-off's antenna check.
+the outputs as the kit's rules allow. Sign-off's antenna check covers the
+block's own wiring on these nets.
 
-.. list-table:: Antenna figures of the pins (um2), release run
-   :header-rows: 1
-
-   * - Pins
-     - ``ANTENNAGATEAREA``
-     - ``ANTENNADIFFAREA``
-   * - ``clk_pic``
-     - 3.328
-     -
-   * - ``clk_ring``
-     - 0.5278
-     -
-   * - ``scan_in[1]``, ``scan_in[6]``
-     - 0.1092
-     - 2.0154
-   * - ``scan_in[0]``
-     - 0.7254
-     -
-   * - every other input
-     - 0.1092 or 0.1807
-     -
-   * - every output
-     -
-     - 0.7086
-
-``clk_pic`` drives two ``sg13g2_buf_16`` and two ``sg13g2_buf_2``,
-``clk_ring`` an ``sg13g2_buf_2`` and an ``sg13g2_buf_4``, and every output
-is driven by an ``sg13g2_buf_1``. The flow's antenna repair placed 97
-diodes (``sg13g2_antennanp``) where the block's own wires needed them. Two
-of them sit on input nets, one each on ``scan_in[1]`` and ``scan_in[6]``,
-so those two pins also carry a diode's diffusion. Compared with release
-1.3, ``s_axis_re_tvalid`` and ``scan_en`` now read 0.1807 um2 of gate area
-and no diffusion. Every other input has gate area only,
-and where the top's wire to it is too long for the kit's ratio, the top
-must add its own diode or a buffer near the pin.
+Release 2.0's figures were not measured, because its release run wrote no
+abstract. Release 1.4's do not carry over, since every net is routed again
+on the new outline. In the release run's ECO database the flow's antenna
+repair had placed 118 diodes (``sg13g2_antennanp``), and one of them sits
+on the net of ``scan_in[1]``, so that pin may carry a diode's diffusion.
+The last fixes route nets again and may change this, so the final count
+was not measured. Every input without a diode has gate area only, and
+where the top's wire to it is too long for the kit's ratio, the top must
+add its own diode or a buffer near the pin.
 
 Fill and density
 ================
 
 The block holds standard-cell fill only (``sg13g2_fill_1`` to
-``sg13g2_fill_8``, 94,475 cells). It has no decap cells, because the kit's
-decap cells break Metal1 spacing (M1.b) beside routed cells. There is no
-metal, Activ or GatPoly density fill.
+``sg13g2_fill_8``), added at the final stage, so release 2.0's fill count
+was not measured. It has no decap cells, because the kit's decap cells
+break Metal1 spacing (M1.b) beside routed cells. There is no metal, Activ
+or GatPoly density fill.
 
-Sign-off's DRC ran the kit's KLayout deck on the block, with its main, well
-and extra rules (862 rules, no marker). The density rules were not part of
-that run, and the run's report says that density was not checked. For these
-notes the kit's density deck (``rule_decks/density.drc``, through the
-kit's ``run_drc.py --density_only``) was run on ``pic.gds`` of the release
-run alone, in about 7 minutes at two threads. On its own the block is below
-the kit's die-wide minimum on every layer but GatPoly, and below the window
-minimum on Metal2 to Metal5.
+Sign-off's DRC runs the kit's KLayout deck on the block with its main, well
+and extra rules. The density rules are not part of that run, and its report
+says that density was not checked. For release 1.4 the kit's density deck
+(``rule_decks/density.drc``, through the kit's ``run_drc.py
+--density_only``) was run at two threads on ``pic.gds`` of that release's
+release run alone. The density deck was not run on release 2.0's GDS,
+because its release run wrote none, so the table below is release 1.4's.
+On its own, release 1.4's block is below the kit's die-wide minimum on
+every layer but GatPoly, and below the window minimum on Metal2 to Metal5.
+Release 2.0's cells take 1,030,581 um2 in its release run's ECO database,
+against 1,063,541 um2 in release 1.4's layout, on 3.9% less die, so its
+densities should be close to these, but they were not measured.
 
-.. list-table:: Density of the block alone, final layout of the release run
+.. list-table:: Density of the block alone, release 1.4's release run
    :header-rows: 1
 
    * - Layer
@@ -448,16 +459,18 @@ minimum on Metal2 to Metal5.
      -
      - 25%
 
-No maximum was exceeded. The die-wide figures are judged over the whole
-chip, so the top's own area can make them up. The 800 um windows are not,
-because windows that lie wholly inside the block fall short on Metal2 to
-Metal5 whatever the top does outside. The top's fill must therefore cover
-the block's outline on Metal2 to Metal5, working from the GDS rather than
-from the abstract's obstructions, and may add TopMetal1 fill between the
-straps and TopMetal2 fill anywhere over the block. Fill inside the outline
+No maximum was exceeded in release 1.4. The die-wide figures are judged
+over the whole chip, so the top's own area can make them up. The 800 um
+windows are not, because windows that lie wholly inside the block fell
+short on Metal2 to Metal5 whatever the top does outside. The top's fill
+must therefore cover the block's outline on Metal2 to Metal5, working from
+the GDS rather than from the abstract's obstructions, and may add
+TopMetal1 fill between the straps and TopMetal2 fill anywhere over the
+block. Fill inside the outline
 adds capacitance to the block's wires that the hand-off SPEF and models do
 not contain. The top should extract the block again with its fill and time
-``pic.v`` with that, because the block's setup slack is small.
+``pic.v`` with that, because the block's setup margin is small (the
+specification's target is +0.399 ns at the slow corner).
 
 Operation at the ports
 ======================
@@ -518,7 +531,7 @@ In shift mode ``scan_mode`` and ``scan_en`` are high and both clocks run at
 reset pins act on the registers directly, past the synchronizers. Every flop
 is a scan flop, in eight chains from ``scan_in[i]`` to ``scan_out[i]``.
 
-.. list-table:: Scan chains, final layout of the release run
+.. list-table:: Scan chains of the release run, as stitched
    :header-rows: 1
 
    * - Chain
@@ -566,25 +579,29 @@ shift mode above.
 In functional mode ``scan_mode`` and ``scan_en`` must be low. Each
 ``scan_out[i]`` is then low from power-up, because an AND gate of the
 chain's last flop and ``scan_mode`` drives it. Release 1.3 added the gates
-by an ECO; release 1.4 makes them when the chains are stitched. In release
-1.2 and earlier the ports followed the chains' last flops in functional
-mode, and some stayed unknown after reset. For the top:
+by an ECO, and since release 1.4 they are made when the chains are
+stitched. In release 1.2 and earlier the ports followed the chains' last
+flops in functional mode, and some stayed unknown after reset. For the
+top:
 
 - ``scan_out`` needs no mask in four-state simulation, and it can be left
-  unobserved or observed in functional mode alike. The release run's
-  four-state check on ``final.v`` found every ``scan_out`` known and low in
-  400 of 400 cycles.
+  unobserved or observed in functional mode alike. The project's
+  four-state check on ``final.v`` holds every ``scan_out`` known and low.
+  It did not run for release 2.0, whose release run wrote no ``final.v``.
 - The ports do not toggle with data in functional mode.
 - In shift mode each ``scan_out`` path has the gate and a buffer ahead of
-  the port, and the shift-mode budgets above hold with at least 27.6 ns to
-  spare at the slow corner (``scan_out[0]``, read from the hand-off
-  netlist, slow SPEF and ``pic.shift.sdc`` in OpenSTA).
+  the port. The spare time against the shift-mode budgets above is read
+  from the hand-off netlist, slow SPEF and ``pic.shift.sdc`` in OpenSTA.
+  For release 2.0 it was not measured.
 
-Release 1.4's chains are stitched on its own placement, and the block has
-8,145 ``clk_pic`` registers where release 1.3 had 8,147, so chains 1 and 5
-now hold 1,163 flops each. The tester's sequence is as before. The gate is
-open through capture too, so the first bit of an unload is at the port
-right after the capture edge.
+Release 2.0's chains are stitched on its own placement, as listed by the
+release run's scan insertion, so the flops follow each other in a new
+order and each chain ends on a different flop. The last flops have a
+reset on the same chains as in release 1.4. The lengths are release 1.4's,
+8,145 ``clk_pic`` flops on chains 0 to 6 and 373 ``clk_ring`` flops on
+chain 7, and the tester's sequence is as before. The gate is open through
+capture too, so the first bit of an unload is at the port right after the
+capture edge.
 
 Not in the hand-off
 ===================
@@ -596,12 +613,12 @@ Not in the hand-off
 - No SPICE netlist of the block. The top's LVS netlist comes from
   ``pic.pg.v`` and the kit's cell netlists.
 - No typical Liberty model, no shift-mode model and no power data in the
-  models. The block's power is the 46.86 mW above.
+  models. The block's power is under Power.
 - No SDF.
 - No metal, Activ or GatPoly fill.
 - No DEF of the block and no scan chain order file.
 - No views of the kit's cells and SRAMs. ``pic.v`` names them, and the top
-  reads them from the IHP SG13G2 kit. The block closes with the
-  standard-cell Liberty of revision 0.1.3 or 0.1.4.
+  reads them from the IHP SG13G2 kit. The flow repairs the block at the
+  standard-cell Liberty of revision 0.1.3 and 0.1.4.
 - No timing of a capture cycle in test mode. Functional and shift are the
   only timed modes.

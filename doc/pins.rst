@@ -47,126 +47,126 @@ each bit's place.
      - output
      - east
      - Metal3
-     - y 459.48 to 530.88
+     - y 434.28 to 505.68
      - 0.20 by 0.72
      - mixed
    * - ``m_axis_re_tvalid``
      - output
      - east
      - Metal3
-     - y 461.58
+     - y 436.38
      - 0.20 by 0.72
      -
    * - ``m_axis_re_tready``
      - input
      - east
      - Metal3
-     - y 463.68
+     - y 438.48
      - 0.20 by 0.72
      -
    * - ``m_axis_re_tlast``
      - output
      - east
      - Metal3
-     - y 465.78
+     - y 440.58
      - 0.20 by 0.72
      -
    * - ``clk_pic``
      - input
      - south
      - Metal2
-     - x 853.92
+     - x 1055.52
      - 0.20 by 0.72
      -
    * - ``scan_in[7:0]``
      - input
      - south
      - Metal2
-     - x 856.32 to 873.12
+     - x 1057.92 to 1074.72
      - 0.20 by 0.72
      - ascending
-   * - ``scan_out[7:0]``
-     - output
-     - south
-     - Metal2
-     - x 1057.92 to 1098.72
-     - 0.20 by 0.72
-     - mixed
-   * - ``scan_en``
-     - input
-     - south
-     - Metal2
-     - x 1065.12
-     - 0.20 by 0.72
-     -
-   * - ``rst_ring_n``
-     - input
-     - south
-     - Metal2
-     - x 1067.52
-     - 0.20 by 0.72
-     -
-   * - ``rst_pic_n``
-     - input
-     - south
-     - Metal2
-     - x 1074.72
-     - 0.20 by 0.72
-     -
-   * - ``ring_in``
+   * - ``clk_ring``
      - input
      - south
      - Metal2
      - x 1077.12
      - 0.20 by 0.72
      -
-   * - ``ring_capture``
-     - input
+   * - ``scan_out[7:0]``
+     - output
      - south
      - Metal2
-     - x 1079.52
+     - x 1079.52 to 1120.32
      - 0.20 by 0.72
-     -
-   * - ``ring_shift``
-     - input
-     - south
-     - Metal2
-     - x 1081.92
-     - 0.20 by 0.72
-     -
-   * - ``ring_update``
+     - mixed
+   * - ``scan_mode``
      - input
      - south
      - Metal2
      - x 1084.32
      - 0.20 by 0.72
      -
-   * - ``ring_out``
-     - output
+   * - ``scan_en``
+     - input
+     - south
+     - Metal2
+     - x 1086.72
+     - 0.20 by 0.72
+     -
+   * - ``ring_update``
+     - input
      - south
      - Metal2
      - x 1091.52
      - 0.20 by 0.72
      -
-   * - ``scan_mode``
+   * - ``ring_shift``
      - input
      - south
      - Metal2
      - x 1093.92
      - 0.20 by 0.72
      -
-   * - ``sf_strobe``
+   * - ``ring_in``
      - input
      - south
      - Metal2
      - x 1096.32
      - 0.20 by 0.72
      -
-   * - ``clk_ring``
-     - input
+   * - ``ring_out``
+     - output
      - south
      - Metal2
      - x 1101.12
+     - 0.20 by 0.72
+     -
+   * - ``sf_strobe``
+     - input
+     - south
+     - Metal2
+     - x 1103.52
+     - 0.20 by 0.72
+     -
+   * - ``ring_capture``
+     - input
+     - south
+     - Metal2
+     - x 1110.72
+     - 0.20 by 0.72
+     -
+   * - ``rst_pic_n``
+     - input
+     - south
+     - Metal2
+     - x 1113.12
+     - 0.20 by 0.72
+     -
+   * - ``rst_ring_n``
+     - input
+     - south
+     - Metal2
+     - x 1117.92
      - 0.20 by 0.72
      -
    * - ``VSS``

@@ -76,6 +76,47 @@ set halo 10.0
 # rest, 420.18 um.
 set stream_channel 340.20
 set signal_layers {Metal2 Metal5}
+
+# Pin order
+# The top was built against release 1.4's pin order, so each side keeps it
+# while the positions follow the edges. West and east run from south to
+# north, south from west to east.
+set pin_order_west {
+    {s_axis_re_tdata[0]} {s_axis_re_tdata[10]} {s_axis_re_tdata[19]}
+    {s_axis_re_tdata[6]} {s_axis_re_tdata[17]} {s_axis_re_tdata[15]}
+    {s_axis_re_tdata[11]} {s_axis_re_tdata[9]} {s_axis_re_tdata[5]}
+    {s_axis_re_tdata[30]} {s_axis_re_tdata[28]} {s_axis_re_tdata[25]}
+    {s_axis_re_tdata[22]} {s_axis_re_tdata[1]} {s_axis_re_tdata[4]}
+    {s_axis_re_tdata[14]} {s_axis_re_tdata[2]} s_axis_re_tvalid
+    {s_axis_re_tdata[24]} {s_axis_re_tdata[7]} {s_axis_re_tdata[29]}
+    {s_axis_re_tdata[3]} {s_axis_re_tdata[13]} {s_axis_re_tdata[23]}
+    {s_axis_re_tdata[27]} {s_axis_re_tdata[12]} {s_axis_re_tdata[18]}
+    {s_axis_re_tdata[21]} {s_axis_re_tdata[26]} {s_axis_re_tdata[16]}
+    s_axis_re_tlast {s_axis_re_tdata[31]} {s_axis_re_tdata[20]}
+    {s_axis_re_tdata[8]}
+}
+set pin_order_east {
+    {m_axis_re_tdata[0]} m_axis_re_tvalid m_axis_re_tready
+    m_axis_re_tlast {m_axis_re_tdata[9]} {m_axis_re_tdata[8]}
+    {m_axis_re_tdata[7]} {m_axis_re_tdata[6]} {m_axis_re_tdata[5]}
+    {m_axis_re_tdata[4]} {m_axis_re_tdata[3]} {m_axis_re_tdata[31]}
+    {m_axis_re_tdata[30]} {m_axis_re_tdata[2]} {m_axis_re_tdata[29]}
+    {m_axis_re_tdata[28]} {m_axis_re_tdata[27]} {m_axis_re_tdata[26]}
+    {m_axis_re_tdata[25]} {m_axis_re_tdata[24]} {m_axis_re_tdata[23]}
+    {m_axis_re_tdata[22]} {m_axis_re_tdata[21]} {m_axis_re_tdata[20]}
+    {m_axis_re_tdata[1]} {m_axis_re_tdata[19]} {m_axis_re_tdata[18]}
+    {m_axis_re_tdata[17]} {m_axis_re_tdata[16]} {m_axis_re_tdata[15]}
+    {m_axis_re_tdata[14]} {m_axis_re_tdata[13]} {m_axis_re_tdata[12]}
+    {m_axis_re_tdata[11]} {m_axis_re_tdata[10]}
+}
+set pin_order_south {
+    clk_pic {scan_in[0]} {scan_in[1]} {scan_in[2]} {scan_in[3]}
+    {scan_in[4]} {scan_in[5]} {scan_in[6]} {scan_in[7]} clk_ring
+    {scan_out[6]} {scan_out[2]} scan_mode scan_en {scan_out[0]}
+    ring_update ring_shift ring_in {scan_out[3]} ring_out sf_strobe
+    {scan_out[1]} {scan_out[5]} ring_capture rst_pic_n {scan_out[4]}
+    rst_ring_n {scan_out[7]}
+}
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 

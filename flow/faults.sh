@@ -102,6 +102,30 @@ EOF
         grep "^FAIL" "$dir/run.log" | sed 's/^/       /'
         ;;
 
+    # clk_pic and clk_ring swapped on the south edge
+    pin_order)
+        cat > "$dir/plant.tcl" <<EOF
+read_db $BUILD/4_place.odb
+set block [ord::get_db_block]
+set boxes {}
+foreach name {clk_pic clk_ring} {
+    set pin [lindex [[\$block findBTerm \$name] getBPins] 0]
+    set box [lindex [\$pin getBoxes] 0]
+    lappend boxes [list \$pin [\$box getTechLayer] [\$box xMin] [\$box yMin] [\$box xMax] [\$box yMax]]
+}
+foreach from \$boxes to [lreverse \$boxes] {
+    set pin [lindex \$from 0]
+    \$pin setPlacementStatus PLACED
+    foreach shape [\$pin getBoxes] { odb::dbBox_destroy \$shape }
+    odb::dbBox_create \$pin {*}[lrange \$to 1 end]
+}
+write_db $dir/4_place.odb
+EOF
+        $OPENROAD "$dir/plant.tcl" > "$dir/plant.log" 2>&1
+        expect $fault "FAIL   pins" env BUILD_DIR=$dir CHECK_DB=$dir/4_place.odb $OPENROAD scripts/check_floorplan.tcl
+        grep "^FAIL" "$dir/run.log" | sed 's/^/       /'
+        ;;
+
     # a third of the rows taken away, as in a core too small for the cells
     utilization)
         cat > "$dir/plant.tcl" <<EOF

@@ -119,9 +119,13 @@ foreach port [all_inputs] {
 foreach port [all_outputs] {
     if {$port ni $east_ports} { lappend south_ports $port }
 }
-set_io_pin_constraint -pin_names [lmap port $west_ports {get_full_name $port}] -region left:$stream_low-$stream_high
-set_io_pin_constraint -pin_names [lmap port $east_ports {get_full_name $port}] -region right:$stream_low-$stream_high
-set_io_pin_constraint -pin_names [lmap port $south_ports {get_full_name $port}] -region bottom:$corridor_left-$corridor_right
+foreach {side ports order} [list west $west_ports $pin_order_west east $east_ports $pin_order_east south $south_ports $pin_order_south] {
+    set names [lsort [lmap port $ports {get_full_name $port}]]
+    if {$names ne [lsort $order]} { fail "the $side pin order does not list exactly the $side ports" }
+}
+set_io_pin_constraint -pin_names $pin_order_west -region left:$stream_low-$stream_high -group -order
+set_io_pin_constraint -pin_names $pin_order_east -region right:$stream_low-$stream_high -group -order
+set_io_pin_constraint -pin_names $pin_order_south -region bottom:$corridor_left-$corridor_right -group -order
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2
 
 # scan flops

@@ -147,8 +147,26 @@ foreach bterm [$block getBTerms] {
         lappend misplaced "$name on [[$shape getTechLayer] getName], not $layer"
     }
 }
+set order {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || ![llength [$bterm getBPins]]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$box xMin] == [$die xMin]} {
+        dict lappend order west [list [$box yMin] [$bterm getName]]
+    } elseif {[$box xMax] == [$die xMax]} {
+        dict lappend order east [list [$box yMin] [$bterm getName]]
+    } else {
+        dict lappend order south [list [$box xMin] [$bterm getName]]
+    }
+}
+foreach side {west east south} {
+    set placed_order [lmap pin [lsort -integer -index 0 [dict get $order $side]] {lindex $pin 1}]
+    if {$placed_order ne [lrange [set pin_order_$side] 0 end]} {
+        lappend misplaced "$side pins out of the planned order"
+    }
+}
 result pins [expr {![llength $misplaced]}] \
-    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first [lindex $misplaced 0]" : "$ports ports on their planned edges and layers, clear of the halos"}]
+    [expr {[llength $misplaced] ? "[llength $misplaced] misplaced, first [lindex $misplaced 0]" : "$ports ports on their planned edges and layers in the planned order, clear of the halos"}]
 
 # routing layers
 # Signals stay on Metal1 to Metal5, and nothing at all is on TopMetal2.
