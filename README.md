@@ -11,17 +11,57 @@ demodulator. It is one flat block on IHP SG13G2, clocked at 122.88 MHz
 20 MHz `clk_ring`.
 
 
-![Routed layout of release 1.4, signal wiring on Metal2 to Metal5](runs/release_1_4/routed.png)
+![Routed layout of release 2.0's first full run, signal wiring on Metal2 to Metal5](runs/release_2_0/first_run_routed.png)
 
 The specification is `doc/spec.rst`, what the ports and the ring show is in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
 the modem top needs is in `doc/integration.rst`.
 
+## Release 2.0, in progress
+
+Release 2.0 recovers the cell area that the flow added without need and
+fixes a smaller outline at the specification's 56%, for the modem's die
+cost. The footprint changes, so the top must place the block again. Its
+targets were set in the specification (Floorplan) before the first full
+run and stand as goals in `signoff/pic.toml`. Two levers carry the area:
+ties shared by up to eight neighbouring pins (-32,592 um2 at placement) and
+every hold cell made the smallest that keeps its hold in the last fixes
+(-3,611 um2). The area by kind and by stage is in `runs/area`. The core is
+4,453 sites by 353 rows (2,137.44 by 1,334.34 um), fixed from a placed
+trial with its clock tree (`runs/release_2_0/trials.rst`), and a fresh
+review of the changed floorplan (PIC-R30 to PIC-R34) is in the review
+table.
+
+Release 2.0 is not released yet, and release 1.4 (29f247e) stays the
+latest release. The first full run, a rehearsal in the working tree at
+ea1b07f, ended `SIGNOFF FAIL pic (not signed off): 28 passed; failed:
+goals, record`, with the clock network at 11.47 mW against 11.42 and hold
+at +0.031 ns in shift mode against 0.04 (`runs/release_2_0/first_run.rst`).
+Both causes are fixed in the head: the tree's pads are `sg13g2_buf_1`
+(3f4152a), and the last fixes' shift round repairs hold to 0.05 ns
+(1ef7c95). The pins keep release 1.4's order on every side (d4e677f), which
+the first runs had not held on the south edge. The release run from a
+fresh clone of the head is the next step.
+
+| Target | Release 1.4 | Release 2.0 target | Release 2.0, first full run (ea1b07f) |
+|---|---|---|---|
+| Utilization of the routed layout | 54.3% | 55.5 to 56.5% | 55.79% |
+| Die area | 3,047,419 um2 | at most 2,927,906 um2 | 2,157.60 x 1,357.02 um, 2,927,906 um2 |
+| Standard cells, area | 64,592, 1,063,541 um2 | n/a | 60,088 placed, 1,026,910 um2 |
+| Power, typical, workload | 46.86 mW | at most 46.86 mW | 46.80 mW |
+| Clock network power | 11.42 mW | at most 11.42 mW | 11.47 mW: missed |
+| Setup, func, slow (0.1.3 / 0.1.4) | +0.450 / +0.199 ns | at least +0.399 / +0.167 ns | +0.509 ns / +0.290 ns (flow) |
+| Hold (func / shift) | +0.069 / +0.069 ns | at least 0.04 ns | +0.065 / +0.031 ns: missed |
+| Register spread, mean insertion at slow | 0.541 ns, 1.932 ns | 0.55 ns, 2.55 ns | 0.463 ns, 1.984 ns |
+| Port skew, clock-pin slew | 0.183 ns, 87.4 ps | 0.5 ns, 150 ps | 0.271 ns, 82.7 ps |
+| Static IR drop | 0.233% | the block's 1% of 2% | 0.287% |
+| DRC, LVS, routing | clean | clean | clean |
+
 ## Release 1.4
 
 Release 1.4 is the layout that commit 29f247e builds, and the latest
-release. The commits after it change only records, documents and the unit
-benches, none of which the layout reads. It lowers the block's power at the
+release. It stays buildable from that commit, since the commits after it
+change the outline and the flow. It lowers the block's power at the
 same outline, pins, power grid, function and timing margins, so that it
 swaps in for release 1.3 at the modem top. Its targets were set in the
 specification (Power) before the first full run and stand as goals in
@@ -134,9 +174,33 @@ the specification, the reviews of the new plan and of the RTL gates and
 third tree (PIC-R19 to PIC-R29), the RTL clock gates, the designed clock
 tree in its third version, and the release run of 29f247e from an empty
 `build/`, which signs off with SIGNOFF PASS, passes every project check and
-meets every target of the release but the leaf sizes (below).
+meets every target of the release but the leaf sizes (below); for release
+2.0, release 1.4's area by kind and stage (`runs/area`), the levers and the
+outline derived in the specification, the ties, outline and trim trials,
+the review of the changed floorplan (PIC-R30 to PIC-R34), shared ties,
+hold cells made the smallest that hold, the outline of 4,453 sites by 353
+rows with the pins in release 1.4's order and the straps centred, and the
+first full run with the cause of both its misses.
 
 Open:
+
+- Release 2.0's release run, `make signoff SIGNOFF_FLAGS=--record` from a
+  fresh clone of the head with an empty `build/` and HOME. Until it signs
+  off, release 1.4 is the latest release and the integration notes mark
+  every figure that needs it as not measured.
+- Release 2.0's first full run missed two goals: clock power 11.47 mW
+  against 11.42 and hold +0.031 ns in shift mode against 0.04. The fixes
+  (`sg13g2_buf_1` pads, the shift round's repair to 0.05 ns) are in the
+  head but not yet measured by a sign-off run with both.
+- The first full run's own checks after sign-off (clock, floorplan, scan,
+  four-state, SRAM read registers, Liberty 0.1.4, hand-off set and their
+  planted faults) did not run, because the working tree changed during the
+  run.
+- The scan order lever (ungated registers of each chain before its gated
+  ones, about 4,540 um2 of hold cells) was priced but not taken.
+- The block's share of the static drop (1% of the 2% per rail) is held by
+  the release records only, since sign-off judges the locked 2% and an
+  included file cannot tighten it.
 
 - Release 1.4's leaf target is missed: 295 of the 1,640 `clk_pic` leaf
   buffers are `sg13g2_buf_8` or `_16` (262 of them behind clock gates),
