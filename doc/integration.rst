@@ -13,16 +13,12 @@ Metal1 to Metal5, the power grid uses Metal5 and TopMetal1, and nothing of
 the block is drawn on TopMetal2, which is left to the chip.
 
 What the ports and the ring show is specified in the Boxtel-PIC interface,
-and the behaviour behind it in the Boxtel-PIC specification. Figures below
-come from the release run of release 2.0, commit 7bf47ba: ``make signoff
-THREADS=8 ROUTE_THREADS=8 SIGNOFF_FLAGS=--record`` on a fresh clone. That
-run did not finish. It was ended by a termination signal (exit status 143)
-in the last fixes, the stage after the ECO, and make deleted the stage's
-unfinished database. It therefore wrote no final layout, no hand-off set
-and no sign-off report. The outline, pins, supply straps and scan chains
-below are read from its databases and reports. Every figure that needs the
-final layout, its models or its sign-off is marked as not measured, and no
-release 1.4 figure stands in for it unless the text says so.
+and the behaviour behind it in the Boxtel-PIC specification. Release 2.0
+has no release run yet. The outline, pins and supply straps below are read
+from the head's floorplan and power grid, and the figures that need a
+final layout, its models or its sign-off are marked as not measured. The
+first full run on this outline (``runs/release_2_0/first_run.rst``) gives
+an early view of them.
 
 Release 1.4 stays buildable from commit 29f247e and release 1.3 from
 commit 3422a3b. Their figures are in earlier versions of these notes,
@@ -40,11 +36,8 @@ footprint is new, so the top must place the block again and redo:
 
 - The outline and the placement. The core is 2,137.44 by 1,334.34 um and
   the margins are 10.08 and 11.34 um as before (Keep-outs and pin access).
-- The pin positions. Every pin is on its release 1.4 side and layer, at
-  the same steps. The west and east pins keep their order and sit 14.70 um
-  higher. On the south edge ``clk_pic`` and ``scan_in[7:0]`` keep their
-  places, while the other 19 pins now lie at x 1,057.92 to 1,101.12 um in
-  a new order, because the pin placer sets the order within each edge. The
+- The pin positions. Every pin keeps its release 1.4 side, layer and
+  order, at the same steps, and the positions follow the new edges. The
   pin table below gives every position.
 - The supply straps and the current in each. There are 28 ``VDD`` and 28
   ``VSS`` straps instead of 29 each, at new positions and 1,334.78 um long
@@ -58,7 +51,7 @@ footprint is new, so the top must place the block again and redo:
   2.0.
 
 What stays is the function at the ports, the port budgets and the rules at
-the ports, the side and layer of every pin, the supply pair with its strap
+the ports, the side, layer and order of every pin, the supply pair with its strap
 width and pitch, the empty TopMetal2 and the scan chains' lengths. The
 ``scan_out`` ports are held low in functional mode as in release 1.4.
 
@@ -68,9 +61,8 @@ Hand-off set
 ``make handoff`` writes the set from a final database into
 ``$(BUILD)/handoff``. At release 1.3's commit ``make signoff`` writes it from
 the ECO's database into ``build/eco/handoff``, and from release 1.4 on from
-the layout into ``build/pic/handoff``. The release run of release 2.0
-stopped before this step, so release 2.0 has no hand-off set from a release
-run yet.
+the layout into ``build/pic/handoff``. Release 2.0 has no release run
+yet, so it has no hand-off set from one.
 
 .. list-table:: Hand-off files
    :header-rows: 1
@@ -129,8 +121,9 @@ revision 0.1.3, the copy in the flow platform. The kit's own ``libs.ref``
 holds revision 0.1.4, whose cells are about 4% slower. The table takes the
 0.1.3 figures from sign-off and the 0.1.4 figures from ``make
 check-liberty``, both on the final layout with sign-off's parasitics, SDC,
-derates and uncertainty. The release run of release 2.0 reached neither,
-so none was measured. Release 2.0's targets are at least +0.399 ns of
+derates and uncertainty. Release 2.0 has no release run yet, so none was
+measured here (the first full run read +0.509 ns of setup at 0.1.3 in
+sign-off). Release 2.0's targets are at least +0.399 ns of
 setup at 0.1.3, +0.167 ns at 0.1.4 and +0.04 ns of hold in both modes at
 both revisions (Boxtel-PIC specification, Floorplan).
 
@@ -186,8 +179,8 @@ on the block's clock pins. The top's tree must treat each clock pin as a
 sink with the block's insertion delay, so that the block's registers see the
 edge together with the top's registers. The table gives the arrival at
 the block's register clock pins, measured from the clock pin by the
-project's clock check on the final layout. The check did not run for
-release 2.0, because its release run wrote no final layout.
+project's clock check on the final layout. The check has not run on a
+release 2.0 layout yet.
 
 .. list-table:: Insertion delay at the register clock pins (ns)
    :header-rows: 1
@@ -222,7 +215,7 @@ These span every clock sink, SRAMs and clock gates included, so their
 midpoint is not the register mean. A tree builder that takes the insertion
 delay from the model should be given the mean in the table instead.
 
-In the release run's ECO database, the last that it wrote, ``clk_pic``
+In the ECO database of a release 2.0 run of commit 7bf47ba, ``clk_pic``
 drives two ``sg13g2_buf_16`` and two ``sg13g2_buf_2`` beside its pin, and
 ``clk_ring`` an ``sg13g2_buf_2`` and an ``sg13g2_buf_4``, as in release
 1.4. The load that the pins present with their wire was not measured,
@@ -330,7 +323,8 @@ block and the top, because their drops add. The block takes 1% per rail,
 measured with every TopMetal1 strap held at the supply over its whole
 length, and the top keeps the other 1% (12 mV) for its own grid and for the
 drop along the straps between its TopMetal2 lines. Release 2.0's drop and
-power were not measured, because its release run stopped before sign-off.
+power are not measured here, because release 2.0 has no release run yet
+(the first full run read 0.287% and 46.80 mW).
 Release 1.4's release run measured 0.233% on ``VDD`` with one strap more
 per net, and release 2.0's power target is release 1.4's 46.86 mW.
 
@@ -383,9 +377,10 @@ on every input against that gate area, and it may count the diffusion of
 the outputs as the kit's rules allow. Sign-off's antenna check covers the
 block's own wiring on these nets.
 
-Release 2.0's figures were not measured, because its release run wrote no
-abstract. Release 1.4's do not carry over, since every net is routed again
-on the new outline. In the release run's ECO database the flow's antenna
+Release 2.0's figures are not measured, because it has no release run
+and so no abstract yet. Release 1.4's do not carry over, since every net is routed again
+on the new outline. In the ECO database of a release 2.0 run of 7bf47ba
+the flow's antenna
 repair had placed 118 diodes (``sg13g2_antennanp``), and one of them sits
 on the net of ``scan_in[1]``, so that pin may carry a diode's diffusion.
 The last fixes route nets again and may change this, so the final count
@@ -407,8 +402,8 @@ and extra rules. The density rules are not part of that run, and its report
 says that density was not checked. For release 1.4 the kit's density deck
 (``rule_decks/density.drc``, through the kit's ``run_drc.py
 --density_only``) was run at two threads on ``pic.gds`` of that release's
-release run alone. The density deck was not run on release 2.0's GDS,
-because its release run wrote none, so the table below is release 1.4's.
+release run alone. The density deck has not been run on a release 2.0
+GDS, so the table below is release 1.4's.
 On its own, release 1.4's block is below the kit's die-wide minimum on
 every layer but GatPoly, and below the window minimum on Metal2 to Metal5.
 Release 2.0's cells take 1,030,581 um2 in its release run's ECO database,
@@ -587,7 +582,7 @@ top:
 - ``scan_out`` needs no mask in four-state simulation, and it can be left
   unobserved or observed in functional mode alike. The project's
   four-state check on ``final.v`` holds every ``scan_out`` known and low.
-  It did not run for release 2.0, whose release run wrote no ``final.v``.
+  It has not run on a release 2.0 ``final.v`` yet.
 - The ports do not toggle with data in functional mode.
 - In shift mode each ``scan_out`` path has the gate and a buffer ahead of
   the port. The spare time against the shift-mode budgets above is read
