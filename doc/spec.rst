@@ -625,7 +625,10 @@ area left beside the macros and their halos, 56%. The macros take 4 x
 
 REs enter on the west edge and leave on the east edge at the stream channel.
 ``sf_strobe``, the ring, both clocks, both resets and the test ports are on
-the south edge in the corridor. The kit's views put every signal pin of both
+the south edge in the corridor. Each side keeps the pin order of release
+1.4, which the top was built against, as an ordered group whose position
+the pin placer chooses, and the floorplan check fails a side out of that
+order. The kit's views put every signal pin of both
 macros on the bottom edge in R0, so R0 and MX are the only orientations.
 Signals route on Metal1 to Metal5. The power grid uses Metal5 and TopMetal1,
 with Metal5 straps across the macros' Metal4 supply pins. The block's supply
