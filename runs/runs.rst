@@ -597,6 +597,36 @@ the core left beside the macros and their halos).
      - 1,026,910
      - 55.79%
      - ea1b07f
+   * - ``release_2_0``, fresh clone of c9bfd87 (``make signoff``, 8 threads)
+     - placement, stopped by the tie reach check (100.4 um over 90)
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - c9bfd87
+   * - ``release_2_0``, fresh clone of 7bf47ba (``make signoff``, 8 threads)
+     - last fixes, stopped in the shift round to free the cores
+     - +0.409 ECO (+0.172 at 0.1.4), +0.285 last fixes, all corners
+     - 0
+     - +0.041 (last fixes, second round)
+     - 0
+     - n/a
+     - 1,030,581 (ECO)
+     - 56.0% (ECO)
+     - 7bf47ba
+   * - ``release_2_0``, fresh clone of d4e677f, pins in release 1.4's order (``make signoff``, 8 threads)
+     - placement, floorplan check passes; stopped at the tree to free the cores
+     - +0.627 placed
+     - 0
+     - n/a
+     - not routed
+     - n/a
+     - 980,754 placed
+     - 53.28% placed
+     - d4e677f
 
 Each folder holds the record of its runs:
 
@@ -657,6 +687,8 @@ Each folder holds the record of its runs:
   the first global route on it.
 - ``release_2_0/first_run.rst``: the first full run on the new outline, its
   two missed goals and their causes.
+- ``release_2_0/candidates.rst``: the fresh-clone runs after it, what
+  stopped each and what each decided.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.
