@@ -29,8 +29,8 @@ fixes, or stopped to leave the cores to a run of a later commit.
        in a new order.
    * - 3f4152a (``sg13g2_buf_1`` pads), run B
      - 7
-     - see below
-     - see below
+     - the whole flow and sign-off (below)
+     - The pads and the last fixes' convergence (below).
    * - 356e35e (and the shift round's margin)
      - 8
      - the tree, then stopped
@@ -41,3 +41,55 @@ fixes, or stopped to leave the cores to a run of a later commit.
      - Placement +0.627 ns at 53.28%, the farthest tied pin 92.0 um from
        its tie, and the floorplan check passing with every side in
        release 1.4's order. It could not finish inside the session.
+
+Run B
+-----
+
+Run B is the fresh clone of 3f4152a, the first full run's flow with the
+tree's pads made ``sg13g2_buf_1``. It ran beside the other clones and
+alone at the end.
+
+The pads measured 0.101 ns at the tree stage and 0.120 ns on
+global-route parasitics, against 0.098 and 0.113 ns for ``sg13g2_buf_2``.
+The groups behind ten or more pads therefore came out up to 0.75 ns late
+on global route, the trim took five or six pads off each, and the
+register spread after the trim was 0.387 ns (first full run 0.274 ns).
+The SRAM leads after the trim stayed inside the band, 0.541 to 0.645 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ns)
+     - Setup at 0.1.4 (ns)
+     - Hold (ns)
+     - Hold at 0.1.4 (ns)
+   * - Global route
+     - +0.265
+     - -0.007
+     - +0.050
+     - +0.038
+   * - Detailed route
+     - +0.472
+     - +0.250
+     - +0.019
+     - -0.011
+   * - ECO
+     - +0.378
+     - +0.133
+     - +0.070
+     - +0.037
+
+The last fixes made 689 hold cells smaller and repaired setup to 0.17 ns
+in each round, but the rounds' routed results fell short of that::
+
+   round 1 (func), extracted: setup 0.2362 ns, hold -0.0204 ns, all corners
+   round 2 (func), extracted: setup 0.1232 ns, hold 0.0357 ns, all corners
+
+The repair judges a new buffer's net without its wire, and the reroute of
+the changed nets moves others, so a round ends 0.05 to 0.1 ns below its
+target, and the second round, the last that the stage allows, left both
+setup at 0.1.4 and hold under their goals. The margin alone does not close
+the block on this outline; the next attempt must let the rounds converge
+(a round on the extraction of the one before, as the hold repair already
+does) or repair at the ECO with the routed wires of the new buffers.

@@ -192,6 +192,14 @@ Open:
   against 11.42 and hold +0.031 ns in shift mode against 0.04. The fixes
   (`sg13g2_buf_1` pads, the shift round's repair to 0.05 ns) are in the
   head but not yet measured by a sign-off run with both.
+- Closing on the smaller outline is not converged. In run B (a fresh clone
+  of 3f4152a, `runs/release_2_0/candidates.rst`) the last fixes' rounds
+  ended 0.05 to 0.1 ns below their setup target of 0.17 ns at 0.1.4, and
+  the second round left +0.123 ns of setup at 0.1.4 and +0.036 ns of hold,
+  under their goals. The `sg13g2_buf_1` pads measured 0.120 ns on
+  global-route parasitics, and the spread after the trim rose from 0.274
+  to 0.387 ns. The next attempt must let the last fixes' rounds converge
+  or repair with the new buffers' wires routed.
 - The first full run's own checks after sign-off (clock, floorplan, scan,
   four-state, SRAM read registers, Liberty 0.1.4, hand-off set and their
   planted faults) did not run, because the working tree changed during the
