@@ -627,6 +627,16 @@ the core left beside the macros and their halos).
      - 980,754 placed
      - 53.28% placed
      - d4e677f
+   * - ``release_2_0``, run B, fresh clone of 3f4152a, ``sg13g2_buf_1`` pads (``make signoff``, 7 threads)
+     - sign-off under way at the session's end: power 46.68 mW, clock 11.33 mW, slack, electrical, routing, LVS and macros passed; CLOCK PASS, scan shift and four-state PASS
+     - +0.497 (sign-off), +0.282 (0.1.4, flow)
+     - 0
+     - +0.069 func and shift (sign-off)
+     - 0
+     - 0 router, 0 antenna
+     - 1,027,184
+     - 55.80%
+     - 3f4152a
 
 Each folder holds the record of its runs:
 

@@ -81,15 +81,28 @@ The SRAM leads after the trim stayed inside the band, 0.541 to 0.645 ns.
      - +0.037
 
 The last fixes made 689 hold cells smaller and repaired setup to 0.17 ns
-in each round, but the rounds' routed results fell short of that::
+in each round. The functional rounds' routed results fell short of that
+target at first, and the round after the shift round closed it::
 
    round 1 (func), extracted: setup 0.2362 ns, hold -0.0204 ns, all corners
    round 2 (func), extracted: setup 0.1232 ns, hold 0.0357 ns, all corners
+   round 3 (shift), extracted: setup 5.5047 ns, hold 0.0433 ns, all corners
+   round 4 (func), extracted: setup 0.2815 ns, hold 0.0433 ns, all corners
 
 The repair judges a new buffer's net without its wire, and the reroute of
-the changed nets moves others, so a round ends 0.05 to 0.1 ns below its
-target, and the second round, the last that the stage allows, left both
-setup at 0.1.4 and hold under their goals. The margin alone does not close
-the block on this outline; the next attempt must let the rounds converge
-(a round on the extraction of the one before, as the hold repair already
-does) or repair at the ECO with the routed wires of the new buffers.
+the changed nets moves others, so a round can end below its target; the
+stage's last functional round decides. The final layout read +0.561 ns of
+setup (+0.282 ns at 0.1.4) and +0.069 ns of hold (+0.043 ns at 0.1.4) in
+the flow, with 1,027,184 um2 of cells, 55.80%.
+
+Its sign-off run, read before its verdict line was written (the session
+ended its work there): the power check passed with 46.68 mW in all
+(instance table) and 11.33 mW in the clock network, where the 125 pads
+now draw 0.294 mW against the first full run's 0.444 mW for 131. The worst
+setup was +0.497 ns at slow and the worst hold +0.069 ns at fast in both
+modes, and the slack, electrical, routing, LVS and macro checks had
+passed. The project's clock check passed (CLOCK PASS) with the leads at
+0.487 to 0.622 ns and the ``clk_pic`` registers from 1.708 to 2.236 ns at
+slow (mean 1.970 ns, 0.528 ns from least to largest, 0.375 ns from the
+1st to the 99th percentile), and the floorplan check read 55.80%. Scan
+shift and the four-state check passed on its ``final.v``.

@@ -192,14 +192,16 @@ Open:
   against 11.42 and hold +0.031 ns in shift mode against 0.04. The fixes
   (`sg13g2_buf_1` pads, the shift round's repair to 0.05 ns) are in the
   head but not yet measured by a sign-off run with both.
-- Closing on the smaller outline is not converged. In run B (a fresh clone
-  of 3f4152a, `runs/release_2_0/candidates.rst`) the last fixes' rounds
-  ended 0.05 to 0.1 ns below their setup target of 0.17 ns at 0.1.4, and
-  the second round left +0.123 ns of setup at 0.1.4 and +0.036 ns of hold,
-  under their goals. The `sg13g2_buf_1` pads measured 0.120 ns on
-  global-route parasitics, and the spread after the trim rose from 0.274
-  to 0.387 ns. The next attempt must let the last fixes' rounds converge
-  or repair with the new buffers' wires routed.
+- Run B (a fresh clone of 3f4152a with the `sg13g2_buf_1` pads,
+  `runs/release_2_0/candidates.rst`) ended its last fixes at +0.561 ns of
+  setup (+0.282 ns at 0.1.4) and +0.069 ns of hold in the flow, at 55.80%,
+  after rounds that first fell short of their setup target. Its pads
+  measured 0.120 ns on global-route parasitics, and the spread after the
+  trim rose from 0.274 to 0.387 ns. Its sign-off run read 46.68 mW with
+  11.33 mW in the clock network, setup +0.497 ns and hold +0.069 ns in both
+  modes before the session ended, so the pads close the clock power goal;
+  its verdict and the rest of its checks were not read. Run B has neither
+  the shift round's margin nor the pin order of the head.
 - The first full run's own checks after sign-off (clock, floorplan, scan,
   four-state, SRAM read registers, Liberty 0.1.4, hand-off set and their
   planted faults) did not run, because the working tree changed during the
