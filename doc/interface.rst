@@ -209,6 +209,11 @@ number of cycles, and only the FIFO at the east edge sees it. While
 ``rst_pic_n`` is low, ``tvalid`` is low, and a reset discards every
 subframe not yet sent, including the rest of one being sent.
 
+A half being sent is free again once its last grid read is issued. Reads
+run at most 8 REs ahead of the output register, which holds one more, so
+with ``m_axis_re_tready`` low the half is free once 999 of its beats have
+been handed over.
+
 Register ring
 -------------
 
@@ -226,13 +231,15 @@ edge of ``clk_ring`` with the ring out of reset:
      - the chain shifts one place toward bit 0, so a word is sent least
        significant bit first and is in place after 272 shifts
    * - ``ring_update``
-     - if no configuration transfer is in progress, the configuration field
-       as it stood before this edge is copied into the shadow and sent to
-       ``clk_pic``; otherwise it is ignored
+     - if ``clk_pic`` is out of reset and no configuration transfer is in
+       progress, the configuration field as it stood before this edge is
+       copied into the shadow and sent to ``clk_pic``; otherwise it is
+       ignored
    * - ``ring_capture``
      - if no capture is in progress, a status snapshot is requested from
        ``clk_pic``; the status field is loaded when it arrives, within 8
-       ``clk_ring`` cycles; otherwise it is ignored
+       ``clk_ring`` cycles, or with its reset values while ``clk_pic`` is in
+       reset; otherwise it is ignored
 
 The controller must leave at least 8 ``clk_ring`` cycles between two
 ``ring_update`` pulses, between two ``ring_capture`` pulses, and between a
@@ -245,19 +252,27 @@ The controller must leave at least 8 ``clk_ring`` cycles between two
      - Outcome
    * - ``ring_shift`` and ``ring_update`` in one cycle
      - the shadow takes the chain before the shift, and the chain shifts
+   * - ``ring_shift`` and ``ring_capture`` in one cycle
+     - the chain shifts, and the status field is loaded as for any capture
    * - ``ring_update`` and ``ring_capture`` in one cycle
      - both proceed, independently and in either order
    * - ``ring_shift`` in the cycle the status field loads
      - the shift is lost in that cycle, for the whole chain
    * - ``ring_update`` during a transfer
      - ignored
+   * - ``ring_update`` while ``clk_pic`` is in reset (see Resets)
+     - ignored, and a transfer in progress is dropped
+   * - ``ring_capture`` while ``clk_pic`` is in reset (see Resets)
+     - the status field is loaded with its reset values (all zero) at the
+       next edge
    * - A new configuration reaches ``clk_pic`` while another is pending
      - it replaces the pending one, and the 400-cycle wait starts again
    * - A configuration reaches ``clk_pic`` within 400 cycles before an
        accepted strobe
      - applied at the next accepted strobe after that
    * - A configuration reaches ``clk_pic`` in the cycle of an accepted strobe
-     - as above, it waits 400 cycles
+     - it replaces the pending configuration, even one due at this strobe,
+       so none is applied there, and it waits 400 cycles
 
 A configuration reaches ``clk_pic`` 2 to 3 ``clk_pic`` cycles after the
 ``ring_update`` edge, and a status snapshot is taken at the ``clk_pic``
@@ -389,8 +404,9 @@ Resets
    * - ``rst_pic_n``
      - every ``clk_pic`` register: pipelines, queue, lanes, grid ownership,
        output FIFO, windows, phasors, counters, status holding register,
-       pending and applied configuration, subframe number
-     - chain, shadow, ``clk_ring`` side of the handshakes
+       pending and applied configuration, subframe number, and a ring
+       transfer in progress
+     - chain, shadow
    * - ``rst_ring_n``
      - chain, ``ring_out``, ring side of both handshakes
      - shadow and everything on ``clk_pic``
@@ -405,9 +421,24 @@ while the logic behind it is in reset. After ``rst_pic_n`` the first
 accepted strobe opens a subframe that is stored and sent unchanged, since no
 configuration is in force, and the subframe number stays invalid until a
 ring update is applied. A ring reset during a configuration transfer leaves
-``clk_pic`` with the old or the new configuration. A ``clk_pic`` reset during
-a transfer is followed by the transfer completing once it is released, if
-the request is still held.
+``clk_pic`` with the old or the new configuration.
+
+The ring sees ``rst_pic_n`` through a two-flop synchronizer of its own on
+``clk_ring``, and treats ``clk_pic`` as in reset from the third rising edge
+of ``clk_ring`` after ``rst_pic_n`` falls to the second after it rises. In
+that time a ``ring_update`` is ignored, and a transfer still in progress is
+dropped before ``clk_pic`` leaves reset, so ``clk_pic`` always comes out of
+reset with no configuration and the status shows tag 0 until the
+controller writes again. A ``ring_capture`` in that time loads the status
+field with its reset values (all zero) at the next edge, and one at the
+first or second edge after ``rst_pic_n`` falls does so within 3
+``clk_ring`` cycles. Ring controls are
+taken as usual from the third rising edge of ``clk_ring`` after
+``rst_pic_n`` rises, as after ``rst_ring_n``. ``ring_shift`` works through a
+``clk_pic`` reset.
+
+At power-up ``rst_ring_n`` must be low before ``rst_pic_n`` is first
+released. After that the resets may be asserted and released in any order.
 
 Hand-off
 --------

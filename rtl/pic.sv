@@ -514,6 +514,7 @@ module pic
         .clk(clk_ring),
         .rst_n(ring_rst_n),
         .scan_en(scan_en),
+        .pic_reset_n(rst_pic_n),
         .ring_in(ring_in),
         .ring_shift(ring_shift),
         .ring_update(ring_update),

@@ -11,6 +11,7 @@ module pic_ring
     input  logic                    clk,
     input  logic                    rst_n,
     input  logic                    scan_en,
+    input  logic                    pic_reset_n,
 
     input  logic                    ring_in,
     input  logic                    ring_shift,
@@ -35,6 +36,17 @@ module pic_ring
     logic                  shadow_load;
     logic                  status_load;
     logic                  shadow_clk;
+    logic                  pic_running;
+
+    // clk_pic reset as seen on clk_ring
+    // This synchronizer has no reset of its own, so that it follows
+    // rst_pic_n through a ring reset too.
+    pic_sync u_pic_running_sync (
+        .clk(clk),
+        .rst_n(1'b1),
+        .d(pic_reset_n),
+        .q(pic_running)
+    );
 
     // acknowledge synchronizers
     pic_sync u_cfg_acknowledge_sync (
@@ -56,9 +68,13 @@ module pic_ring
     assign capture_busy = capture_request | capture_acknowledge_sync;
 
     // Gating the enable with rst_n keeps an update during a ring reset out
-    // of the shadow, since the shadow itself has no reset.
-    assign shadow_load = ring_update & ~cfg_busy & rst_n;
-    assign status_load = capture_request & capture_acknowledge_sync;
+    // of the shadow, since the shadow itself has no reset. An update while
+    // clk_pic is in reset is refused and a request in flight is dropped,
+    // because clk_pic can't acknowledge it and the ring would stay busy.
+    // A capture then loads the holding register, which is at its reset
+    // value, on the next edge.
+    assign shadow_load = ring_update & ~cfg_busy & rst_n & pic_running;
+    assign status_load = capture_request & (capture_acknowledge_sync | ~pic_running);
 
     // configuration handshake
     always_ff @(posedge clk or negedge rst_n) begin
@@ -66,7 +82,7 @@ module pic_ring
             cfg_request <= 1'b0;
         end else if (shadow_load) begin
             cfg_request <= 1'b1;
-        end else if (cfg_acknowledge_sync) begin
+        end else if (cfg_acknowledge_sync || !pic_running) begin
             cfg_request <= 1'b0;
         end
     end
@@ -89,7 +105,7 @@ module pic_ring
             capture_request <= 1'b0;
         end else if (ring_capture && !capture_busy) begin
             capture_request <= 1'b1;
-        end else if (capture_acknowledge_sync) begin
+        end else if (capture_acknowledge_sync || !pic_running) begin
             capture_request <= 1'b0;
         end
     end
