@@ -87,7 +87,10 @@ set_false_path -hold -from [get_clocks clk_pic] -to [get_clocks clk_ring]
 
 # asynchronous resets
 # Both resets assert asynchronously and release through pic_sync, so the
-# path from the pin is bounded like a crossing.
+# path from the pin is bounded like a crossing. The ring also samples
+# rst_pic_n through a pic_sync of its own, and a zero input delay on
+# clk_ring gives that path an arrival for the bound to apply to.
+set_input_delay {*}$ring_outside 0.0 [get_ports rst_pic_n]
 set_max_delay 8.138 -ignore_clock_latency -from [get_ports {rst_pic_n rst_ring_n}]
-# A reset pin has no clock, so no hold relation to any register.
+# A reset pin is asynchronous, so it has no hold relation to any register.
 set_false_path -hold -from [get_ports {rst_pic_n rst_ring_n}]

@@ -482,8 +482,14 @@ the cases where requests meet, is specified in the Boxtel-PIC interface
      - Figure
    * - ``rst_pic_n`` and ``rst_ring_n`` low, each, with both clocks running
      - at least 150 ns (3 ``clk_ring`` cycles, 19 ``clk_pic`` cycles)
+   * - Reset order at power-up
+     - ``rst_ring_n`` low before ``rst_pic_n`` is first released, and any
+       order after that
    * - First transfer after a reset
      - at the third rising edge of the domain's clock after the reset rises
+   * - First ring control after a ``rst_pic_n`` reset
+     - at the third rising edge of ``clk_ring`` after ``rst_pic_n`` rises;
+       an update before it is ignored
    * - Accepted strobes (``sf_strobe``, a one-cycle pulse)
      - at least 2,048 ``clk_pic`` cycles apart, usually 122,880
    * - First RE of a subframe
@@ -498,11 +504,17 @@ the cases where requests meet, is specified in the Boxtel-PIC interface
        after it reaches ``clk_pic``
 
 Both resets are asserted asynchronously and released through two-flop
-synchronizers inside the block, so the top may drive them from any source
-and in any order. Either may be asserted alone, and both may be asserted
-together. No port takes a transfer while the logic behind it is in reset.
-The 150 ns lets the other domain's synchronizer see its handshake return to
-idle, which is why both clocks must run during a reset.
+synchronizers inside the block, so the top may drive them from any source.
+At power-up ``rst_ring_n`` must be low before ``rst_pic_n`` is first
+released. After that the resets may be asserted and released in any order.
+Either may be asserted alone, and both may be asserted together. No port
+takes a transfer while the logic behind it is in reset. The ring also sees
+``rst_pic_n`` through a synchronizer of its own, so while ``clk_pic`` is in
+reset a ``ring_update`` is ignored and a ``ring_capture`` loads a status of
+zeros, and after the release the controller must write the configuration
+again. The 150 ns lets the other domain's synchronizers see the reset and
+the handshakes return to idle, which is why both clocks must run during a
+reset.
 
 The RE input has no ready signal and gaps in ``s_axis_re_tvalid`` are
 allowed. A subframe whose RE 1,007 misses the deadline is closed short and

@@ -517,7 +517,9 @@ qualified by a synchronized request) and its status (``clk_pic`` to
 ``clk_ring``: a holding register loaded on a synchronized capture request
 and read by the ring after a synchronized acknowledge). Both are four-phase
 handshakes with two-flop synchronizers, and each is bounded by a
-``set_max_delay`` of one ``clk_pic`` period.
+``set_max_delay`` of one ``clk_pic`` period. The ring also samples
+``rst_pic_n`` through a two-flop synchronizer of its own, which the reset
+paragraphs below explain.
 
 Each domain has its own reset, asserted asynchronously and released through
 a two-flop synchronizer in ``pic_sync``. In ``scan_mode`` the synchronized
@@ -527,7 +529,19 @@ A ``clk_pic`` reset alone clears the input stage, the queue, the lanes, the
 grid ownership, the output FIFO, the windows, the phasors, the counters, the
 pending and applied configuration and the subframe number, and takes the
 ``clk_pic`` side of both handshakes to idle. It leaves the chain and the
-shadow. A ring reset alone clears the chain, ``ring_out`` and the ring side
+shadow. A request that reaches ``clk_pic`` in reset can't be answered, so
+the ring refuses it. While the ring's synchronizer of ``rst_pic_n`` shows
+``clk_pic`` in reset, an update is ignored, a configuration request in
+flight is dropped, and a capture loads the status field on the next edge
+from the holding register, which is at its reset value. Every capture
+therefore loads within 8 ``clk_ring`` cycles, ``clk_pic`` leaves reset with
+no configuration, and no request left over from the reset blocks a later
+update. The synchronizer has no reset, so it follows ``rst_pic_n`` through a
+ring reset too, and ring controls count from its third edge after
+``rst_pic_n`` rises, as after ``rst_ring_n``. A capture whose acknowledge
+meets the start of a ``clk_pic`` reset can load a mix of the snapshot and
+zeros, because the holding register is cleared asynchronously. A ring
+reset alone clears the chain, ``ring_out`` and the ring side
 of both handshakes, and leaves the shadow and everything on ``clk_pic``. A
 ring reset in any cycle of a transfer therefore leaves both sides idle, and
 the ``clk_pic`` side holds either the old or the new configuration, never a
@@ -535,7 +549,9 @@ cleared one, because the shadow is not reset.
 
 Each reset must be held low for at least 3 ``clk_ring`` cycles (150 ns, 19
 ``clk_pic`` cycles). That lets the other side's two-flop synchronizer see
-the handshake return to idle with a cycle to spare, and is far longer than
+the handshake return to idle with a cycle to spare, lets the ring see
+``rst_pic_n`` low for at least two edges, so that a request in flight is
+dropped before ``clk_pic`` leaves reset, and is far longer than
 the 2 ``clk_pic`` cycles the ``clk_pic`` pipelines need. Both resets may be
 asserted together.
 

@@ -39,7 +39,7 @@ reason = "requests and acknowledges of the two four-phase handshakes, each throu
 scheme = "reset"
 from = ["rst_pic_n", "rst_ring_n"]
 modes = ["func"]
-reason = "each reset asserts asynchronously and releases through its own pic_sync; scan_mode bypasses the synchronizers, so shift is left out"
+reason = "each reset asserts asynchronously and releases through its own pic_sync, and the ring samples rst_pic_n through a pic_sync of its own; scan_mode bypasses the synchronizers, so shift is left out"
 
 [[crossing]]
 scheme = "qualified"
