@@ -46,7 +46,9 @@
       "+test=resets",
       "+test=ringreset",
       "+test=unstored",
-      "+test=lateburst"
+      "+test=lateburst",
+      "+test=resetcapture",
+      "+test=resetupdate"
     ]
   },
   "spec": "doc/spec.rst",

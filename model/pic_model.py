@@ -443,6 +443,7 @@ class PicModel:
 
     CAPTURE_QUIET = 300
     CONFIG_MARGIN = 50
+    RELEASE_MARGIN = 5.0
 
     def __init__(self, configs, lanes=2, ring_outcomes=None, clock=None):
         self.configs = configs
@@ -466,7 +467,7 @@ class PicModel:
                       "accumulator_saturated": 0, "queue_peak": 0}
         self.functional_from = 0
         self.rank = 0
-        self.reset_window = None
+        self.pic_resets = [(self.clock.period / 4, self.clock.reset_release)]
         self.ring_busy_until = 0.0
         self.cancelled_arrivals = set()
         self.arrivals = []
@@ -508,7 +509,7 @@ class PicModel:
     # the same cycle), then the strobe. Events must come in that order.
     RANK = {PIC_RESET: 0, BOTH_RESET: 0, RE: 1, STROBE: 2}
 
-    def event(self, cycle, kind, argument=0):
+    def event(self, cycle, kind, argument=0, quiet_before=None):
         if cycle < self.now:
             raise ModelError(f"event at cycle {cycle} goes back in time")
         rank = self.RANK.get(kind, 3)
@@ -518,6 +519,8 @@ class PicModel:
         self.advance(cycle)
         self.now = cycle
         if kind == PIC_RESET:
+            release = self.clock.time(cycle + argument - 1) + self.clock.period / 2
+            self.pic_resets.append((self.clock.drive_time(cycle), release))
             self._pic_reset(cycle, cycle + argument + 2)
         elif kind == BOTH_RESET:
             self._both_reset(cycle, argument)
@@ -528,7 +531,7 @@ class PicModel:
         elif kind == RING_WRITE:
             self._ring_write(cycle, argument)
         elif kind in (RING_STATUS, RING_STATUS_EITHER):
-            self._ring_status(cycle)
+            self._ring_status(cycle, quiet_before)
         elif kind == RING_RESET:
             self._ring_reset(cycle, argument)
         elif kind == RING_RESET_UPDATE:
@@ -580,7 +583,6 @@ class PicModel:
         self.reset_state()
         self.functional_from = functional
         self.mark_activity(cycle, "clk_pic reset")
-        self.reset_window = (cycle, functional)
 
     def _both_reset(self, cycle, ring_cycles):
         clock = self.clock
@@ -592,6 +594,7 @@ class PicModel:
             edge = clock.ring_edge_after(edge)
         release = clock.pic_negedge_after(edge + BenchClock.RING_PERIOD / 2)
         functional = clock.cycle_after(release) + 2
+        self.pic_resets.append((assert_time, release))
         self._pic_reset(cycle, functional)
         self._ring_released(release)
         return functional
@@ -647,6 +650,23 @@ class PicModel:
             start += BenchClock.RING_PERIOD
         return start
 
+    # The ring samples rst_pic_n through its own two-flop synchronizer and treats clk_pic as in reset up
+    # to the second clk_ring edge after the rise. A rise close to a clk_ring edge leaves that edge open, so
+    # such a reset is refused when a ring control comes near its end.
+    def _meets_pic_reset(self, edge, before):
+        """Whether a ring control at the clk_ring edge at `edge` meets a clk_pic reset asserted before `before`."""
+        for fall, rise in self.pic_resets:
+            if fall >= before:
+                continue
+            first = self.clock.ring_edge_after(rise)
+            second = first + BenchClock.RING_PERIOD
+            margin = min(first - rise, rise - first + BenchClock.RING_PERIOD)
+            if abs(edge - second) < 1.5 * BenchClock.RING_PERIOD and margin < self.RELEASE_MARGIN:
+                raise ModelError(f"rst_pic_n rises {margin:.3f} ns from a clk_ring edge, next to a ring control")
+            if edge <= second + 1e-6:
+                return True
+        return False
+
     def _ring_write(self, cycle, index):
         if index >= len(self.configs):
             raise ModelError(f"ring write of configuration {index} of {len(self.configs)}")
@@ -658,27 +678,35 @@ class PicModel:
         number = self.ring_ops
         self.ring_ops += 1
         self.last_write = (update, index, arrival, number)
-        self.schedule(arrival, self._arrive, (index, number))
+        self.schedule(arrival, self._arrive, (index, number, update))
         self.arrivals.append((arrival, number))
 
     def _arrive(self, time, data):
-        index, number = data
+        index, number, update = data
         if number in self.cancelled_arrivals:
             return
-        window = self.reset_window
-        if window is not None and window[0] - 10 <= time < window[1] + 10:
-            raise ModelError(f"configuration reaches clk_pic at cycle {time}, during a clk_pic reset")
+
+        # An update that the ring ignores, or whose transfer meets a clk_pic reset, leaves no configuration,
+        # because the clk_pic reset clears one that got through.
+        if self._meets_pic_reset(update, self.clock.time(time) + BenchClock.EPSILON):
+            return
         self.pending = (self.configs[index], time)
 
-    def _ring_status(self, cycle):
+    def _ring_status(self, cycle, quiet_before=None):
         start = self._ring_start(cycle)
         self.ring_ready = start + 282 * BenchClock.RING_PERIOD
         self.ring_busy_until = self.ring_ready
-        capture = self.clock.cycle_after(start + BenchClock.RING_PERIOD) + 3
+        edge = start + BenchClock.RING_PERIOD
         self.ring_ops += 1
-        self.quiet.append((capture - self.CAPTURE_QUIET, capture + self.CAPTURE_QUIET, f"a status capture"))
-        entry = {"cycle": cycle, "capture": capture}
+        entry = {"cycle": cycle, "edge": edge}
         self.statuses.append(entry)
+        if self._meets_pic_reset(edge, edge):
+            entry.update(capture=None, value=0, active=[False] * STREAMS, tag=0)
+            return
+        capture = self.clock.cycle_after(edge) + 3
+        low = capture - (self.CAPTURE_QUIET if quiet_before is None else quiet_before)
+        self.quiet.append((low, capture + self.CAPTURE_QUIET, f"a status capture"))
+        entry["capture"] = capture
         self.schedule(capture, self._capture, entry)
 
     def _capture(self, time, entry):

@@ -416,3 +416,128 @@ def test_ring_reset_update_changes_nothing_on_clk_pic():
     assert model.tag == 5 and model.pending is None
     with pytest.raises(pm.ModelError):
         pm.PicModel([]).event(0, pm.RING_RESET_UPDATE, 2)
+
+
+# ring requests while clk_pic is in reset
+
+RING = pm.BenchClock.RING_PERIOD
+
+
+def release_before(model, cycle, edge):
+    """Length of a clk_pic reset from `cycle` that rises about 25 ns before the clk_ring edge at `edge`."""
+    return round((edge - RING / 2 - model.clock.time(cycle - 1)) / model.clock.period - 0.5)
+
+
+def ring_model(count):
+    configs = [pm.Config((pm.Cell(10, 3), pm.Cell(11, 0)), tag=tag) for tag in range(1, count + 1)]
+    return pm.PicModel(configs)
+
+
+def test_ring_sees_a_clk_pic_reset_to_the_second_edge_after_the_rise():
+    model = ring_model(1)
+    first = model.clock.ring_edge_after(model.clock.drive_time(2000))
+    length = release_before(model, 2000, first + 5 * RING)
+    model.event(2000, pm.PIC_RESET, length)
+    fall, rise = model.pic_resets[-1]
+    assert fall == model.clock.drive_time(2000)
+    assert rise == model.clock.time(2000 + length - 1) + model.clock.period / 2
+    released = model.clock.ring_edge_after(rise)
+    assert not model._meets_pic_reset(first - RING, first - RING)
+    assert all(model._meets_pic_reset(edge, edge) for edge in (first, released, released + RING))
+    assert not model._meets_pic_reset(released + 2 * RING, released + 2 * RING)
+
+
+def test_updates_in_a_clk_pic_reset_are_ignored():
+    model = ring_model(3)
+    first = model.clock.ring_edge_after(model.clock.drive_time(2000))
+    model.event(2000, pm.PIC_RESET, release_before(model, 2000, first + 600 * RING))
+    model.event(2000, pm.RING_WRITE, 0)
+    model.event(2000, pm.RING_WRITE, 1)
+    functional = model.functional_from
+    assert max(arrival for arrival, number in model.arrivals) < functional
+    model.event(functional + 500, pm.STROBE)
+    assert model.pending is None and model.tag == 0 and not model.sf_valid
+    model.event(functional + 600, pm.RING_WRITE, 2)
+    arrival = model.arrivals[-1][0]
+    model.event(arrival + 500, pm.STROBE)
+    model.finish()
+    assert model.tag == 3 and model.sf_valid
+
+
+def test_transfer_that_meets_a_clk_pic_reset_is_dropped():
+    model = pm.PicModel([pm.Config((pm.Cell(10, 3), pm.Cell(11, 0)), tag=4)])
+    model.event(0, pm.RING_WRITE, 0)
+    arrival = model.arrivals[-1][0]
+    model.event(arrival - 1, pm.PIC_RESET, 19)
+    model.event(arrival + 500, pm.STROBE)
+    model.finish()
+    assert model.pending is None and model.tag == 0
+
+
+def test_capture_in_a_clk_pic_reset_reads_zero():
+    model = ring_model(1)
+    model.event(2000, pm.PIC_RESET, 2400)
+    model.event(2000, pm.RE, 0)
+    model.event(2030, pm.RING_STATUS)
+    entry = model.statuses[-1]
+    assert entry["capture"] is None and entry["value"] == 0 and model.quiet == []
+    model.event(2030, pm.RING_WRITE, 0)
+    arrival = model.arrivals[-1][0]
+    assert arrival > model.functional_from
+    model.event(arrival + 500, pm.STROBE)
+    model.finish()
+    assert model.tag == 1
+
+
+@pytest.mark.parametrize("edge, taken", [(2, False), (3, True)])
+def test_update_from_the_third_edge_after_a_release_is_taken(edge, taken):
+    model = ring_model(1)
+    start = model.clock.ring_edge_after(model.clock.drive_time(2000))
+    model.event(2000, pm.PIC_RESET, release_before(model, 2000, start + (274 - edge) * RING))
+    model.event(2000, pm.RING_WRITE, 0)
+    update = model.last_write[0]
+    assert update == model.clock.ring_edge_after(model.pic_resets[-1][1]) + (edge - 1) * RING
+    model.event(model.arrivals[-1][0] + 500, pm.STROBE)
+    model.finish()
+    assert model.tag == (1 if taken else 0)
+
+
+@pytest.mark.parametrize("edge, taken", [(2, False), (3, True)])
+def test_capture_from_the_third_edge_after_a_release_is_taken(edge, taken):
+    model = ring_model(1)
+    start = model.clock.ring_edge_after(model.clock.drive_time(2000))
+    model.event(2000, pm.PIC_RESET, release_before(model, 2000, start + 3 * RING))
+    functional = model.functional_from
+    released = model.clock.ring_edge_after(model.pic_resets[-1][1])
+    request = model.clock.cycle_after(released + (edge - 2.5) * RING) + 1
+    for cycle, kind in sorted([(functional, pm.RE), (request, pm.RING_STATUS)]):
+        model.event(cycle, kind, quiet_before=8)
+    entry = model.statuses[-1]
+    assert entry["edge"] == released + (edge - 1) * RING
+    model.finish()
+    assert pm.status_field(entry["value"], "res_dropped") == (1 if taken else 0)
+    assert (entry["capture"] is not None) == taken
+
+
+def test_release_next_to_a_clk_ring_edge_is_refused():
+    model = ring_model(1)
+    start = model.clock.ring_edge_after(model.clock.drive_time(2000))
+    length = release_before(model, 2000, start + 271 * RING)
+    while abs(model.clock.time(2000 + length - 1) + model.clock.period / 2 - (start + 271 * RING)) > 4.2:
+        length += 1
+    model.event(2000, pm.PIC_RESET, length)
+    model.event(2000, pm.RING_WRITE, 0)
+    with pytest.raises(pm.ModelError):
+        model.finish()
+
+
+def test_activity_just_before_a_release_snapshot_is_refused():
+    model = ring_model(1)
+    start = model.clock.ring_edge_after(model.clock.drive_time(2000))
+    model.event(2000, pm.PIC_RESET, release_before(model, 2000, start + 3 * RING))
+    released = model.clock.ring_edge_after(model.pic_resets[-1][1])
+    model.event(model.clock.cycle_after(released + RING / 2) + 1, pm.RING_STATUS, quiet_before=8)
+    capture = model.statuses[-1]["capture"]
+    model.event(capture - 5, pm.RE, 0)
+    with pytest.raises(pm.ModelError):
+        model.finish()

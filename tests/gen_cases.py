@@ -48,13 +48,13 @@ class Scenario:
 
     # events
 
-    def add(self, cycle, kind, argument=0):
+    def add(self, cycle, kind, argument=0, **options):
         self.flush(cycle, pm.PicModel.RANK.get(kind, 3))
         if cycle < self.last_cycle:
             raise pm.ModelError(f"{self.name}: event at {cycle} after {self.last_cycle}")
         self.last_cycle = cycle
         self.events.append([cycle, kind, argument])
-        self.model.event(cycle, kind, argument)
+        self.model.event(cycle, kind, argument, **options)
 
     def later(self, cycle, action):
         """Carry out `action(cycle)` when the events reach `cycle`, after the RE and strobe of that cycle."""
@@ -91,8 +91,21 @@ class Scenario:
             self.repetition += 1
         return accepted
 
-    def status(self, cycle):
-        self.add(cycle, pm.RING_STATUS, 0)
+    def ring_cycle(self, edge):
+        """Cycle whose ring request the bench takes up at the clk_ring edge at `edge`, half a ring cycle ahead."""
+        return self.model.clock.cycle_after(edge - pm.BenchClock.RING_PERIOD / 2) + 1
+
+    def pic_reset_until(self, cycle, edge):
+        """clk_pic reset from `cycle` that rises about 25 ns before the clk_ring edge at `edge`; returns the first
+        cycle after it."""
+        clock = self.model.clock
+        target = edge - pm.BenchClock.RING_PERIOD / 2
+        length = round((target - clock.time(cycle - 1)) / clock.period - 0.5)
+        self.add(cycle, pm.PIC_RESET, length)
+        return self.model.functional_from
+
+    def status(self, cycle, quiet_before=None):
+        self.add(cycle, pm.RING_STATUS, 0, quiet_before=quiet_before)
         self.status_events.append(self.events[-1])
 
     def status_later(self, cycle):
@@ -700,6 +713,160 @@ def run_lateburst():
     return scenario
 
 
+def run_resetcapture():
+    scenario = Scenario("resetcapture", 11)
+    rng = scenario.rng
+    clock = scenario.model.clock
+    ring = pm.BenchClock.RING_PERIOD
+    config = Config((crs_cell(110, offset=3), crs_cell(111, offset=8)), reps_log2=2, spacing=550, next_sf=3,
+                    frame_parity=0, tag=0x41)
+    scenario.set_channels(550, every_stream([2, 5, 0, 7]))
+    strobe = max(FIRST_STROBE, scenario.apply_after(scenario.ring_write(0, config)))
+
+    # a subframe and two ignored strobes, so that the status is not all zero
+    scenario.subframe(strobe)
+    scenario.strobe(strobe + 1100, length=2)
+    scenario.status(strobe + 1500)
+
+    # clk_pic reset in mid-burst with ring_capture at the 5th clk_ring edge after the fall and the status
+    # read inside the reset. A ring write follows the read and is about 100 shifts in when rst_pic_n
+    # rises, so a snapshot loaded after the release would overwrite the start of that word.
+    written = Config((crs_cell(120, offset=11), crs_cell(124, ports=2, offset=4)), reps_log2=2, spacing=550,
+                     next_sf=6, frame_parity=1, tag=0x42)
+    strobe += 3100
+    scenario.strobe(strobe)
+    reset = scenario.burst(strobe + 1, count=300 + rng.randrange(400), tlast_at=-1)
+    first_edge = clock.ring_edge_after(clock.drive_time(reset))
+    read_start = first_edge + 3 * ring
+    write_start = read_start + 282 * ring
+    functional = scenario.pic_reset_until(reset, write_start + 100 * ring)
+
+    def read_then_write(when):
+        scenario.status(when)
+        scenario.ring_write(when, written)
+
+    scenario.later(scenario.ring_cycle(read_start), read_then_write)
+    scenario.burst(reset, count=strobe + 1009 - reset, tlast_at=-1, random_data=True)
+    arrival = scenario.model.arrivals[-1][0]
+    if scenario.model.statuses[-1]["edge"] != first_edge + 4 * ring:
+        raise pm.ModelError("resetcapture: the capture misses the 5th clk_ring edge after the reset")
+
+    # a subframe opens in the first cycle after the reset, and the written configuration applies at the next
+    scenario.subframe(functional)
+    scenario.set_channels(550, every_stream([6, 1, 3, 4]))
+    strobe = max(functional + pm.LEAST_SPACING, scenario.apply_after(arrival))
+    for number in range(2):
+        scenario.subframe(strobe)
+        strobe += pm.LEAST_SPACING
+    scenario.status(strobe - pm.LEAST_SPACING + 1500)
+
+    # clk_pic reset in mid-burst with a ring write whose shifts run inside it and whose ring_update lands on
+    # the third clk_ring edge after the release; a subframe opens in the first cycle after the reset
+    loaded = Config((crs_cell(120, offset=11), crs_cell(127, offset=9)), reps_log2=2, spacing=550, next_sf=0,
+                    frame_parity=0, tag=0x43)
+    strobe += 1000
+    scenario.strobe(strobe)
+    reset = scenario.burst(strobe + 1, count=300 + rng.randrange(400), tlast_at=-1)
+    write_start = clock.ring_edge_after(clock.drive_time(reset))
+    functional = scenario.pic_reset_until(reset, write_start + 271 * ring)
+    scenario.write_later(reset, loaded)
+    scenario.burst(reset, count=strobe + 1009 - reset, tlast_at=-1, random_data=True)
+    arrival = scenario.model.arrivals[-1][0]
+    if scenario.model.last_write[0] != write_start + 273 * ring:
+        raise pm.ModelError("resetcapture: the ring write does not start in the cycle of the reset")
+    scenario.subframe(functional)
+    scenario.set_channels(550, {2: 5, 3: 2})
+    strobe = max(functional + pm.LEAST_SPACING, scenario.apply_after(arrival))
+    for number in range(2):
+        scenario.subframe(strobe)
+        strobe += pm.LEAST_SPACING
+    scenario.status(strobe - pm.LEAST_SPACING + 1500)
+
+    # clk_pic reset of 3 clk_ring cycles in mid-burst with ring_capture at the third clk_ring edge after the
+    # release. REs run on to the second cycle after the reset, so the snapshot must count two in
+    # res_dropped.
+    strobe += 1000
+    scenario.strobe(strobe)
+    reset = scenario.burst(strobe + 1, count=300 + rng.randrange(400), tlast_at=-1)
+    reset = scenario.aligned(reset)
+    first_edge = clock.ring_edge_after(clock.drive_time(reset))
+    functional = scenario.pic_reset_until(reset, first_edge + 3 * ring)
+    fall, rise = scenario.model.pic_resets[-1]
+    if rise - fall < pm.LEAST_RESET_RING_CYCLES * ring:
+        raise pm.ModelError(f"resetcapture: clk_pic reset of {rise - fall:.1f} ns")
+    scenario.burst(reset, count=functional + 2 - reset, tlast_at=-1, random_data=True)
+    scenario.status(scenario.ring_cycle(first_edge + 4 * ring), quiet_before=8)
+    if scenario.model.statuses[-1]["edge"] != first_edge + 5 * ring:
+        raise pm.ModelError("resetcapture: the capture misses the third clk_ring edge after the release")
+
+    # then a configuration and subframes under it as usual
+    final = Config((crs_cell(121, offset=2), crs_cell(127, offset=9)), reps_log2=2, spacing=550, next_sf=8,
+                   frame_parity=1, tag=0x44)
+    scenario.set_channels(550, every_stream([1, 4, 6, 0]))
+    arrival = scenario.ring_write(functional + 400, final)
+    strobe = max(strobe + pm.LEAST_SPACING, scenario.apply_after(arrival))
+    for number in range(3):
+        scenario.subframe(strobe)
+        if number == 1:
+            scenario.status(strobe + 1500)
+        strobe += pm.LEAST_SPACING
+    scenario.status(strobe - pm.LEAST_SPACING + 1500)
+    scenario.end()
+    return scenario
+
+
+def run_resetupdate():
+    scenario = Scenario("resetupdate", 12)
+    rng = scenario.rng
+    clock = scenario.model.clock
+    ring = pm.BenchClock.RING_PERIOD
+    config = Config((crs_cell(130, offset=2), crs_cell(134, ports=1, offset=5)), reps_log2=2, spacing=620,
+                    next_sf=1, frame_parity=0, tag=0x50)
+    scenario.set_channels(620, every_stream([4, 2, 7, 1]))
+    strobe = max(FIRST_STROBE, scenario.apply_after(scenario.ring_write(0, config)))
+    scenario.subframe(strobe)
+    strobe += pm.LEAST_SPACING
+
+    # clk_pic reset of about 600 clk_ring cycles in mid-burst, with two ring writes and their updates
+    # inside it: the first enables both ports of cell 0, the second another cell
+    first_write = Config((crs_cell(140, offset=6), crs_cell(0, ports=0)), reps_log2=2, spacing=620, next_sf=4,
+                         frame_parity=1, tag=0x01)
+    second_write = Config((crs_cell(140, offset=6), crs_cell(143, offset=1)), reps_log2=2, spacing=620,
+                          next_sf=7, frame_parity=0, tag=0x02)
+    scenario.strobe(strobe)
+    reset = scenario.burst(strobe + 1, count=300 + rng.randrange(400), tlast_at=-1)
+    first_edge = clock.ring_edge_after(clock.drive_time(reset))
+    functional = scenario.pic_reset_until(reset, first_edge + 600 * ring)
+
+    def two_writes(when):
+        scenario.ring_write(when, first_write)
+        scenario.ring_write(when, second_write)
+
+    scenario.later(reset, two_writes)
+    scenario.burst(reset, count=strobe + 1009 - reset, tlast_at=-1, random_data=True)
+    if scenario.model.last_write[0] != first_edge + 555 * ring:
+        raise pm.ModelError("resetupdate: the ring writes do not start in the cycle of the reset")
+
+    # Neither update is taken, so a subframe 500 cycles after the reset is sent unchanged with tag 0.
+    scenario.burst(functional - 1, count=2, tlast_at=-1, random_data=True)
+    strobe = functional + 500
+    scenario.subframe(strobe)
+    scenario.status(strobe + 1500)
+
+    # a write after the reset is applied as usual
+    final = Config((crs_cell(140, offset=6), crs_cell(143, offset=1)), reps_log2=2, spacing=620, next_sf=2,
+                   frame_parity=1, tag=0x03)
+    scenario.set_channels(620, every_stream([5, 0, 2, 6]))
+    arrival = scenario.ring_write(strobe + 1600, final)
+    strobe = max(strobe + pm.LEAST_SPACING, scenario.apply_after(arrival))
+    for number in range(2):
+        scenario.subframe(strobe)
+        strobe += pm.LEAST_SPACING
+    scenario.status(strobe - pm.LEAST_SPACING + 1500)
+    scenario.end()
+    return scenario
+
+
 RUNS = {
     "workload": run_workload,
     "nrs": run_nrs,
@@ -711,6 +878,8 @@ RUNS = {
     "ringreset": run_ringreset,
     "unstored": run_unstored,
     "lateburst": run_lateburst,
+    "resetcapture": run_resetcapture,
+    "resetupdate": run_resetupdate,
 }
 
 
