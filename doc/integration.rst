@@ -604,9 +604,11 @@ top:
 Release 2.0's chains are stitched on its own placement, as listed by the
 release run's scan insertion, so the flops follow each other in a new
 order and each chain ends on a different flop. The last flops have a
-reset on the same chains as in release 1.4. The lengths are release 1.4's,
-8,145 ``clk_pic`` flops on chains 0 to 6 and 373 ``clk_ring`` flops on
-chain 7, and the tester's sequence is as before. The gate is open through
+reset on the same chains as in release 1.4. Chains 0 to 6 keep release
+1.4's lengths (8,145 ``clk_pic`` flops), and chain 7 has 375 ``clk_ring``
+flops, two more than in release 1.4 for the ring's synchronizer of
+``rst_pic_n``. A full load still takes 1,164 shift cycles, and the tester's
+sequence is as before. The gate is open through
 capture too, so the first bit of an unload is at the port right after the
 capture edge.
 
