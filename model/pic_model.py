@@ -705,11 +705,18 @@ class PicModel:
             return
         capture = self.clock.cycle_after(edge) + 3
         low = capture - (self.CAPTURE_QUIET if quiet_before is None else quiet_before)
-        self.quiet.append((low, capture + self.CAPTURE_QUIET, f"a status capture"))
+        entry["quiet"] = (low, capture + self.CAPTURE_QUIET, f"a status capture")
+        self.quiet.append(entry["quiet"])
         entry["capture"] = capture
         self.schedule(capture, self._capture, entry)
 
     def _capture(self, time, entry):
+        # A request queued before a clk_pic reset is given can still land after rst_pic_n falls, and then
+        # the status field loads zero as for one made in the reset.
+        if self._meets_pic_reset(entry["edge"], entry["edge"]):
+            self.quiet.remove(entry.pop("quiet"))
+            entry.update(capture=None, value=0, active=[False] * STREAMS, tag=0)
+            return
         if self.pick_pending is not None:
             raise ModelError(f"status capture at cycle {time} before the winner pick")
         if time < self.functional_from:

@@ -541,3 +541,57 @@ def test_activity_just_before_a_release_snapshot_is_refused():
     model.event(capture - 5, pm.RE, 0)
     with pytest.raises(pm.ModelError):
         model.finish()
+
+
+def falling_before_edge(model, cycle):
+    """First cycle from `cycle` whose clk_pic reset falls 26 to 34 ns before a clk_ring edge, and that edge."""
+    while True:
+        drive = model.clock.drive_time(cycle)
+        edge = model.clock.ring_edge_after(drive)
+        if 26.0 <= edge - drive <= 34.0:
+            return cycle, edge
+        cycle += 1
+
+
+@pytest.mark.parametrize("edge", [1, 2])
+def test_capture_on_the_first_edges_after_the_fall_reads_zero(edge):
+    model = ring_model(1)
+    reset, first = falling_before_edge(model, 2000)
+    request = model.clock.cycle_after(first + (edge - 2.5) * RING) + 1
+    assert (request < reset) == (edge == 1)
+    events = [(reset, 0, pm.PIC_RESET, 30), (request, 1, pm.RING_STATUS, 0), (reset + 32, 1, pm.RE, 0)]
+    for cycle, order, kind, argument in sorted(events):
+        model.event(cycle, kind, argument)
+    entry = model.statuses[-1]
+    assert entry["edge"] == first + (edge - 1) * RING
+    model.finish()
+    assert entry["capture"] is None and entry["value"] == 0 and model.quiet == []
+
+
+def test_capture_on_the_edge_before_the_fall_is_refused():
+    model = ring_model(1)
+    reset, first = falling_before_edge(model, 2000)
+    model.event(model.clock.cycle_after(first - 2.5 * RING) + 1, pm.RING_STATUS)
+    assert model.statuses[-1]["edge"] == first - RING
+    with pytest.raises(pm.ModelError):
+        model.event(reset, pm.PIC_RESET, 30)
+        model.finish()
+
+
+@pytest.mark.parametrize("lead", [0, 1])
+def test_transfer_cut_by_a_clk_pic_reset_leaves_the_ring_free(lead):
+    model = ring_model(2)
+    reset, first = falling_before_edge(model, 4000)
+    update = first - lead * RING
+    request = model.clock.cycle_after(update - 273.5 * RING) + 1
+    model.event(request, pm.RING_WRITE, 0)
+    model.event(request, pm.RING_WRITE, 1)
+    assert model.last_write[0] == update + 282 * RING
+    model.event(reset, pm.PIC_RESET, release_before(model, reset, update + 280 * RING))
+    assert model.last_write[0] == model.clock.ring_edge_after(model.pic_resets[-1][1]) + 2 * RING
+    strobe = model.arrivals[-1][0] + 200
+    model.event(strobe, pm.STROBE)
+    assert model.tag == 0 and not model.sf_valid
+    model.event(strobe + pm.LEAST_SPACING, pm.STROBE)
+    model.finish()
+    assert model.tag == 2

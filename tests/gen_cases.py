@@ -811,6 +811,41 @@ def run_resetcapture():
             scenario.status(strobe + 1500)
         strobe += pm.LEAST_SPACING
     scenario.status(strobe - pm.LEAST_SPACING + 1500)
+
+    # clk_pic resets in mid-burst with ring_capture on the first, then the second, clk_ring edge after the
+    # fall. The status field must load zero before the read shifts, so it shows nothing of the status from
+    # before the reset. A ring write follows each read and is 100 or 200 shifts in when rst_pic_n rises,
+    # so a capture completed after the release would overwrite part of that word.
+    for number, edge in enumerate((1, 2)):
+        written = Config((crs_cell(121, offset=2), crs_cell(130 + number, offset=6)), reps_log2=2, spacing=550,
+                         next_sf=2 + number, frame_parity=number, tag=0x45 + number)
+        strobe += 1000
+        scenario.strobe(strobe)
+        reset = scenario.aligned(strobe + 301 + rng.randrange(400))
+        first_edge = clock.ring_edge_after(clock.drive_time(reset))
+        read_start = first_edge + (edge - 2) * ring
+
+        def read_then_write(when, written=written):
+            scenario.status(when)
+            scenario.ring_write(when, written)
+
+        scenario.later(scenario.ring_cycle(read_start), read_then_write)
+        scenario.burst(strobe + 1, count=reset - strobe - 1, tlast_at=-1)
+        functional = scenario.pic_reset_until(reset, read_start + (382 + 100 * number) * ring)
+        scenario.burst(reset, count=strobe + 1009 - reset, tlast_at=-1, random_data=True)
+        arrival = scenario.model.arrivals[-1][0]
+        if scenario.model.statuses[-1]["edge"] != first_edge + (edge - 1) * ring:
+            raise pm.ModelError(f"resetcapture: the capture misses clk_ring edge {edge} after the reset")
+
+        # a subframe opens in the first cycle after the reset, and the written configuration applies at the
+        # next two
+        scenario.subframe(functional)
+        scenario.set_channels(550, every_stream([5, 2, 0, 3]))
+        strobe = max(functional + pm.LEAST_SPACING, scenario.apply_after(arrival))
+        for repetition in range(2):
+            scenario.subframe(strobe)
+            strobe += pm.LEAST_SPACING
+        scenario.status(strobe - pm.LEAST_SPACING + 1500)
     scenario.end()
     return scenario
 
@@ -857,6 +892,71 @@ def run_resetupdate():
     final = Config((crs_cell(140, offset=6), crs_cell(143, offset=1)), reps_log2=2, spacing=620, next_sf=2,
                    frame_parity=1, tag=0x03)
     scenario.set_channels(620, every_stream([5, 0, 2, 6]))
+    arrival = scenario.ring_write(strobe + 1600, final)
+    strobe = max(strobe + pm.LEAST_SPACING, scenario.apply_after(arrival))
+    for number in range(2):
+        scenario.subframe(strobe)
+        strobe += pm.LEAST_SPACING
+    scenario.status(strobe - pm.LEAST_SPACING + 1500)
+
+    # clk_pic resets in mid-burst that fall just before, then just after, the ring_update of a write. The
+    # ring drops the transfer at the third clk_ring edge after the fall, and the reset clears a
+    # configuration that got through, so neither write may be in force. A second write queued behind it
+    # shifts through the reset and updates on the third edge after the release. It must be taken, so the
+    # first subframe after the reset is sent unchanged and the next two under the second write.
+    for number, lead in enumerate((0, 1)):
+        lost = Config((crs_cell(150 + number, offset=3), crs_cell(155, offset=7)), reps_log2=2, spacing=620,
+                      next_sf=5, frame_parity=0, tag=0x11 + 2 * number)
+        taken = Config((crs_cell(140, offset=6), crs_cell(161 + number, ports=2, offset=2)), reps_log2=2,
+                       spacing=620, next_sf=number, frame_parity=1, tag=0x12 + 2 * number)
+        strobe += 3000
+        reset = scenario.aligned(strobe + 301 + rng.randrange(400))
+        update = clock.ring_edge_after(clock.drive_time(reset)) - lead * ring
+
+        def two_writes(when, lost=lost, taken=taken):
+            scenario.ring_write(when, lost)
+            scenario.ring_write(when, taken)
+
+        scenario.later(scenario.ring_cycle(update - 273 * ring), two_writes)
+        scenario.strobe(strobe)
+        scenario.burst(strobe + 1, count=reset - strobe - 1, tlast_at=-1)
+        if scenario.model.last_write[0] != update + 282 * ring:
+            raise pm.ModelError("resetupdate: the lost write misses its clk_ring edge")
+        scenario.pic_reset_until(reset, update + 280 * ring)
+        scenario.burst(reset, count=strobe + 1009 - reset, tlast_at=-1, random_data=True)
+
+        # the first subframe comes well inside the 400-cycle wait of the second write
+        strobe = scenario.model.arrivals[-1][0] + 200
+        scenario.subframe(strobe)
+        scenario.status(strobe + 1500)
+        scenario.set_channels(620, every_stream([3, 6, 1, 2]))
+        for repetition in range(2):
+            strobe += pm.LEAST_SPACING
+            scenario.subframe(strobe)
+        scenario.status(strobe + 1500)
+        strobe += pm.LEAST_SPACING
+
+    # clk_pic reset in mid-burst with a ring write whose shifts run inside it and whose ring_update lands on
+    # the second clk_ring edge after the release, the last one refused. The next subframe is sent
+    # unchanged with tag 0, and a later write is applied.
+    refused = Config((crs_cell(140, offset=6), crs_cell(170, offset=5)), reps_log2=2, spacing=620, next_sf=3,
+                     frame_parity=0, tag=0x21)
+    strobe += 1000
+    scenario.strobe(strobe)
+    reset = scenario.burst(strobe + 1, count=300 + rng.randrange(400), tlast_at=-1)
+    write_start = clock.ring_edge_after(clock.drive_time(reset))
+    functional = scenario.pic_reset_until(reset, write_start + 272 * ring)
+    scenario.write_later(reset, refused)
+    scenario.burst(reset, count=strobe + 1009 - reset, tlast_at=-1, random_data=True)
+    if scenario.model.last_write[0] != write_start + 273 * ring:
+        raise pm.ModelError("resetupdate: the refused write does not start in the cycle of the reset")
+    strobe = functional + 500
+    scenario.subframe(strobe)
+    scenario.status(strobe + 1500)
+
+    final = Config((crs_cell(172, offset=4), crs_cell(170, offset=5)), reps_log2=2, spacing=620, next_sf=9,
+                   frame_parity=1, tag=0x22)
+    scenario.set_channels(620, every_stream([7, 2, 4, 0]))
     arrival = scenario.ring_write(strobe + 1600, final)
     strobe = max(strobe + pm.LEAST_SPACING, scenario.apply_after(arrival))
     for number in range(2):
