@@ -56,3 +56,10 @@ set_max_delay 8.138 -ignore_clock_latency -from [get_clocks clk_pic] -to [get_cl
 # No hold relation exists between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_pic]
 set_false_path -hold -from [get_clocks clk_pic] -to [get_clocks clk_ring]
+
+# ring's sample of rst_pic_n
+# Every flop takes its scan input here, so the functional input of the
+# ring's synchronizer of rst_pic_n captures nothing in a shift cycle. Holding
+# that pin keeps the tester's budget on rst_pic_n off a clk_ring path that
+# shift never uses, and functional mode bounds the path like a crossing.
+set_case_analysis 1 [get_pins {u_ring.u_pic_running_sync.u_stage1/D}]
