@@ -52,7 +52,7 @@ $(BUILD)/8_eco.odb: $(BUILD)/stamps/eco.sum
 last: $(BUILD)/8_last.odb
 
 $(BUILD)/stamps/last.sum: $(BUILD)/8_eco.odb FORCE
-	$(call stamp,$(BUILD)/8_eco.odb flow/eco_last.tcl flow/corners.tcl $(BACKEND_COMMON) constraints/pic.func.sdc)
+	$(call stamp,$(BUILD)/8_eco.odb flow/eco_last.tcl flow/corners.tcl $(BACKEND_COMMON) $(BACKEND_SDC))
 
 $(BUILD)/8_last.odb: $(BUILD)/stamps/last.sum
 	$(call run_stage,8_last,$(OPENROAD_ROUTE) flow/eco_last.tcl)
