@@ -18,7 +18,10 @@ has no release run yet. The outline, pins and supply straps below are read
 from the head's floorplan and power grid, and the figures that need a
 final layout, its models or its sign-off are marked as not measured. The
 first full run on this outline (``runs/release_2_0/first_run.rst``) gives
-an early view of them.
+an early view of them, and the current layout, which adds the ring's
+synchronizer of ``rst_pic_n`` and signs off on this outline
+(``runs/ring_reset/record.rst``), a later one. Neither is a release, so
+the tables below wait for release 2.0's release run.
 
 Release 1.4 stays buildable from commit 29f247e and release 1.3 from
 commit 3422a3b. Their figures are in earlier versions of these notes,
@@ -179,8 +182,9 @@ on the block's clock pins. The top's tree must treat each clock pin as a
 sink with the block's insertion delay, so that the block's registers see the
 edge together with the top's registers. The table gives the arrival at
 the block's register clock pins, measured from the clock pin by the
-project's clock check on the final layout. The check has not run on a
-release 2.0 layout yet.
+project's clock check on the final layout. On the current layout it read
+``clk_pic`` from 1.654 to 1.998 ns at slow and 0.695 to 0.877 ns at fast
+(1st to 99th percentile), which the release run must confirm.
 
 .. list-table:: Insertion delay at the register clock pins (ns)
    :header-rows: 1
@@ -593,8 +597,8 @@ top:
 
 - ``scan_out`` needs no mask in four-state simulation, and it can be left
   unobserved or observed in functional mode alike. The project's
-  four-state check on ``final.v`` holds every ``scan_out`` known and low.
-  It has not run on a release 2.0 ``final.v`` yet.
+  four-state check on ``final.v`` holds every ``scan_out`` known and low,
+  on the current layout's ``final.v`` too.
 - The ports do not toggle with data in functional mode.
 - In shift mode each ``scan_out`` path has the gate and a buffer ahead of
   the port. The spare time against the shift-mode budgets above is read

@@ -637,6 +637,36 @@ the core left beside the macros and their halos).
      - 1,027,184
      - 55.80%
      - 3f4152a
+   * - ``ring_reset``, fresh clone of 366837c, the ring's synchronizer of ``rst_pic_n`` (``make signoff``, 8 threads)
+     - floorplan, stopped by ``check_setup``: the synchronizer's first stage unconstrained
+     - n/a
+     - n/a
+     - n/a
+     - not routed
+     - n/a
+     - n/a
+     - n/a
+     - 366837c
+   * - ``ring_reset``, run A, fresh clone with an empty ``build/`` and HOME (``make signoff``, 8 threads, 199 min to the GDS)
+     - final GDS; sign-off stopped, its shift constraints timed the tester's ``rst_pic_n`` into the synchronizer (-4.37 ns in the last fixes' shift round)
+     - +0.603 (flow), +0.318 (0.1.4, flow)
+     - 0
+     - +0.077 (flow), +0.051 (0.1.4, flow)
+     - 0
+     - 0 router, 0 antenna
+     - 1,026,687
+     - 55.78%
+     - 5f8af3a
+   * - ``ring_reset``, sign-off of run A's layout in a clone of 44a10d2 (``make signoff``, 14 threads, nothing rebuilt but synthesis, byte for byte the same)
+     - ``SIGNOFF PASS``, 29 passed, and every project check (53 min)
+     - +0.603 (sign-off), +0.318 (0.1.4)
+     - 0
+     - +0.077 func and shift (sign-off), +0.051 (0.1.4)
+     - 0
+     - 0 (862 rules), 0 router, 0 antenna
+     - 1,026,687
+     - 55.78%
+     - 44a10d2
 
 Each folder holds the record of its runs:
 
@@ -699,6 +729,9 @@ Each folder holds the record of its runs:
   two missed goals and their causes.
 - ``release_2_0/candidates.rst``: the fresh-clone runs after it, what
   stopped each and what each decided.
+- ``ring_reset/record.rst``: the ring's requests during a ``clk_pic``
+  reset, the mend, its bench runs, and the run that lays it out on release
+  2.0's outline and signs it off.
 - ``release_1_3/release.rst``: the ECO that holds every ``scan_out`` low in
   functional mode, its three versions, its frozen figures and four-state
   check, and the release run.

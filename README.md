@@ -11,51 +11,70 @@ demodulator. It is one flat block on IHP SG13G2, clocked at 122.88 MHz
 20 MHz `clk_ring`.
 
 
-![Routed layout of release 2.0's first full run, signal wiring on Metal2 to Metal5](runs/release_2_0/first_run_routed.png)
+![Routed layout of the current sign-off run, signal wiring on Metal2 to Metal5](runs/ring_reset/routed.png)
 
 The specification is `doc/spec.rst`, what the ports and the ring show is in
 `doc/interface.rst`, the design review is `doc/design_review.rst`, and what
 the modem top needs is in `doc/integration.rst`.
 
-## Release 2.0, in progress
+## Current layout
+
+The current layout is release 2.0's outline and flow with a mend of the
+register ring. Before the mend, the ring took `ring_capture` and
+`ring_update` while `clk_pic` alone was in reset and completed them only
+after the release: a capture then loaded the status field in the middle of
+the controller's next write, and an update held the ring busy, so that the
+next update was dropped and the older one applied. The ring now samples
+`rst_pic_n` through a synchronizer of its own, refuses updates and drops a
+transfer in flight while `clk_pic` is in reset, and loads a status of zeros
+on a capture there. Ring controls count from the third `clk_ring` edge
+after `rst_pic_n` rises, as after `rst_ring_n` (interface, Resets). The
+bench runs `resetcapture` and `resetupdate` fail on the RTL before the mend
+and pass on it (`runs/ring_reset/record.rst`).
+
+The layout was built by a fresh clone of 5f8af3a with an empty `build/`
+and HOME (`make signoff THREADS=8 ROUTE_THREADS=8`, run A, 199 minutes to
+the final GDS). Its sign-off stopped there, because its shift constraints
+timed the tester's `rst_pic_n` into the ring's new synchronizer, which
+shift never captures. 44a10d2 holds that input in shift mode, and a clone
+of 44a10d2 given run A's `build/pic` rebuilt nothing but synthesis, whose
+netlist came out byte for byte the same, and ran `make signoff THREADS=14
+ROUTE_THREADS=14 SIGNOFF_FLAGS=--record` on that layout: `SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every project check after it passed (exit 0, 53 minutes).
+The flow inputs of 44a10d2 and 5f8af3a differ only in that case analysis,
+which the last fixes' shift round reads. A fresh build of the head repeats
+that round without the false violation and was not run, so the signed-off
+layout is run A's, and the figures below come from 44a10d2.
 
 Release 2.0 recovers the cell area that the flow added without need and
 fixes a smaller outline at the specification's 56%, for the modem's die
-cost. The footprint changes, so the top must place the block again. Its
-targets were set in the specification (Floorplan) before the first full
-run and stand as goals in `signoff/pic.toml`. Two levers carry the area:
-ties shared by up to eight neighbouring pins (-32,592 um2 at placement) and
-every hold cell made the smallest that keeps its hold in the last fixes
-(-3,611 um2). The area by kind and by stage is in `runs/area`. The core is
-4,453 sites by 353 rows (2,137.44 by 1,334.34 um), fixed from a placed
-trial with its clock tree (`runs/release_2_0/trials.rst`), and a fresh
-review of the changed floorplan (PIC-R30 to PIC-R34) is in the review
-table.
+cost (specification, Floorplan, Release 2.0 outline). Ties are shared by up
+to eight neighbouring pins, and every hold cell is made the smallest that
+keeps its hold. The core is 4,453 sites by 353 rows (2,137.44 by 1,334.34
+um), fixed from a placed trial with its clock tree
+(`runs/release_2_0/trials.rst`), and the review of the changed floorplan is
+in rows PIC-R30 to PIC-R34 of the review table. The footprint changes, so
+the top must place the block again. Release 2.0's own release work (its
+release run from an empty `build/`, the area tables after the change, and
+the figures that the integration notes mark as not measured) is deferred,
+so release 1.4 (29f247e) stays the latest release. Release 1.4 has the ring fault above:
+with it, the ring controller must not pulse `ring_update` or `ring_capture`
+while `rst_pic_n` is low, and must write the configuration again after a
+`clk_pic` reset.
 
-Release 2.0 is not released yet, and release 1.4 (29f247e) stays the
-latest release. The first full run, a rehearsal in the working tree at
-ea1b07f, ended `SIGNOFF FAIL pic (not signed off): 28 passed; failed:
-goals, record`, with the clock network at 11.47 mW against 11.42 and hold
-at +0.031 ns in shift mode against 0.04 (`runs/release_2_0/first_run.rst`).
-Both causes are fixed in the head: the tree's pads are `sg13g2_buf_1`
-(3f4152a), and the last fixes' shift round repairs hold to 0.05 ns
-(1ef7c95). The pins keep release 1.4's order on every side (d4e677f), which
-the first runs had not held on the south edge. The release run from a
-fresh clone of the head is the next step.
-
-| Target | Release 1.4 | Release 2.0 target | Release 2.0, first full run (ea1b07f) |
-|---|---|---|---|
-| Utilization of the routed layout | 54.3% | 55.5 to 56.5% | 55.79% |
-| Die area | 3,047,419 um2 | at most 2,927,906 um2 | 2,157.60 x 1,357.02 um, 2,927,906 um2 |
-| Standard cells, area | 64,592, 1,063,541 um2 | n/a | 60,088 placed, 1,026,910 um2 |
-| Power, typical, workload | 46.86 mW | at most 46.86 mW | 46.80 mW |
-| Clock network power | 11.42 mW | at most 11.42 mW | 11.47 mW: missed |
-| Setup, func, slow (0.1.3 / 0.1.4) | +0.450 / +0.199 ns | at least +0.399 / +0.167 ns | +0.509 ns / +0.290 ns (flow) |
-| Hold (func / shift) | +0.069 / +0.069 ns | at least 0.04 ns | +0.065 / +0.031 ns: missed |
-| Register spread, mean insertion at slow | 0.541 ns, 1.932 ns | 0.55 ns, 2.55 ns | 0.463 ns, 1.984 ns |
-| Port skew, clock-pin slew | 0.183 ns, 87.4 ps | 0.5 ns, 150 ps | 0.271 ns, 82.7 ps |
-| Static IR drop | 0.233% | the block's 1% of 2% | 0.287% |
-| DRC, LVS, routing | clean | clean | clean |
+| Target | Release 1.4 | Release 2.0 target | First full run on the 2.0 outline (ea1b07f) | Current layout (run A, signed off at 44a10d2) |
+|---|---|---|---|---|
+| Utilization of the routed layout | 54.3% | 55.5 to 56.5% | 55.79% | 55.78% |
+| Die area | 3,047,419 um2 | at most 2,927,906 um2 | 2,157.60 x 1,357.02 um, 2,927,906 um2 | 2,927,906 um2 |
+| Standard cells, area | 64,592, 1,063,541 um2 | n/a | 60,088 placed, 1,026,910 um2 | 60,007 placed, 1,026,687 um2 |
+| Power, typical, workload | 46.86 mW | at most 46.86 mW | 46.80 mW | 46.55 mW |
+| Clock network power | 11.42 mW | at most 11.42 mW | 11.47 mW: missed | 11.18 mW |
+| Setup, func, slow (0.1.3 / 0.1.4) | +0.450 / +0.199 ns | at least +0.399 / +0.167 ns | +0.509 ns / +0.290 ns (flow) | +0.603 / +0.318 ns |
+| Hold (func / shift) | +0.069 / +0.069 ns | at least 0.04 ns | +0.065 / +0.031 ns: missed | +0.077 / +0.077 ns (+0.051 ns at 0.1.4) |
+| Register spread, mean insertion at slow | 0.541 ns, 1.932 ns | 0.55 ns, 2.55 ns | 0.463 ns, 1.984 ns | 0.422 ns, 1.844 ns |
+| Port skew, clock-pin slew | 0.183 ns, 87.4 ps | 0.5 ns, 150 ps | 0.271 ns, 82.7 ps | 0.242 ns, 88.1 ps |
+| Static IR drop | 0.233% | the block's 1% of 2% | 0.287% | 0.100% (VSS), 0.075% (VDD) |
+| DRC, LVS, routing | clean | clean | clean | clean (862 rules, 0 router violations) |
+| Bench runs, coverage, mutants | 10 of 10, 99.42% / 98.22%, 30 of 30 and 18 of 20 | all pass, 90%, 26 of 30 and 14 of 20 | not read | 12 of 12 (gatesim 24 of 24), 99.42% / 98.22%, 30 of 30 and 18 of 20 |
 
 ## Release 1.4
 
@@ -146,8 +165,12 @@ and the run records.
 
 Release 1.3 is commit 3422a3b and stays buildable from that commit, as do
 releases 1.1 (1fe33d3) and 1.2 (bffa405). What it ships is the database of
-its ECO (`eco/scan_out.tcl` at that commit), which gates every `scan_out`
-with `scan_mode` on release 1.2's routed database. From a fresh clone with
+its ECO, which gates every `scan_out` with `scan_mode` on release 1.2's
+routed database. The ECO's scripts, patches and sign-off configuration are
+kept in `eco/release_1_3` as they ran at 3422a3b (where `eco.mk` was
+included by the Makefile and `pic_eco.toml` stood in `signoff/`). Since
+release 1.4 the gates are made at stitching, so neither the build nor CI
+uses them. From a fresh clone with
 an empty `build/` and an empty HOME, `make signoff THREADS=12
 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` at that commit ended both sign-off
 runs with SIGNOFF PASS in 122 minutes (`runs/release_1_3`): 57.47 mW,
@@ -158,7 +181,7 @@ rerouted.
 
 Closed: the specification, interface and review table; the RTL of every
 unit, its freeze and release 1.4's clock gates; the reference model and the
-ten bench runs; coverage and mutant bars; the constraints of both modes;
+twelve bench runs; coverage and mutant bars; the constraints of both modes;
 the floorplan on the final outline, the power grid, placement with the SRAM
 read registers fixed at their pin edges, scan chains with the `scan_out`
 gates made at stitching, routing, the ECO stage and the last stage's
@@ -180,32 +203,33 @@ outline derived in the specification, the ties, outline and trim trials,
 the review of the changed floorplan (PIC-R30 to PIC-R34), shared ties,
 hold cells made the smallest that hold, the outline of 4,453 sites by 353
 rows with the pins in release 1.4's order and the straps centred, and the
-first full run with the cause of both its misses.
+first full run with the cause of both its misses; the ring's requests during a `clk_pic`
+reset, with the mend, the bench runs `resetcapture` and `resetupdate`, the
+constraints of its synchronizer, and the current layout signed off with
+SIGNOFF PASS and every project check passing.
 
 Open:
 
-- Release 2.0's release run, `make signoff SIGNOFF_FLAGS=--record` from a
-  fresh clone of the head with an empty `build/` and HOME. Until it signs
-  off, release 1.4 is the latest release and the integration notes mark
-  every figure that needs it as not measured.
-- Release 2.0's first full run missed two goals: clock power 11.47 mW
-  against 11.42 and hold +0.031 ns in shift mode against 0.04. The fixes
-  (`sg13g2_buf_1` pads, the shift round's repair to 0.05 ns) are in the
-  head but not yet measured by a sign-off run with both.
-- Run B (a fresh clone of 3f4152a with the `sg13g2_buf_1` pads,
-  `runs/release_2_0/candidates.rst`) ended its last fixes at +0.561 ns of
-  setup (+0.282 ns at 0.1.4) and +0.069 ns of hold in the flow, at 55.80%,
-  after rounds that first fell short of their setup target. Its pads
-  measured 0.120 ns on global-route parasitics, and the spread after the
-  trim rose from 0.274 to 0.387 ns. Its sign-off run read 46.68 mW with
-  11.33 mW in the clock network, setup +0.497 ns and hold +0.069 ns in both
-  modes before the session ended, so the pads close the clock power goal;
-  its verdict and the rest of its checks were not read. Run B has neither
-  the shift round's margin nor the pin order of the head.
-- The first full run's own checks after sign-off (clock, floorplan, scan,
-  four-state, SRAM read registers, Liberty 0.1.4, hand-off set and their
-  planted faults) did not run, because the working tree changed during the
-  run.
+- Release 2.0's own release work is deferred: its release run from an
+  empty `build/` and HOME with `--record`, the area tables after the change
+  (`runs/area`), and the figures that the integration notes mark as not
+  measured. Release 1.4 stays the latest release, and it has the ring
+  fault that the current layout mends.
+- The signed-off layout is run A's, built at 5f8af3a. The head's shift
+  constraints hold the functional input of the ring's `rst_pic_n`
+  synchronizer (44a10d2), which the last fixes' shift round reads, so a
+  fresh build of the head repeats that round, and from e846754 its stamp
+  takes the shift constraints. That build was not run.
+- The reset runs leave some cases out (`runs/ring_reset/record.rst`): the
+  chain's status field is zero before every capture in the locked
+  testbench, so a capture inside a reset is judged through the write after
+  it; the load within 3 cycles of a capture at the first edges after a fall
+  is checked only as done before the read; an update and a capture on one
+  edge after a release are not run.
+- A capture whose acknowledge meets the start of a `clk_pic` reset can load
+  a mix of the snapshot and zeros (specification, Clocks, resets and modes). No
+  test drives it.
+- CI took 20 minutes 27 seconds at 6e616a6 while run A held 8 threads.
 - The scan order lever (ungated registers of each chain before its gated
   ones, about 4,540 um2 of hold cells) was priced but not taken.
 - The block's share of the static drop (1% of the 2% per rail) is held by
@@ -312,6 +336,7 @@ three worst setup and hold paths of the last sign-off run.
 | `scripts/` | project checks: floorplan, scan shift, clock, TopMetal2, timing at Liberty revision 0.1.4, SRAM read registers, hand-off set, pin table, worst paths, pictures, power breakdown and the flow's power estimate |
 | `signoff/` | sign-off configuration (`pic.toml`, with the release 1.4 goals); `pic.limits.toml` is the locked specification |
 | `runs/` | run table, records, pictures and report excerpts |
+| `eco/release_1_3/` | release 1.3's ECO, kept as it ran at 3422a3b and used by neither the build nor CI |
 | `doc/` | specification, interface, design review, integration notes and the generated pin table |
 
 `build/` holds everything that is built, and `make` rebuilds it from the
