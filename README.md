@@ -39,8 +39,10 @@ timed the tester's `rst_pic_n` into the ring's new synchronizer, which
 shift never captures. 44a10d2 holds that input in shift mode, and a clone
 of 44a10d2 given run A's `build/pic` rebuilt nothing but synthesis, whose
 netlist came out byte for byte the same, and ran `make signoff THREADS=14
-ROUTE_THREADS=14 SIGNOFF_FLAGS=--record` on that layout: `SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record`, and every project check after it passed (exit 0, 53 minutes).
-The flow inputs of 44a10d2 and 5f8af3a differ only in that case analysis,
+ROUTE_THREADS=14 SIGNOFF_FLAGS=--record` on that layout. It ended with
+`SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, and every project check after it passed (exit 0, 53
+minutes). The flow inputs of 44a10d2 and 5f8af3a differ only in that case analysis,
 which the last fixes' shift round reads. A fresh build of the head repeats
 that round without the false violation and was not run, so the signed-off
 layout is run A's, and the figures below come from 44a10d2.
@@ -56,10 +58,10 @@ in rows PIC-R30 to PIC-R34 of the review table. The footprint changes, so
 the top must place the block again. Release 2.0's own release work (its
 release run from an empty `build/`, the area tables after the change, and
 the figures that the integration notes mark as not measured) is deferred,
-so release 1.4 (29f247e) stays the latest release. Release 1.4 has the ring fault above:
-with it, the ring controller must not pulse `ring_update` or `ring_capture`
-while `rst_pic_n` is low, and must write the configuration again after a
-`clk_pic` reset.
+so release 1.4 (29f247e) stays the latest release. Release 1.4 has the
+ring fault above: with it, the ring controller must not pulse `ring_update`
+or `ring_capture` while `rst_pic_n` is low, and must write the
+configuration again after a `clk_pic` reset.
 
 | Target | Release 1.4 | Release 2.0 target | First full run on the 2.0 outline (ea1b07f) | Current layout (run A, signed off at 44a10d2) |
 |---|---|---|---|---|
@@ -170,12 +172,11 @@ routed database. The ECO's scripts, patches and sign-off configuration are
 kept in `eco/release_1_3` as they ran at 3422a3b (where `eco.mk` was
 included by the Makefile and `pic_eco.toml` stood in `signoff/`). Since
 release 1.4 the gates are made at stitching, so neither the build nor CI
-uses them. From a fresh clone with
-an empty `build/` and an empty HOME, `make signoff THREADS=12
-ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` at that commit ended both sign-off
-runs with SIGNOFF PASS in 122 minutes (`runs/release_1_3`): 57.47 mW,
-setup +0.399 ns and hold +0.058 ns, 17 cells added by the ECO and 26 nets
-rerouted.
+uses them. From a fresh clone with an empty `build/` and an empty HOME,
+`make signoff THREADS=12 ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` at that
+commit ended both sign-off runs with SIGNOFF PASS in 122 minutes
+(`runs/release_1_3`): 57.47 mW, setup +0.399 ns and hold +0.058 ns, 17
+cells added by the ECO and 26 nets rerouted.
 
 ## Closed and open
 
