@@ -230,7 +230,9 @@ Open:
 - A capture whose acknowledge meets the start of a `clk_pic` reset can load
   a mix of the snapshot and zeros (specification, Clocks, resets and modes). No
   test drives it.
-- CI took 20 minutes 27 seconds at 6e616a6 while run A held 8 threads.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed at 1e93618 in
+  18 minutes 31 seconds on an otherwise idle machine, close to its 20-minute
+  aim, since the twelve bench runs lengthen the mutant check (239 s).
 - The scan order lever (ungated registers of each chain before its gated
   ones, about 4,540 um2 of hold cells) was priced but not taken.
 - The block's share of the static drop (1% of the 2% per rail) is held by
