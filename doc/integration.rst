@@ -513,10 +513,10 @@ At power-up ``rst_ring_n`` must be low before ``rst_pic_n`` is first
 released. After that the resets may be asserted and released in any order.
 Either may be asserted alone, and both may be asserted together. No port
 takes a transfer while the logic behind it is in reset. The ring also sees
-``rst_pic_n`` through a synchronizer of its own, so while ``clk_pic`` is in
-reset a ``ring_update`` is ignored and a ``ring_capture`` loads a status of
-zeros, and after the release the controller must write the configuration
-again. The 150 ns lets the other domain's synchronizers see the reset and
+``rst_pic_n`` through a synchronizer of its own, so a ``ring_update`` is
+ignored while ``clk_pic`` is in reset, a ``ring_capture`` while
+``rst_pic_n`` is low loads a status of zeros, and after the release the
+controller must write the configuration again. The 150 ns lets the other domain's synchronizers see the reset and
 the handshakes return to idle, which is why both clocks must run during a
 reset.
 

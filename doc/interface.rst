@@ -238,8 +238,8 @@ edge of ``clk_ring`` with the ring out of reset:
    * - ``ring_capture``
      - if no capture is in progress, a status snapshot is requested from
        ``clk_pic``; the status field is loaded when it arrives, within 8
-       ``clk_ring`` cycles, or with its reset values while ``clk_pic`` is in
-       reset; otherwise it is ignored
+       ``clk_ring`` cycles, or with its reset values while ``rst_pic_n`` is
+       low (see Resets); otherwise it is ignored
 
 The controller must leave at least 8 ``clk_ring`` cycles between two
 ``ring_update`` pulses, between two ``ring_capture`` pulses, and between a
@@ -263,8 +263,9 @@ The controller must leave at least 8 ``clk_ring`` cycles between two
    * - ``ring_update`` while ``clk_pic`` is in reset (see Resets)
      - ignored, and a transfer in progress is dropped
    * - ``ring_capture`` while ``clk_pic`` is in reset (see Resets)
-     - the status field is loaded with its reset values (all zero) at the
-       next edge
+     - the status field is loaded with its reset values (all zero), or, at
+       the first two edges after the release, possibly with a snapshot taken
+       after it (see Resets)
    * - A new configuration reaches ``clk_pic`` while another is pending
      - it replaces the pending one, and the 400-cycle wait starts again
    * - A configuration reaches ``clk_pic`` within 400 cycles before an
@@ -429,13 +430,13 @@ of ``clk_ring`` after ``rst_pic_n`` falls to the second after it rises. In
 that time a ``ring_update`` is ignored, and a transfer still in progress is
 dropped before ``clk_pic`` leaves reset, so ``clk_pic`` always comes out of
 reset with no configuration and the status shows tag 0 until the
-controller writes again. A ``ring_capture`` in that time loads the status
-field with its reset values (all zero) at the next edge, and one at the
-first or second edge after ``rst_pic_n`` falls does so within 3
-``clk_ring`` cycles. Ring controls are
-taken as usual from the third rising edge of ``clk_ring`` after
-``rst_pic_n`` rises, as after ``rst_ring_n``. ``ring_shift`` works through a
-``clk_pic`` reset.
+controller writes again. A ``ring_capture`` while ``rst_pic_n`` is low
+loads the status field with its reset values (all zero) within 3
+``clk_ring`` cycles. One at the first or second edge after ``rst_pic_n``
+rises loads within 8 ``clk_ring`` cycles either the reset values or a
+snapshot taken after the release. Ring controls are taken as usual from
+the third rising edge of ``clk_ring`` after ``rst_pic_n`` rises, as after
+``rst_ring_n``. ``ring_shift`` works through a ``clk_pic`` reset.
 
 At power-up ``rst_ring_n`` must be low before ``rst_pic_n`` is first
 released. After that the resets may be asserted and released in any order.

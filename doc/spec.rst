@@ -533,7 +533,8 @@ shadow. A request that reaches ``clk_pic`` in reset can't be answered, so
 the ring refuses it. While the ring's synchronizer of ``rst_pic_n`` shows
 ``clk_pic`` in reset, an update is ignored, a configuration request in
 flight is dropped, and a capture loads the status field on the next edge
-from the holding register, which is at its reset value. Every capture
+from the holding register, which is at its reset value unless ``clk_pic``,
+already out of reset, has answered the request. Every capture
 therefore loads within 8 ``clk_ring`` cycles, ``clk_pic`` leaves reset with
 no configuration, and no request left over from the reset blocks a later
 update. The synchronizer has no reset, so it follows ``rst_pic_n`` through a

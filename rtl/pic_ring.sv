@@ -71,8 +71,8 @@ module pic_ring
     // of the shadow, since the shadow itself has no reset. An update while
     // clk_pic is in reset is refused and a request in flight is dropped,
     // because clk_pic can't acknowledge it and the ring would stay busy.
-    // A capture then loads the holding register, which is at its reset
-    // value, on the next edge.
+    // A capture then loads the holding register on the next edge. It is at
+    // its reset value unless clk_pic, already out of reset, has answered.
     assign shadow_load = ring_update & ~cfg_busy & rst_n & pic_running;
     assign status_load = capture_request & (capture_acknowledge_sync | ~pic_running);
 

@@ -19,8 +19,9 @@ Fix
 The ring samples ``rst_pic_n`` through a two-flop synchronizer of its own
 (366837c). While the synchronizer shows ``clk_pic`` in reset, an update is
 refused, a request in flight is dropped, and a capture loads the holding
-register, which is at its reset value, on the next edge. The synchronizer
-has no reset, so it follows ``rst_pic_n`` through a ring reset too, and ring
+register on the next edge. The register is at its reset value unless
+``clk_pic``, already out of reset, has answered the request. The
+synchronizer has no reset, so it follows ``rst_pic_n`` through a ring reset too, and ring
 controls count from its third edge after ``rst_pic_n`` rises, as after
 ``rst_ring_n``. The logic is two flops and a few gates on ``clk_ring``.
 

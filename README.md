@@ -27,10 +27,10 @@ the controller's next write, and an update held the ring busy, so that the
 next update was dropped and the older one applied. The ring now samples
 `rst_pic_n` through a synchronizer of its own, refuses updates and drops a
 transfer in flight while `clk_pic` is in reset, and loads a status of zeros
-on a capture there. Ring controls count from the third `clk_ring` edge
-after `rst_pic_n` rises, as after `rst_ring_n` (interface, Resets). The
-bench runs `resetcapture` and `resetupdate` fail on the RTL before the mend
-and pass on it (`runs/ring_reset/record.rst`).
+on a capture while `rst_pic_n` is low. Ring controls count from the third
+`clk_ring` edge after `rst_pic_n` rises, as after `rst_ring_n` (interface,
+Resets). The bench runs `resetcapture` and `resetupdate` fail on the RTL
+before the mend and pass on it (`runs/ring_reset/record.rst`).
 
 The layout was built by a fresh clone of 5f8af3a with an empty `build/`
 and HOME (`make signoff THREADS=8 ROUTE_THREADS=8`, run A, 199 minutes to
@@ -206,7 +206,8 @@ hold cells made the smallest that hold, the outline of 4,453 sites by 353
 rows with the pins in release 1.4's order and the straps centred, and the
 first full run with the cause of both its misses; the ring's requests during a `clk_pic`
 reset, with the mend, the bench runs `resetcapture` and `resetupdate`, the
-constraints of its synchronizer, and the current layout signed off with
+constraints of its synchronizer, the documents' rule for a capture at the
+first two edges after the release, and the current layout signed off with
 SIGNOFF PASS and every project check passing.
 
 Open:
@@ -227,6 +228,14 @@ Open:
   it; the load within 3 cycles of a capture at the first edges after a fall
   is checked only as done before the read; an update and a capture on one
   edge after a release are not run.
+- A capture at the first or second `clk_ring` edge after `rst_pic_n` rises
+  loads either the reset values or a snapshot taken after the release,
+  depending on where the rise falls in the `clk_ring` cycle (interface,
+  Resets). No bench run puts a capture there: in the model's events of the
+  twelve runs at 95b7d15, the earliest capture after a release comes 2.42
+  `clk_ring` cycles after it. The reference model predicts the reset values
+  for such a capture, so a run that put one there with traffic after the
+  release would need the model to learn the snapshot first.
 - A capture whose acknowledge meets the start of a `clk_pic` reset can load
   a mix of the snapshot and zeros (specification, Clocks, resets and modes). No
   test drives it.
