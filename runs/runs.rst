@@ -667,6 +667,16 @@ the core left beside the macros and their halos).
      - 1,026,687
      - 55.78%
      - 44a10d2
+   * - ``ring_reset``, run C, fresh clone with an empty ``build/`` and HOME (``make signoff``, 10 threads, 172 min to the end of every check)
+     - ``SIGNOFF PASS``, 29 passed, and every project check
+     - +0.603 (sign-off), +0.318 (0.1.4)
+     - 0
+     - +0.077 func, +0.043 shift (sign-off); +0.051 func, +0.015 shift (0.1.4)
+     - 0
+     - 0 (862 rules), 0 router, 0 antenna
+     - 1,026,655
+     - 55.77%
+     - 33403d3
 
 Each folder holds the record of its runs:
 

@@ -1,19 +1,19 @@
 name,figure,value
 pic,bench_cycles,27957
 pic,bench_pilots_dropped,0
-pic,cell_area_um2,1.02669e+06
+pic,cell_area_um2,1.02665e+06
 pic,core_area_um2,2.85207e+06
 pic,die_area_um2,2.92791e+06
 pic,excepted_endpoints,1094
 pic,exceptions,16
-pic,hold_slack_ns,0.077093
+pic,hold_slack_ns,0.043209
 pic,max_delays_ns,8.138
 pic,period_ns,8.138
-pic,power_mw,46.5458
+pic,power_mw,46.5457
 pic,setup_slack_ns,0.602533
 pic,synth_cells,49577
 pic,timed_endpoints,44409
-pic,wire_length_um,3.70703e+06
+pic,wire_length_um,3.70698e+06
 pic_eco,bench_cycles,27957
 pic_eco,bench_pilots_dropped,0
 pic_eco,cell_area_um2,1.1006e+06

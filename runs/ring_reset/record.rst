@@ -104,38 +104,75 @@ project check, exit 0 in 53 minutes::
    PASS   utilization    55.78% (1026687 of 1840747 um2), target 56.00% +- 0.50 (final target)
    scan shift PASS: 8 chains, 8520 flops in build/pic/final.v
 
+Run C was a fresh clone of 33403d3 with an empty ``build/`` and HOME,
+``make signoff THREADS=10 ROUTE_THREADS=10 SIGNOFF_FLAGS=--record``, beside
+CI for its first 17 minutes. It took 172 minutes from synthesis to the end
+of the last project check, exit 0. Its netlists and databases from
+synthesis to the ECO (``1_synth.v``, ``4_scan.v``, ``5_cts.odb``,
+``7_drt.odb``, ``8_eco.odb``) are byte for byte run A's, so the layouts
+differ only from the last fixes' shift round on. That round read no false
+violation and changed 28 nets::
+
+   round 3 (shift), extracted: setup 5.9426 ns, hold 0.0508 ns, all corners
+
+and the run ended::
+
+   SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   LIBERTY-0.1.4 PASS
+   CLOCK PASS
+   PASS   utilization    55.77% (1026655 of 1840747 um2), target 56.00% +- 0.50 (final target)
+   scan shift PASS: 8 chains, 8520 flops in build/pic/final.v
+
+Its shift-mode hold at fast, +0.043 ns, is the removal check of the
+tester's ``rst_pic_n`` at ``u_pic_reset_sync.u_stage1/RESET_B`` through one
+``sg13g2_buf_1``, +0.015 ns at 0.1.4. Run A's shift round had resized 3
+cells on the false setup path from the same port and changed 31 nets, and
+its sign-off read +0.077 ns in shift mode. Which of those changes made the
+difference was not traced. Both meet the hold target of at least 0.04 ns
+and the project's target of no negative slack at 0.1.4.
+
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Run B (3f4152a), flow and partial sign-off
-     - Current layout (run A, sign-off at 44a10d2)
+     - Run A, sign-off at 44a10d2
+     - Run C (33403d3), fresh build, current layout
    * - Setup, func, slow (0.1.3 / 0.1.4)
      - +0.497 (sign-off) / +0.282 ns (flow)
+     - +0.603 / +0.318 ns
      - +0.603 / +0.318 ns
    * - Hold, fast (func / shift), at 0.1.4
      - +0.069 / +0.069 ns, +0.043 ns (flow)
      - +0.077 / +0.077 ns, +0.051 ns
+     - +0.077 / +0.043 ns, +0.051 / +0.015 ns
    * - Power, clock network
      - 46.68 mW, 11.33 mW
+     - 46.55 mW, 11.18 mW
      - 46.55 mW, 11.18 mW
    * - Register spread, mean insertion at slow
      - 0.528 ns (clock check, ``clk_pic``)
      - 0.422 ns, 1.844 ns
+     - 0.422 ns, 1.844 ns
    * - Port skew, clock-pin slew
      - not read
+     - 0.242 ns, 88.1 ps
      - 0.242 ns, 88.1 ps
    * - Static IR drop (VSS, VDD)
      - not read
      - 0.100%, 0.075%
+     - 0.100%, 0.075%
    * - Cells, area, utilization
      - 1,027,184 um2, 55.80%
      - 60,007 placed, 1,026,687 um2, 55.78%
+     - 60,006 placed, 1,026,655 um2, 55.77%
    * - Scan chain 7
      - 373 flops
      - 375 flops
+     - 375 flops
    * - Bench runs, coverage, mutants
      - 10 runs
+     - 12 of 12 (gatesim 24 of 24), 99.42% / 98.22%, 30 of 30 and 18 of 20
      - 12 of 12 (gatesim 24 of 24), 99.42% / 98.22%, 30 of 30 and 18 of 20
 
 The crossing check passed with the ring's synchronizer under the reset
@@ -146,6 +183,7 @@ through an ``sg13g2_o21ai_1`` that drives 148 fF at 2.2 ns of transition.
 The layout is in ``routed.png`` and its ``clk_pic`` tree in
 ``clock_tree.png``.
 
-Not run: a fresh build of the head, whose last fixes' shift round would
-run without the false violation; the area and power breakdown tables of
-this layout were made in the run's folder but not committed.
+Run C's files here are ``routed.png``, ``clock_tree.png`` and
+``worst_paths.txt`` (func mode only, as ``scripts/worst_paths.py`` reads
+it). Not committed: the area and power breakdown tables, which were made
+in the run's folder.

@@ -32,20 +32,15 @@ on a capture while `rst_pic_n` is low. Ring controls count from the third
 Resets). The bench runs `resetcapture` and `resetupdate` fail on the RTL
 before the mend and pass on it (`runs/ring_reset/record.rst`).
 
-The layout was built by a fresh clone of 5f8af3a with an empty `build/`
-and HOME (`make signoff THREADS=8 ROUTE_THREADS=8`, run A, 199 minutes to
-the final GDS). Its sign-off stopped there, because its shift constraints
-timed the tester's `rst_pic_n` into the ring's new synchronizer, which
-shift never captures. 44a10d2 holds that input in shift mode, and a clone
-of 44a10d2 given run A's `build/pic` rebuilt nothing but synthesis, whose
-netlist came out byte for byte the same, and ran `make signoff THREADS=14
-ROUTE_THREADS=14 SIGNOFF_FLAGS=--record` on that layout. It ended with
-`SIGNOFF PASS pic: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`, and every project check after it passed (exit 0, 53
-minutes). The flow inputs of 44a10d2 and 5f8af3a differ only in that case analysis,
-which the last fixes' shift round reads. A fresh build of the head repeats
-that round without the false violation and was not run, so the signed-off
-layout is run A's, and the figures below come from 44a10d2.
+The layout is run C's: a fresh clone of 33403d3 with an empty `build/`
+and HOME ran `make signoff THREADS=10 ROUTE_THREADS=10
+SIGNOFF_FLAGS=--record`, which ended with `SIGNOFF PASS pic: 29 passed;
+not applicable: frozen, rebuilt, levels, faults, record`, and every
+project check after it passed (exit 0, 172 minutes from synthesis to the
+last check). The figures below come from that run. Its stages up to the
+ECO are byte for byte those of run A, the earlier build of 5f8af3a, and
+they differ from the last fixes' shift round on, which in run C read no
+false path from `rst_pic_n` (`runs/ring_reset/record.rst`).
 
 Release 2.0 recovers the cell area that the flow added without need and
 fixes a smaller outline at the specification's 56%, for the modem's die
@@ -63,15 +58,15 @@ ring fault above: with it, the ring controller must not pulse `ring_update`
 or `ring_capture` while `rst_pic_n` is low, and must write the
 configuration again after a `clk_pic` reset.
 
-| Target | Release 1.4 | Release 2.0 target | First full run on the 2.0 outline (ea1b07f) | Current layout (run A, signed off at 44a10d2) |
+| Target | Release 1.4 | Release 2.0 target | First full run on the 2.0 outline (ea1b07f) | Current layout (run C, 33403d3) |
 |---|---|---|---|---|
-| Utilization of the routed layout | 54.3% | 55.5 to 56.5% | 55.79% | 55.78% |
+| Utilization of the routed layout | 54.3% | 55.5 to 56.5% | 55.79% | 55.77% |
 | Die area | 3,047,419 um2 | at most 2,927,906 um2 | 2,157.60 x 1,357.02 um, 2,927,906 um2 | 2,927,906 um2 |
-| Standard cells, area | 64,592, 1,063,541 um2 | n/a | 60,088 placed, 1,026,910 um2 | 60,007 placed, 1,026,687 um2 |
+| Standard cells, area | 64,592, 1,063,541 um2 | n/a | 60,088 placed, 1,026,910 um2 | 60,006 placed, 1,026,655 um2 |
 | Power, typical, workload | 46.86 mW | at most 46.86 mW | 46.80 mW | 46.55 mW |
 | Clock network power | 11.42 mW | at most 11.42 mW | 11.47 mW: missed | 11.18 mW |
 | Setup, func, slow (0.1.3 / 0.1.4) | +0.450 / +0.199 ns | at least +0.399 / +0.167 ns | +0.509 ns / +0.290 ns (flow) | +0.603 / +0.318 ns |
-| Hold (func / shift) | +0.069 / +0.069 ns | at least 0.04 ns | +0.065 / +0.031 ns: missed | +0.077 / +0.077 ns (+0.051 ns at 0.1.4) |
+| Hold (func / shift) | +0.069 / +0.069 ns | at least 0.04 ns | +0.065 / +0.031 ns: missed | +0.077 / +0.043 ns (+0.051 / +0.015 ns at 0.1.4) |
 | Register spread, mean insertion at slow | 0.541 ns, 1.932 ns | 0.55 ns, 2.55 ns | 0.463 ns, 1.984 ns | 0.422 ns, 1.844 ns |
 | Port skew, clock-pin slew | 0.183 ns, 87.4 ps | 0.5 ns, 150 ps | 0.271 ns, 82.7 ps | 0.242 ns, 88.1 ps |
 | Static IR drop | 0.233% | the block's 1% of 2% | 0.287% | 0.100% (VSS), 0.075% (VDD) |
@@ -217,11 +212,11 @@ Open:
   (`runs/area`), and the figures that the integration notes mark as not
   measured. Release 1.4 stays the latest release, and it has the ring
   fault that the current layout mends.
-- The signed-off layout is run A's, built at 5f8af3a. The head's shift
-  constraints hold the functional input of the ring's `rst_pic_n`
-  synchronizer (44a10d2), which the last fixes' shift round reads, so a
-  fresh build of the head repeats that round, and from e846754 its stamp
-  takes the shift constraints. That build was not run.
+- The current layout's shift-mode hold is +0.043 ns at fast (+0.015 ns at
+  0.1.4), on the removal check of the tester's `rst_pic_n` at the reset
+  synchronizer's first stage. It meets the target of 0.04 ns with little
+  to spare. Run A read +0.077 ns in shift mode, and which of its shift
+  round's changes made the difference was not traced.
 - The reset runs leave some cases out (`runs/ring_reset/record.rst`): the
   chain's status field is zero before every capture in the locked
   testbench, so a capture inside a reset is judged through the write after
@@ -239,9 +234,10 @@ Open:
 - A capture whose acknowledge meets the start of a `clk_pic` reset can load
   a mix of the snapshot and zeros (specification, Clocks, resets and modes). No
   test drives it.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed at 1e93618 in
-  18 minutes 31 seconds on an otherwise idle machine, close to its 20-minute
-  aim, since the twelve bench runs lengthen the mutant check (239 s).
+- CI (`.ci/run` on a clean clone with an empty HOME) passed at 33403d3 in
+  16 minutes 51 seconds beside run C's first stages (mutants 246 s), and at
+  1e93618 in 18 minutes 31 seconds on an otherwise idle machine, close to
+  its 20-minute aim, since the twelve bench runs lengthen the mutant check.
 - The scan order lever (ungated registers of each chain before its gated
   ones, about 4,540 um2 of hold cells) was priced but not taken.
 - The block's share of the static drop (1% of the 2% per rail) is held by
