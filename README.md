@@ -234,10 +234,12 @@ Open:
 - A capture whose acknowledge meets the start of a `clk_pic` reset can load
   a mix of the snapshot and zeros (specification, Clocks, resets and modes). No
   test drives it.
-- CI (`.ci/run` on a clean clone with an empty HOME) passed at 33403d3 in
-  16 minutes 51 seconds beside run C's first stages (mutants 246 s), and at
-  1e93618 in 18 minutes 31 seconds on an otherwise idle machine, close to
-  its 20-minute aim, since the twelve bench runs lengthen the mutant check.
+- CI (`.ci/run` on a clean clone with an empty HOME) passed at 550d65a in
+  11 minutes 53 seconds on an otherwise idle machine (mutants 179 s), at
+  33403d3 in 16 minutes 51 seconds beside run C's first stages (mutants
+  246 s), and at 1e93618 in 18 minutes 31 seconds. The spread is wide, and
+  its longest time is close to the 20-minute aim, since the twelve bench
+  runs lengthen the mutant check. The cause of the spread was not traced.
 - The scan order lever (ungated registers of each chain before its gated
   ones, about 4,540 um2 of hold cells) was priced but not taken.
 - The block's share of the static drop (1% of the 2% per rail) is held by
